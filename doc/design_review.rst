@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work started, by working concrete
+cases through it. A second set of cases was raised later by reading the plan. Every fault that held
+is listed here with the fix we made and the test or run that covers it. Test names are runs of the
+top-level testbench (``+test=NAME``), scripts under ``scripts/``, or flow stages recorded in
+``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The kit's SRAM simulation models OR a write into the old word. The table clear leaves stale
+       bits, an overwrite merges two tags, and ``m_axis_tvalid`` goes unknown after the first lookup.
+     - high
+     - Simulation uses our own model of each macro (same ports and read timing, unknown output
+       while ``ce_in`` is low, plain overwrite). The documents say so.
+     - ``+test=tables`` overwrites a used entry and reads it back; gate-level runs start from
+       random state.
+   * - R2
+     - Standard CRC-32C is affine, so the XOR update of the digest after NAT misses by a constant
+       and the translated table never hits.
+     - high
+     - CRC-32C polynomial with zero initial value and no final XOR over a fixed-length key with
+       fixed field positions; the correction is the CRC of the changed bits at their positions.
+     - Reference model self-test (translated-back digest after NAT equals the inner digest before
+       NAT); ``+test=nat``.
+   * - R3
+     - A reply to a translated address is looked up by its source, misses, and never pairs with
+       its pre-NAT copy.
+     - high
+     - Key on the source when it lies in the public pool, else on the destination; one read and a
+       correction for each field.
+     - ``+test=nat`` (flows in both directions).
+   * - R4
+     - A plain packet seen at two taps hits the same partner in both tables and gives two records.
+     - medium
+     - One record per packet, with a flag for each table that hit; a second record only when the
+       tables hit different partners.
+     - ``+test=nat`` (pairs without NAT expect exactly one record, and a case with two partners).
+   * - R5
+     - Packets of one IPv6 UDP flow, or a run of TCP pure acknowledgments, share one key and pair
+       with the wrong copy.
+     - medium
+     - The key carries the IP payload length, the TCP acknowledgment number and the first 8 bytes
+       of UDP payload.
+     - ``+test=flows`` (one IPv6 UDP flow and pure acknowledgments must pair one to one).
+   * - R6
+     - ``clk_sel`` reversed early in a switch leaves both legs enabled and the core clock shows a
+       10 ps low gap.
+     - high
+     - Four-phase ownership token between the legs; a leg enables its gate only while it holds the
+       token, and passes it on only after its gate is off.
+     - ``+test=switchover`` (reversals at swept phases, every forwarded clock pulse measured) and the
+       clock-mux unit bench.
+   * - R7
+     - Resetting the mux legs either stops the clock before the core is reset or forces a leg on
+       beside the other; a beat is accepted while the ingress is in reset.
+     - high
+     - Changed again by case S1 below: reset reaches the legs only through synchronizers and hands
+       the clock back to ``clk_hi`` by the normal handshake; the core reset is asserted
+       synchronously; ``s_axis_tready`` and ``m_axis_tvalid`` are forced low by it.
+     - ``+test=reset`` at the minimum length in mid-traffic with the pulse monitor on.
+   * - R8
+     - ``rst_n`` after two beats of a packet makes the ingress misframe every later packet.
+     - high
+     - Frame on ``tlast``; after a core reset discard beats through the first ``tlast``; drop and
+       count a packet whose ``tlast`` is not on its third beat.
+     - ``+test=reset`` (reset after the first and after the second beat); ``+test=malformed``.
+   * - R9
+     - The clear after ``rst_n`` erases the host's translation entries, and a host write
+       acknowledged during the clear is lost.
+     - high
+     - ``rst_n`` clears only the digest tables; the host clears the translation table by command;
+       table commands are refused with a busy result during reset and the clear.
+     - ``+test=reset`` (host write in each slot of the clear; a populated translation table
+       survives ``rst_n``).
+   * - R10
+     - The stage budget left out clock-to-output, and the translated-back digest stage with the
+       range compare misses 1 GHz.
+     - high
+     - Stage budget of about 670 ps with RVT flops; the sample compare has its own stage before
+       edge 4.
+     - Placed timing at SS on the translation chain, recorded in ``runs/``.
+   * - R11
+     - The northwest arm cannot hold four translation macros with their channels and half of the
+       ingress and aligner.
+     - high
+     - Ingress pins on the southern half of the west edge, datapath in the southwest quarter, the
+       northwest quarter for the translation macros and their compare only.
+     - ``scripts/check_floorplan.py`` in CI (pin sides and order, keep-outs, macro orientation);
+       placed density and congestion pictures in ``runs/``.
+   * - R12
+     - The clock front end leaves no margin on the 350 ps insertion limit.
+     - high
+     - One join cell for the three legs, SLVT mux and tree cells inside the SLVT share, tree wires
+       on M5 to M7; budget 55 ps driver and trunk, 75 ps mux, 220 ps tree.
+     - Skew and insertion script after clock tree synthesis in both rate modes, recorded in
+       ``runs/``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An asynchronous ``rst_n`` that clears a leg's enable inside the ICG's setup window can pass
+       a short pulse to the core and to both neighbours' forwarded clocks.
+     - high
+     - No asynchronous clear in the clock mux. ``rst_n`` enters each leg through a falling-edge
+       synchronizer, and the enable changes only after a falling edge.
+     - Clock-mux unit bench (reset at swept phases around the ``clk_hi`` edge); ``+test=reset`` with
+       the pulse monitor.
+   * - S2
+     - The plan did not say which digest decides sampling. Sampling on the inner digest loses most
+       NAT pairs under a partial range.
+     - high
+     - One decision, made on the translated-back digest (the inner digest when no translation
+       hits), controls lookup and insertion in both tables.
+     - ``+test=sampling`` (pre-NAT copy in range, post-NAT inner digest out of range).
+   * - S3
+     - An asynchronously asserted core reset racing a clock edge loads the translation macros'
+       write enable and address inconsistently, and a host entry is overwritten.
+     - high
+     - The core reset synchronizer asserts synchronously, so every core register sees it at one
+       clean edge; the macros' enables come from registers cleared by it.
+     - ``+test=reset`` (``rst_n`` during host writes with a populated table); structure of the reset
+       synchronizer checked by the crossing analysis.
+   * - S4
+     - Nothing turned the functional clock legs off in scan shift; a functional clock parked high
+       blocks ``scan_clk``.
+     - high
+     - The legs are joined by an AO222 cell gated by ``test_mode``, so the functional legs are off
+       in shift whatever their clocks do; their ICG test enables are tied low.
+     - Clock-mux unit bench with functional clocks toggling and parked high; scan shift simulation.
+   * - S5
+     - The first AHB access after ``hresetn`` rises is lost when another slave drives ``hready``.
+     - medium
+     - The address phase is captured every cycle without reset (masters drive IDLE in reset);
+       ``hreadyout`` stays low until the internal reset ends and the transfer is then performed.
+     - ``+test=hreset`` (access in the first cycle after ``hresetn`` with ``hready`` high).
+   * - S6
+     - A short UDP payload brings padding or trailer bytes into the key, so two taps' digests differ.
+     - medium
+     - Key bytes beyond the UDP payload length are set to zero before the digest.
+     - ``+test=flows`` with payloads of 0 to 7 bytes and different trailing bytes at each tap.

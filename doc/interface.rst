@@ -1,0 +1,457 @@
+=======================
+Acetate-PIM interface
+=======================
+
+Acetate-PIM has three interfaces: an AXI4-Stream ingress that takes each packet as three 512-bit
+beats, an AXI4-Stream master that gives one 128-bit match record per beat, and an AHB-Lite slave
+for configuration, table access and counters. Both streams run on the core clock, which the block
+forwards on ``s_axis_aclk`` and ``m_axis_aclk``. The registers run on ``hclk``.
+
+The function behind these ports (parser, key, digests, tables and record fields) is given in the
+Acetate-PIM specification. This document gives what a testbench sees and every outcome where two
+requests can meet.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 8 13 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_hi``
+     - in
+     - 1
+     -
+     - Core PLL, 1.0 GHz
+   * - ``clk_lo``
+     - in
+     - 1
+     -
+     - Port PLL, 625 MHz, asynchronous to ``clk_hi``
+   * - ``clk_sel``
+     - in
+     - 1
+     - async
+     - 0 selects ``clk_hi``, 1 selects ``clk_lo``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 512
+     - core
+     - Packet byte *j* of the beat at bits ``8j+7 .. 8j``
+   * - ``s_axis_tuser``
+     - in
+     - 36
+     - core
+     - [35:32] tap, [31:0] timestamp, used on the first beat of a packet only
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - core
+     -
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - core
+     - Set on the third beat of a packet
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core
+     - 1 when the core is out of reset and the digest-table clear is done
+   * - ``s_axis_aclk``
+     - out
+     - 1
+     -
+     - Core clock, forwarded
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - core
+     - Match record
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - core
+     -
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - core
+     - 1 whenever ``m_axis_tvalid`` is 1
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core
+     -
+   * - ``m_axis_aclk``
+     - out
+     - 1
+     -
+     - Core clock, forwarded
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - Fabric clock, 250 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - AHB reset, active low
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``,
+       ``hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Tester clock, 100 MHz, shift only
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional modes
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16
+     - scan_clk
+     - One bit per chain
+
+The RTL ties ``scan_out`` to 0, and the layout flow connects the chains. ``test_mode`` and
+``scan_en`` must be 0 for functional operation.
+
+
+Ingress
+=======
+
+A beat is taken at a core edge with ``s_axis_tvalid`` and ``s_axis_tready`` both 1. A packet is
+three beats, the last with ``tlast``. ``s_axis_tready`` is 1 at every edge while the core is out of
+reset and the digest-table clear is done, and it never drops for back-pressure, so the ingress
+accepts a beat per cycle indefinitely. Idle cycles may come between any two beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Beats up to ``tlast``
+     - Outcome
+   * - 3
+     - Packet taken, counted in PACKETS
+   * - 1, 2, or more than 3
+     - Dropped, counted once in MISFRAMED. Beats after the third are taken and discarded up to
+       ``tlast``
+   * - First beats after the core reset
+     - Discarded up to and including the first ``tlast``, not counted
+
+A testbench must send one beat with ``tlast`` after each core reset before its first packet.
+
+
+Match output
+============
+
+A record is transferred at a core edge with ``m_axis_tvalid`` and ``m_axis_tready`` both 1.
+``m_axis_tlast`` is 1 with every record. Once ``m_axis_tvalid`` is 1 the record and ``tvalid`` hold
+until the transfer, except that a core reset withdraws them.
+
+Records wait in a 16-entry FIFO, counting the one shown on the port. A record that finds 16 held
+is dropped and counted in RECORDS_DROPPED. A transfer on ``m_axis`` at the same edge frees an
+entry for it. When a packet brings two records and one entry is free, the first is kept and the
+second dropped. RECORDS counts the records that entered the FIFO.
+
+Records leave in packet order, and the two records of one packet leave in the order given in the
+specification (translated partner first). The latency from the packet's third beat to its record
+is fixed for each packet and at most 45 core cycles with ``m_axis_tready`` at 1.
+
+
+AHB-Lite slave
+==============
+
+The slave decodes ``haddr[11:2]``, ignores ``haddr[1:0]``, and supports only word transfers
+(``hsize`` = 2). NONSEQ and SEQ transfers are performed alike, and IDLE and BUSY transfers get an
+OKAY response with no action. Every transfer completes with no wait states, with two exceptions:
+
+- A transfer with ``hsize`` other than 2 gets the two-cycle ERROR response and has no effect.
+- The first transfer after ``hresetn`` rises is recorded, and ``hreadyout`` stays low until the
+  internal reset ends (at most three ``hclk`` cycles). The transfer is then performed.
+
+Reads of unmapped addresses return 0 with OKAY. Writes to read-only or unmapped addresses are
+ignored with OKAY.
+
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x5049_4D01
+     -
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x0000_0001
+     - [0] match_en, [1] nat_en. Other bits read 0
+   * - 0x008
+     - STATUS
+     - RO
+     -
+     - [0] core_ready, [1] clk_lo_active, [2] cfg_pending
+   * - 0x010
+     - SAMPLE_LO
+     - RW
+     - 0x0000_0000
+     - Lowest sampled ``D_back``
+   * - 0x014
+     - SAMPLE_HI
+     - RW
+     - 0xFFFF_FFFF
+     - Highest sampled ``D_back``
+   * - 0x018
+     - POOL_PREFIX
+     - RW
+     - 0
+     - Public address pool
+   * - 0x01C
+     - POOL_MASK
+     - RW
+     - 0
+     - Pool mask. 0 matches every address
+   * - 0x020
+     - CMD
+     - RW
+     - 0
+     - A write starts a table command. Reads back the command last started
+   * - 0x024
+     - CMD_STATUS
+     - RO
+     - 0
+     - [0] busy, [2:1] result of the last command
+   * - 0x030 .. 0x03C
+     - DATA0 .. DATA3
+     - RW
+     - 0
+     - Entry data, DATA0 = bits [31:0]
+   * - 0x040
+     - SNAPSHOT
+     - WO
+     -
+     - Writing 1 to bit 0 copies every counter at once. Reads 0
+   * - 0x080 .. 0x098
+     - Counters
+     - RO
+     - 0
+     - Snapshot values, below
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - core_ready
+     - The core is out of reset and the digest-table clear is done. Seen through a two-flop
+       synchronizer, so it follows the core within three ``hclk`` cycles
+   * - 1
+     - clk_lo_active
+     - The core clock runs on ``clk_lo``. Changes within three ``hclk`` cycles of the switch
+   * - 2
+     - cfg_pending
+     - A configuration write has not yet reached the core. Set from the data phase of the write
+
+.. list-table:: Counters (32 bits, wrapping, cleared by the core reset)
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Address
+     - Name
+     - Counts
+   * - 0x080
+     - PACKETS
+     - Packets of exactly three beats, parse errors included
+   * - 0x084
+     - MISFRAMED
+     - Packets dropped for framing
+   * - 0x088
+     - PARSE_ERRORS
+     - Packets that were unsupported, malformed or too deep
+   * - 0x08C
+     - SAMPLED
+     - Packets sampled (looked up and inserted in the digest tables)
+   * - 0x090
+     - NAT_HITS
+     - Translation hits, sampled or not
+   * - 0x094
+     - RECORDS
+     - Records that entered the FIFO
+   * - 0x098
+     - RECORDS_DROPPED
+     - Records dropped because the FIFO was full
+
+The counters read the snapshot bank, which holds the values copied at the last SNAPSHOT and is
+cleared by the core reset. The copy is made at one core edge for all seven counters, so they agree
+with each other. A read made 16 ``hclk`` cycles or more after the SNAPSHOT write returns the new
+copy.
+
+
+Table commands
+==============
+
+.. list-table:: CMD fields
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Values
+   * - [1:0]
+     - op
+     - 0 read, 1 write, 2 clear the translation table, 3 invalid
+   * - [3:2]
+     - table
+     - 0 translation, 1 inner digest, 2 translated digest, 3 invalid
+   * - [15:8]
+     - set
+     - 0 to 255
+   * - [17:16]
+     - way
+     - 0 to 3 for the translation table, 0 or 1 for a digest table
+
+.. list-table:: Commands and results
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Outcome
+   * - Read, any table
+     - Result 0. DATA0..3 are loaded with the entry. A digest entry goes to DATA1:DATA0, and
+       DATA3:DATA2 read 0
+   * - Write, translation table
+     - Result 0. The entry {DATA3, DATA2, DATA1, DATA0} as it was at the CMD write is stored
+   * - Clear (table 0)
+     - Result 0. All four ways of every set are written with 0, one set per slot, 256 slots
+   * - Write to a digest table, op 3, table 3, clear with table other than 0, way 2 or 3 of a
+       digest table
+     - Result 2, no action
+   * - CMD written while busy
+     - Ignored, and the command in flight completes with result 2 (its access may have been made)
+   * - Any command while the core is in reset or clearing the digest tables
+     - Result 1, no access
+
+CMD_STATUS.busy is 1 from the data phase of the CMD write until the result is in. With the core out
+of reset and its clock running, a read or write is done within 32 ``hclk`` cycles and a clear within
+256 slots plus 32 ``hclk`` cycles. A clock switch adds its pause. The command's fields and data are
+captured at the CMD write, so writes to DATA0..3 during a command do not change it, but a read
+command overwrites DATA0..3 when it completes.
+
+The host must clear the translation table after power-up, before it sets CONTROL.nat_en, because
+the macros power up with random contents and the core reset does not clear them.
+
+
+Configuration transfer
+======================
+
+CONTROL, SAMPLE_LO, SAMPLE_HI, POOL_PREFIX and POOL_MASK reach the core together, at one core edge.
+A transfer starts after each write to one of them, after the hclk reset ends, and whenever the
+``hclk`` side sees core_ready rise. STATUS.cfg_pending is 1 from the write until the transfer that
+carries it has been acknowledged. With the core clock running, the core's copy agrees with the
+registers within 32 ``hclk`` cycles of the last write, or of the end of the hclk reset. The core
+reset does not change the core's copy.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - Host translation write and a packet's translation read
+     - Each packet reads the whole entry, either before or after the write. Packets whose first
+       beat is taken after busy falls see the new entry. Packets taken before the CMD write may see
+       either, and the order among them is free
+   * - Host translation clear and traffic
+     - Sets are cleared one per slot, so a packet during the clear may still hit a set not yet
+       cleared. Clear nat_en first for a clean result
+   * - Host digest-table read and traffic
+     - The read returns the entry after every insert whose edge 7 came before the host access.
+       Against packets in flight the order is free
+   * - Configuration write and traffic
+     - Packets taken after cfg_pending falls use the new values. A packet in flight during the
+       update can use old values for translation and new ones for sampling
+   * - Two configuration writes close together
+     - The core ends with both. It may or may not use the values after the first alone for some
+       packets
+   * - SNAPSHOT and counted events
+     - All counters are copied at one core edge. An event at that edge counts in either this copy
+       or the next
+   * - SNAPSHOT written while one is in flight
+     - A second copy follows the first, and the bank ends with the later copy
+   * - Counter read while a copy is arriving
+     - Each word is old or new. Reads 16 ``hclk`` cycles after the SNAPSHOT write are new
+   * - Host command during the core reset or the digest-table clear
+     - Result 1, no access. Retry after core_ready is 1
+   * - Core reset while a command is in flight
+     - Result 1, whether or not the access was made. A retry repeats it with the same outcome,
+       because reads and writes are idempotent
+   * - hclk reset while a command is in flight
+     - The access may or may not be made, and the result is lost. CMD_STATUS reads 0 after the
+       reset. A new command stays busy until the old handshake has returned to idle
+   * - hclk reset while a configuration transfer is in flight
+     - The core takes the old or the new values, then the transfer after the reset loads the reset
+       values
+   * - Core reset mid-packet
+     - The partial packet is lost without being counted. The ingress resumes after the next
+       ``tlast``. Records in the FIFO are lost and ``m_axis_tvalid`` falls, even without a
+       transfer
+   * - Beats offered during the core reset or the clear
+     - Not taken (``s_axis_tready`` is 0). They wait with ``tvalid`` held
+   * - Clock switch under traffic
+     - No beat, packet or record is lost or duplicated. The core and forwarded clocks pause for at
+       most 8.4 ns, and handshakes with ``hclk`` take that much longer
+   * - ``clk_sel`` reversed during a switch
+     - The switch completes, then the reverse switch starts
+   * - ``clk_sel`` changed during the core reset
+     - Takes effect after the reset, because the legs hold ``clk_hi`` during it
+   * - ``m_axis_tready`` low
+     - The FIFO absorbs up to 16 records, then records are dropped and counted. Traffic on
+       ``s_axis`` is never stopped
+   * - A record arrives at a full FIFO as one leaves
+     - Kept
+   * - Two records of a packet, one free entry
+     - The first kept, the second dropped
+   * - First AHB transfer after ``hresetn`` rises
+     - Recorded, held by ``hreadyout`` until the internal reset ends, then performed
+   * - STATUS read during the core reset
+     - core_ready reads 0

@@ -1,0 +1,1105 @@
+==========================
+Acetate-PIM specification
+==========================
+
+Acetate-PIM pairs a packet seen at one tap with the same packet seen at another tap after tunnel
+encapsulation or NAT44. Each packet arrives as its first 192 bytes in three 512-bit beats. We find
+the innermost IP header, build a fixed 50-byte key from fields that encapsulation does not change,
+and take a 32-bit digest of it. A second digest is formed as if the NAT table had restored the
+original address and port. Each digest is looked up in its own table of recent packets, and a hit
+written by another tap leaves the block as a 128-bit match record.
+
+The block is one flat level in ASAP7 with eight SRAM macros, about 50,000 placed cells and an
+L-shaped outline. It runs at 1.0 GHz (``clk_hi``, mode ``full``) or 625 MHz (``clk_lo``, mode
+``reduced``) at SS, 0.63 V, 100 C, and has a third mode ``shift`` for scan. Throughput is one packet
+per three core cycles in both rate modes (333 and 208 Mpps).
+
+The ports and registers are specified in the Acetate-PIM interface document. Clock, reset and
+placement requirements for the neighbours are in the Acetate-PIM integration notes.
+
+
+Packet framing
+==============
+
+Packet byte *j* (0 to 191) is beat *j*/64, bits ``8*(j%64)+7 .. 8*(j%64)`` of ``s_axis_tdata``.
+Multi-byte fields are in network order. The tap number and the timestamp are taken from ``tuser``
+of the first beat only.
+
+A packet is exactly three beats, the third with ``tlast``. The ingress frames on ``tlast`` and
+never on a beat count alone:
+
+- A packet whose ``tlast`` comes on beat 1 or 2, or after beat 3, is dropped and counted once in
+  MISFRAMED. Beats after the third are taken and discarded until ``tlast``.
+- After the core reset and the digest-table clear, the ingress discards every beat up to and
+  including the first beat with ``tlast``, because the capture block may be partway through a
+  packet. These beats are not counted. A testbench therefore starts with one flush beat that has
+  ``tlast`` set.
+- ``s_axis_tready`` is 1 whenever the core is out of reset and the clear is done. The pipeline
+  never stalls, so back-pressure on ``m_axis`` never reaches the ingress.
+
+
+Parser
+======
+
+The parser finds the inner L3 offset ``l3_off``, the inner IP version and an error flag. It reads
+the outer headers in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Header
+     - Rule
+   * - Outer Ethernet
+     - Destination, source, type. Up to two VLAN tags (type 0x8100 or 0x88A8, 4 bytes each). A
+       third tag leaves the type at 0x8100, which is unsupported.
+   * - Outer type
+     - 0x0800 IPv4, 0x86DD IPv6, 0x8847 MPLS, anything else unsupported.
+   * - MPLS
+     - Up to four labels of 4 bytes. The label with the S bit (byte 2, bit 0 of the label) is the
+       last. The nibble after it selects IPv4 (4) or IPv6 (6), anything else is unsupported. No S
+       bit within four labels is unsupported.
+   * - Outer IPv4
+     - Version 4, IHL of 5 or more (else malformed). Protocol at byte 9, L4 at IHL*4. IHL up to 15
+       is accepted when the packet carries a tunnel.
+   * - Outer IPv6
+     - Version 6. Next header at byte 6, L4 at 40. No extension headers are followed, so an
+       extension header means no tunnel.
+   * - VXLAN
+     - UDP with destination port 4789. Inner Ethernet at L4 + 16.
+   * - GENEVE
+     - UDP with destination port 6081. Option length = (byte L4+8, bits 5:0) * 4. Protocol at L4+10.
+       0x6558 gives inner Ethernet, 0x0800 or 0x86DD inner IP, both at L4 + 16 + option length.
+       Other protocols are unsupported.
+   * - GRE
+     - Protocol 47. Byte 0 holds C (bit 7), K (bit 5) and S (bit 4). Version (byte 1, bits 2:0)
+       must be 0, else unsupported. Header length 4 + 4*(C+K+S), protocol at byte 2, decoded as
+       for GENEVE.
+   * - No tunnel
+     - Any other outer IP packet (TCP, other UDP ports, ICMP, extension headers). The outer IP
+       header is the inner one.
+   * - Inner Ethernet
+     - Up to two VLAN tags, then 0x0800 or 0x86DD, anything else unsupported (MPLS included).
+   * - Inner IP
+     - The version nibble must match the type that selected it (EtherType, MPLS nibble, GENEVE
+       or GRE protocol), else malformed. IPv4 needs IHL 5 to 12: below 5 is malformed, above 12
+       unsupported, because the L4 fields would leave the window.
+
+A packet has a parse error when it is unsupported, malformed or too deep (``l3_off`` greater than
+``MAX_INNER_OFFSET``). It still counts in PACKETS, counts in PARSE_ERRORS, and makes no lookup, no
+insertion and no record. The three kinds are not told apart outside the parser.
+
+We settled three points that the header rules leave open:
+
+- The outer IP version nibble is checked against its type as well, so a wrong nibble is
+  malformed at either level.
+- Header bytes beyond byte 191 read as zero, in the parser as in the aligner.
+- Offsets are computed without wrapping. ``MAX_INNER_OFFSET`` is at most 144, so an 8-bit
+  ``l3_off`` cannot hold every offset the headers can produce (GENEVE alone adds up to 252 bytes
+  of options). The parser must flag every offset above ``MAX_INNER_OFFSET`` before it is cut to
+  8 bits.
+
+Every offset is even, so the aligner shifts in 2-byte steps. ``MAX_INNER_OFFSET`` is a parameter
+of 96 to 144 bytes (even), planned at 128.
+
+
+Window and key
+==============
+
+The aligner copies packet bytes ``l3_off`` to ``l3_off + 63`` into a 64-byte window ``W``. Bytes
+beyond 191 read as zero. The L4 header starts at ``rel`` = IHL*4 (IPv4) or 40 (IPv6). The L4 kind
+is TCP (6), UDP (17) or other. An IPv4 packet with a non-zero fragment offset has no L4 fields.
+
+The key is 50 bytes, byte *k* at ``key[399-8k -: 8]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bytes
+     - Field
+   * - 0..15
+     - Source address. IPv4 in the mapped form: bytes 0..9 zero, 10..11 0xFF, 12..15 the address
+   * - 16..31
+     - Destination address, same form (IPv4 address at 28..31)
+   * - 32..33
+     - Source port (zero for other L4 and for fragments)
+   * - 34..35
+     - Destination port (likewise)
+   * - 36
+     - IPv4 protocol or IPv6 next header
+   * - 37..39
+     - IPv4: 0x00 and the 16-bit identification. IPv6: four zero bits and the 20-bit flow label
+   * - 40..41
+     - IP payload length. IPv4: total length - IHL*4, modulo 2^16. IPv6: payload length
+   * - 42..49
+     - TCP: sequence and acknowledgment numbers. UDP: the first 8 payload bytes, with byte *i*
+       forced to zero when *i* >= UDP length - 8 (a UDP length below 8 counts as no payload).
+       Other: zero
+
+Checksums, TTL, hop limit and traffic class are left out because NAT and tunnel endpoints change
+them. The payload length, the acknowledgment number and the UDP payload bytes are in the key so that
+the packets of one flow have different keys. Without them an IPv6 UDP flow, or a run of TCP pure
+acknowledgments, gives one key for every packet, and a late copy pairs with the wrong original.
+
+A UDP datagram shorter than 8 payload bytes is followed by Ethernet padding in a native frame, but
+by other bytes (a trailer, or the next header of the outer packet) in a tunnel. The key therefore
+zeroes the bytes beyond the UDP length, and both copies give one key.
+
+
+Digests
+=======
+
+The inner digest ``D_in`` is CRC-32C over the 50 key bytes in order, each byte least significant
+bit first (the reflected form, polynomial 0x82F63B78), with initial value 0 and no final XOR.
+
+Check value: the CRC of the nine ASCII bytes ``123456789`` by this definition is **0x58E3FA20**.
+The usual CRC-32C check value 0xE3069283 belongs to the initial value 0xFFFFFFFF with a final XOR,
+which is a different function.
+
+With a zero initial value and no final XOR the CRC is linear over GF(2), ``crc(a ^ b) = crc(a) ^
+crc(b)``. The standard CRC is affine instead, and the XOR update below would then miss by the CRC
+of an all-zero key, so the translated table would never hit.
+
+When the translation table hits, the translated-back digest is
+
+  ``D_back = D_in ^ crc(delta)``
+
+where ``delta`` is a 50-byte key that is zero except for the difference between the key's
+translated field and the original value from the table:
+
+- Source keying: address difference at bytes 12..15, port difference at 32..33.
+- Destination keying: address difference at bytes 28..31, port difference at 34..35.
+
+Without a hit, ``D_back = D_in``. ``crc(delta)`` is a fixed 32x48 matrix over GF(2) applied to the
+48-bit difference {address[31:0], port[15:0]}, one matrix for each keying. Column *n* is the CRC of
+``delta`` with only bit *n* of the difference set. The columns, from bit 47 (address bit 31) down to
+bit 0 (port bit 0), are:
+
+.. list-table:: Source keying
+   :widths: 12 12 12 12 12 12 12 12
+
+   * - 7fb2b8d1
+     - bd2f6710
+     - 5e97b388
+     - 2f4bd9c4
+     - 17a5ece2
+     - 0bd2f671
+     - 871f4040
+     - 438fa020
+   * - 19e65dde
+     - 0cf32eef
+     - 848fac0f
+     - c0b1ed7f
+     - e2aecdc7
+     - f3a15d9b
+     - fb2695b5
+     - ff6571a2
+   * - 92157069
+     - cbfc834c
+     - 65fe41a6
+     - 32ff20d3
+     - 9b89ab11
+     - cf32eef0
+     - 67997778
+     - 33ccbbbc
+   * - bd8c7e90
+     - 5ec63f48
+     - 2f631fa4
+     - 17b18fd2
+     - 0bd8c7e9
+     - 871a588c
+     - 438d2c46
+     - 21c69623
+   * - ad045557
+     - d47411d3
+     - e8cc3391
+     - f69022b0
+     - 7b481158
+     - 3da408ac
+     - 1ed20456
+     - 0f69022b
+   * - 790606ff
+     - be753807
+     - ddcca77b
+     - ec1068c5
+     - f4fe0f1a
+     - 7a7f078d
+     - bfc9b8be
+     - 5fe4dc5f
+
+.. list-table:: Destination keying
+   :widths: 12 12 12 12 12 12 12 12
+
+   * - 8473058e
+     - 423982c7
+     - a3eafa1b
+     - d3034675
+     - eb779842
+     - 75bbcc21
+     - b82bdd68
+     - 5c15eeb4
+   * - 9957c0a6
+     - 4cabe053
+     - a4a3cb51
+     - d0a7ded0
+     - 6853ef68
+     - 3429f7b4
+     - 1a14fbda
+     - 0d0a7ded
+   * - de6b9d0b
+     - edc3f5fd
+     - f417c186
+     - 7a0be0c3
+     - bff3cb19
+     - dd0fdef4
+     - 6e87ef7a
+     - 3743f7bd
+   * - 8542ba6d
+     - c057664e
+     - 602bb327
+     - b2e3e2eb
+     - db87ca0d
+     - ef35de7e
+     - 779aef3f
+     - b93b4ce7
+   * - b13145f8
+     - 5898a2fc
+     - 2c4c517e
+     - 162628bf
+     - 89e52f27
+     - c604aceb
+     - e1f46d0d
+     - f20c0dfe
+   * - 2a03aaa3
+     - 97f7ee29
+     - c90dcc6c
+     - 6486e636
+     - 3243731b
+     - 9bd782f5
+     - cf1dfa02
+     - 678efd01
+
+Each output bit XORs 18 to 36 difference bits, a tree of six XOR2 levels, and the XOR with
+``D_in`` makes seven. The model prints these columns with ``python3 -m model.correction``.
+
+The reference model checks on random flows, for both keyings, that ``D_back`` of a packet after NAT
+equals ``D_in`` of the same packet before NAT.
+
+
+Sampling
+========
+
+A packet is sampled when it has no parse error, CONTROL.match_en is 1, and
+``SAMPLE_LO <= D_back <= SAMPLE_HI`` (unsigned). This one decision enables the lookup and the
+insertion in both digest tables.
+
+The range is tested on ``D_back`` and not on ``D_in``. The range is the same at every tap, and
+``D_back`` of a translated copy equals ``D_in`` of its original, so both copies fall on the same
+side of the range. Had we sampled on ``D_in``, a pre-NAT copy inside the range would have a post-NAT
+copy whose ``D_in`` is almost always outside it, and the pair would be lost.
+
+
+Translation table
+=================
+
+The translation table holds NAT44 mappings written by the host. It applies only to packets with an
+IPv4 inner header and no parse error, and only while CONTROL.nat_en is 1.
+
+The keyed field is chosen from the key before the set index is registered:
+
+1. Source keying when ``(src & POOL_MASK) == (POOL_PREFIX & POOL_MASK)``. The address is the
+   source address, the port the source port.
+2. Otherwise destination keying when the same holds for the destination.
+3. Otherwise there is no lookup.
+
+Source keying finds outbound packets after source NAT and answers from a server behind destination
+NAT. Destination keying finds replies to source-NAT flows and requests to a destination-NAT server.
+One entry serves both directions of a flow, and each packet makes one read.
+
+The set index is ``a[31:24] ^ a[23:16] ^ a[15:8] ^ a[7:0] ^ p[15:8] ^ p[7:0] ^ proto`` over the
+keyed address *a*, port *p* and the protocol. The table has 256 sets of 4 ways, one 256x128 macro
+per way.
+
+.. list-table:: Translation entry
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 127
+     - Valid
+   * - 126:104
+     - Spare, written 0
+   * - 103:96
+     - Protocol
+   * - 95:80
+     - Translated port (as seen in the public pool)
+   * - 79:48
+     - Translated address
+   * - 47:16
+     - Original address
+   * - 15:0
+     - Original port
+
+The 80-bit compare field ``entry[127:48]`` is compared with ``{1, 23'b0, proto, port, addr}``.
+The lowest-numbered matching way wins. The packet's own flow reference is ``{set, way}`` (10 bits)
+on a hit and 0 otherwise; bit 11 of the record tells the two apart. NAT_HITS counts every hit,
+sampled or not. Packets without ports (ICMP, fragments) look up with port 0.
+
+A core reset leaves the translation table as it is, because its entries belong to the host. The
+host clears it by command after power-up, before it sets nat_en.
+
+
+Digest tables and records
+=========================
+
+The inner table is indexed by ``D_in``, the translated table by ``D_back``. Each has 256 sets of 2
+ways, one 256x64 macro per way. The set index is ``digest[7:0]`` and the tag ``digest[24:8]``.
+
+.. list-table:: Digest entry
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 63
+     - Valid
+   * - 62:46
+     - Tag
+   * - 45:42
+     - Tap
+   * - 41:10
+     - Timestamp
+   * - 9:0
+     - Flow reference of the packet that wrote it
+
+A table hits when a valid way has an equal tag and a tap other than the packet's own. The lowest
+way wins. A sampled packet is looked up in both tables and then inserted in both, each at its own
+index, as ``{1, tag, own tap, own timestamp, own flow reference}``. The insert goes to the first
+invalid way, else to the way with the older timestamp. Way 0 is older when ``(ts0 - ts1) mod 2^32
+>= 2^31``, so the comparison works across the timestamp wrap, and a tie replaces way 0.
+
+A sampled packet goes into both tables because a packet seen before NAT must be found later by its
+translated copy, whose ``D_back`` indexes the translated table. A packet that meets no NAT has
+``D_back = D_in`` and hits the same partner in both tables.
+
+One record is emitted when either table hits. A second record follows only when both tables hit and
+the partners differ in (tap, timestamp). With both tables naming the same partner, the record takes
+the partner's flow reference from the translated table's entry.
+
+.. list-table:: Match record
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 127:96
+     - Own timestamp
+   * - 95:64
+     - Partner timestamp
+   * - 63:32
+     - Own ``D_back``
+   * - 31:22
+     - Partner flow reference
+   * - 21:18
+     - Own tap
+   * - 17:14
+     - Partner tap
+   * - 13
+     - Inner hit (the partner was found in the inner table)
+   * - 12
+     - Translated hit (the partner was found in the translated table)
+   * - 11
+     - Own translation hit
+   * - 10
+     - Second record of a pair
+   * - 9:0
+     - Own flow reference
+
+.. list-table:: Records per sampled packet
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Hits
+     - Records
+   * - Neither table
+     - None
+   * - Inner only
+     - One, bits 13:12 = 10
+   * - Translated only
+     - One, bits 13:12 = 01
+   * - Both, same partner
+     - One, bits 13:12 = 11
+   * - Both, different partners
+     - Two. First the translated table's partner (13:12 = 01, bit 10 = 0), then the inner table's
+       (13:12 = 10, bit 10 = 1)
+
+Records enter a 16-entry FIFO in packet order and leave on ``m_axis``, one beat each with ``tlast``
+set. The 16 entries include the record shown on ``m_axis``. A record that finds 16 records held is
+dropped and counted in RECORDS_DROPPED, unless one leaves on ``m_axis`` at the same edge. Of two
+records from one packet with one free entry, the first is kept and the second dropped.
+
+
+Pipeline and slot schedule
+==========================
+
+The core runs in slots of three cycles. A slot phase counter ``phase`` (0, 1, 2) is cleared by the
+core reset and runs freely after it. A slot start is an edge at which ``phase`` goes from 2 to 0.
+
+A packet that has taken its third beat waits in a holding register and enters the pipeline at the
+next slot start. The next packet's third beat can land on that same edge, so the holding register
+is loaded and emptied at one edge. From the slot start the pipeline has a fixed latency, never
+stalls, and every table access of a packet falls on a fixed phase. The front end (ingress, parser,
+aligner, normalizer) delivers the key ``FRONT_LATENCY`` edges after the slot start, a constant
+given in the RTL package. The latency from the slot start to the record's FIFO entry is at most 40
+core cycles.
+
+Edge 0 is the edge at which the translation set index is registered. The translation read, its
+way compare and the digest-table hit form a dependent chain of seven cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - 0
+     - Keyed field chosen, translation set index registered
+   * - 1
+     - Four translation macros read
+   * - 2
+     - 80-bit compare in each way, way select, hit and original fields registered
+   * - 3
+     - ``D_back`` registered (correction XOR tree)
+   * - 4
+     - Sample range compare (between edges 3 and 4), both digest-table set indexes registered
+   * - 5
+     - Both ways of both digest tables read
+   * - 6
+     - Tag and tap compare registered, insert way chosen
+   * - 7
+     - Hits registered, records built, inserts written (the macros capture the write at edge 7)
+
+The next packet reads the digest tables at its own edge 5, which is edge 8 of this packet, after
+the write at edge 7, so no bypass is needed. Reads, writes and host accesses of a digest table fall
+on three different phases (edges 5, 7 and 6). The translation table has one read per slot, at the
+phase of edge 1, and gives the other two phases to host commands. Assertions in the RTL check the
+seven cycles and at most one access per macro per cycle.
+
+The inner table runs in step with the translated one, with its index held from the digest stage, so
+that both hits are known at edge 7.
+
+
+Configuration and host commands
+===============================
+
+The registers live in the ``hclk`` domain. The configuration (CONTROL, SAMPLE_LO, SAMPLE_HI,
+POOL_PREFIX, POOL_MASK, 130 bits) reaches the core by a request and acknowledge handshake, all bits
+at one core edge. A transfer starts after every configuration write, after the hclk reset ends,
+and whenever the hclk side sees ``core_ready`` rise. STATUS.cfg_pending is 1 while a write has not
+yet reached the core.
+
+We settled that the core's copy of the configuration is loaded only by a transfer and is not
+changed by the core reset. A core reset alone then leaves the configuration in force, and the
+transfer at ``core_ready`` only repeats it. At power-up the core's copy is undefined until the
+first transfer, so ``hresetn`` must be released no later than ``rst_n``. The transfer that follows
+the hclk reset then lands within the digest-table clear, long before the first packet is accepted.
+
+A configuration change reaches packets at a slot boundary of its own. A packet in flight during the
+change can use the old values for translation (edge 0) and the new ones for sampling (edge 4).
+
+Host table commands (read, write, clear) are carried to the core with their data and executed at
+the host phases of the table. They are refused (result 1) while the core is in reset or clearing.
+The interface document gives their codes, results and timing.
+
+
+Clocking
+========
+
+``pim_clock_mux`` joins three legs in one AO222x2 cell:
+
+  ``core_clk = g_hi & ~test_mode  |  g_lo & ~test_mode  |  scan_clk & test_mode``
+
+``g_hi`` and ``g_lo`` are ICGx4 outputs, and ``~test_mode`` comes from one inverter. ``test_mode``
+is static in every mode, so the join is glitch-free, and a functional clock that the tester leaves
+high during shift cannot block ``scan_clk``. The ICGs' test enables are tied to 0. The ``hclk``
+tree has its own join, ``hclk_core = AO22x2(hclk, ~test_mode, scan_clk, test_mode)``.
+
+Each functional leg works on the falling edge of its own clock:
+
+- ``clk_sel`` enters through a two-flop falling-edge synchronizer.
+- The gate enable is a falling-edge register, so the ICG's enable changes only while its clock is
+  low.
+- One ownership token passes between the legs by a four-phase handshake (give and take). Both
+  signals cross through two-flop falling-edge synchronizers.
+- A leg enables its gate only while it holds the token and is wanted. It offers the token only
+  after its gate enable has been low for one falling edge.
+
+The two gates are therefore never on together, and a gate turns on or off only while its clock is
+low. No core clock pulse is shorter than the high phase of the faster clock (500 ps). A reversal of
+``clk_sel`` during a switch completes the switch first and then starts the reverse one. During a
+switch the core clock stays low from the last pulse of the old clock to the first pulse of the new
+one:
+
+.. list-table:: Pause during a switch
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - clk_hi to clk_lo
+     - clk_lo to clk_hi
+   * - Old gate off, then low for one falling edge
+     - 2 x 1.0 ns
+     - 2 x 1.6 ns
+   * - Give through the new leg's synchronizer (up to 3 falling edges)
+     - 3 x 1.6 ns
+     - 3 x 1.0 ns
+   * - New gate on at its next falling edge
+     - 1 x 1.6 ns
+     - 1 x 1.0 ns
+   * - Pause, at most
+     - 8.4 ns
+     - 7.2 ns
+
+The pause is about two cycles of each clock, and both source clocks must run while a switch is
+pending. The forwarded clocks ``s_axis_aclk`` and ``m_axis_aclk`` are the mux output, so the
+neighbours pause with the core and see exactly its edges. No generated clock is defined at the mux
+output. Each rate mode selects its clock by case analysis on the mux's gating cells.
+
+The insertion budget from ``clk_hi`` or ``clk_lo`` to the register clock pins is 350 ps, of which we
+plan 55 ps for the port driver and trunk, 75 ps for the mux (ICGx4 and AO222x2) and 220 ps for the
+tree. One tree is built from the AO222 output and serves both rate modes. The mux and tree cells
+are SLVT and count in the SLVT share of at most 25%. Clock wires run on M5 to M7.
+
+
+Resets
+======
+
+Functional registers have a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+The flops of the clock mux and of the reset synchronizers are the only exceptions, and they carry no
+asynchronous reset either.
+
+Core reset
+----------
+
+``rst_n`` reaches the mux legs only through a two-flop falling-edge synchronizer in each leg. While
+the synchronized reset is active, both legs behave as if ``clk_sel`` were 0. The token moves to the
+``clk_hi`` leg by the normal handshake, so the core clock keeps running on ``clk_hi`` during the
+reset, with no short pulse. The leg reset also makes the token consistent after power-up: the
+``clk_lo`` leg clears its token and enable, and the ``clk_hi`` leg takes the token only after it has
+seen the ``clk_lo`` leg's enable low through its synchronizer.
+
+The core reset is ``rst_n`` through a three-flop synchronizer on the core clock, with synchronous
+assertion and release. It asserts three core edges after ``rst_n`` falls and releases three core
+edges after ``rst_n`` rises. Every core register sees the reset change at one clean edge, and the
+macros' chip enables come from registers that the reset clears. A core reset during a host write
+to the translation table therefore either lets the write complete or stops it before the macro's
+edge, never halfway. After the release the core clears both digest tables, one set per slot for
+256 slots, and then raises ``core_ready`` and ``s_axis_tready``. With ``clk_sel`` = 1 the clock then
+switches back to ``clk_lo``.
+
+``s_axis_tready`` and ``m_axis_tvalid`` are forced to 0 by the synchronized core reset, and
+``s_axis_tready`` also during the clear, so no port accepts or offers a transfer while the logic
+behind it is in reset.
+
+The minimum length of ``rst_n`` follows from the worst case, a core on ``clk_lo`` with a switch
+from ``clk_hi`` to ``clk_lo`` just begun:
+
+.. list-table:: rst_n, worst case
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - clk_hi cycles
+     - clk_lo cycles
+     - ns
+   * - ``rst_n`` through the ``clk_lo`` leg's synchronizer
+     -
+     - 3
+     - 4.8
+   * - The switch in progress completes
+     - 2
+     - 4
+     - 8.4
+   * - Give and take return to 0 through both synchronizers
+     - 3
+     - 3
+     - 7.8
+   * - Switch back to ``clk_hi``
+     - 4
+     - 2
+     - 7.2
+   * - Core reset synchronizer asserts
+     - 3
+     -
+     - 3.0
+   * - Three clocked core reset cycles
+     - 3
+     -
+     - 3.0
+   * - Total
+     - 15
+     - 12
+     - 34.2
+
+34.2 ns is 21.4 cycles of ``clk_lo``. Each of the six synchronizer crossings in the sequence can
+take one more cycle when a flop resolves late, which gives about 30 cycles. We require ``rst_n`` low
+for at least **64 cycles of** ``clk_lo`` (102.4 ns) with both source clocks running, twice that
+figure.
+
+hclk reset
+----------
+
+``hresetn`` enters a two-flop synchronizer in the ``hclk`` domain, with synchronous assertion and
+release. The internal reset asserts within three ``hclk`` edges of ``hresetn`` falling, and every
+``hclk`` register needs one clocked edge under reset, so ``hresetn`` must be low for at least
+**4 hclk cycles**.
+
+The AHB address phase register samples ``hsel & htrans[1] & hready`` at every edge and has no
+reset, because AMBA requires IDLE during reset. The first access after ``hresetn`` rises is
+therefore recorded, and ``hreadyout`` stays low until the internal reset ends. The transfer then
+completes normally.
+
+Reset of one domain alone
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Pipeline, holding register, record FIFO, counters and snapshot bank cleared. Records in the
+       FIFO are lost. Digest tables cleared after the release. Translation table and the core's
+       configuration kept. Registers keep their values. A command in flight completes with result
+       1 whether or not its access was made, and a retry repeats it with the same outcome. The
+       ingress drops the packet it was taking and waits for the next ``tlast``.
+   * - ``hresetn`` alone
+     - Registers return to their reset values, and the configuration transfer that follows puts
+       those values into the core within 32 ``hclk`` cycles of the internal reset ending. Traffic
+       continues meanwhile with the old configuration. A command in flight may or may not be made
+       and its result is lost. Tables and counters are kept.
+   * - Both
+     - As both rows. At power-up ``hresetn`` must rise no later than ``rst_n``.
+
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Crossing
+     - Direction
+     - Method
+   * - Configuration, 130 bits
+     - hclk to core
+     - Request and acknowledge, data held in ``hclk`` registers while the request is up
+   * - Table command {op, table, set, way, data}
+     - hclk to core
+     - Four-phase handshake, two-flop synchronizers
+   * - Command response {result, data}
+     - core to hclk
+     - Same handshake, data held until the request falls
+   * - Counter snapshot
+     - hclk to core, back
+     - Request, the core copies every counter into a held bank at one edge and acknowledges
+   * - ``core_ready``, ``clk_lo_active``
+     - core to hclk
+     - Two-flop synchronizers
+   * - ``clk_sel``, ``rst_n``
+     - into each mux leg
+     - Two-flop falling-edge synchronizers
+   * - Token give and take
+     - between the legs
+     - Two-flop falling-edge synchronizers
+
+Every crossing is bounded in the SDC of each mode by ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``, never by clock groups. The core is on ``clk_hi`` in ``full`` and on
+``clk_lo`` in ``reduced``, so each mode bounds the ``hclk`` crossings against its own core clock.
+
+
+Scan and clock gating
+=====================
+
+Every functional register is a scan flop. The flops are swapped after the floorplan and stitched
+by location after the first global placement into 16 chains of at most 1,000 flops. No chain mixes
+the core and ``hclk`` domains. The flops of ``pim_clock_mux`` and of the reset synchronizers make
+the clocks and resets, so they stay off the chains, and the scan script lists them.
+
+In ``shift``, ``test_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks both trees through the
+AO222 and AO22 joins. The functional legs are forced off by ``test_mode``, whatever the source
+clocks do. Clock gates are ICG cells behind ``pim_clock_gate``, with the test enable driven by
+``scan_en``, except the two ICGs of the mux, whose test enables are tied to 0. Packet registers,
+pipeline stages, FIFO entries and configuration registers are gated by their enables.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 10 40
+
+   * - Table
+     - Macro
+     - Count
+     - Organization
+   * - Translation
+     - ``fakeram_256x128``
+     - 4
+     - 256 sets x 4 ways, one macro per way
+   * - Inner digest
+     - ``fakeram_256x64``
+     - 2
+     - 256 sets x 2 ways
+   * - Translated digest
+     - ``fakeram_256x64``
+     - 2
+     - 256 sets x 2 ways
+
+Each macro sits behind a wrapper (``pim_sram_256x128``, ``pim_sram_256x64``). The macros are
+single-port. Read data is valid only in the cycle after the edge that took the address with the
+chip enable set.
+
+The kit's simulation models write by OR (``mem <= wd_in | mem``), so a clear would leave old bits
+set and an overwrite would merge tags. Simulation therefore uses our own model of each macro, with
+the same ports and read timing, X on the read data while ``ce_in`` is low, and a plain overwrite.
+
+The kit gives these macros a typical view only. We derate them by 10%, and every figure below that
+depends on their timing or power is marked as an estimate.
+
+
+Timing budget
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - full
+     - reduced
+     - shift
+   * - Core period
+     - 1.0 ns
+     - 1.6 ns
+     - 10 ns (``scan_clk``)
+   * - Setup uncertainty (3%)
+     - 30 ps
+     - 48 ps
+     - 300 ps
+   * - Hold uncertainty
+     - 10 ps
+     - 10 ps
+     - 10 ps
+   * - ``s_axis`` input and ``s_axis_tready`` output delay (40%)
+     - 400 ps
+     - 640 ps
+     -
+   * - ``m_axis`` output and ``m_axis_tready`` input delay (50%)
+     - 500 ps
+     - 800 ps
+     -
+   * - AHB-Lite input and output delay
+     - 2.0 ns
+     - 2.0 ns
+     -
+   * - Scan port delay
+     -
+     -
+     - 30% of ``scan_clk``
+
+Derates are 5% early and late on cells and nets, and 10% on the SRAMs. Ports have a BUFx4 driver and
+a 5 fF load. Port budgets count from the mean clock arrival at our registers. Ingress inputs are
+registered within about 20 um of their pins, and match outputs leave from registers by the notch
+edges.
+
+Stage budget
+------------
+
+A register-to-register stage at SS in ``full`` leaves this much for nominal logic and wire:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Item (ps)
+     - RVT flops
+     - LVT flops
+     - from SRAM
+   * - Period
+     - 1000
+     - 1000
+     - 1000
+   * - Setup uncertainty
+     - -30
+     - -30
+     - -30
+   * - Skew (the whole limit, because a path may join any two leaves)
+     - -80
+     - -80
+     - -80
+   * - 5% derate on about 100 ps of unshared clock path, each side
+     - -10
+     - -10
+     - -10
+   * - Clock to output (SDFHx1 at 20 ps clock slew and 6 fF; SRAM 218 ps + 10%)
+     - -118
+     - -90
+     - -240 (estimate)
+   * - Setup of the capturing scan flop
+     - -60
+     - -46
+     - -60
+   * - Left for derated logic and wire
+     - 702
+     - 744
+     - 580
+   * - Nominal logic and wire (divided by 1.05)
+     - **669**
+     - **709**
+     - **552** (estimate)
+
+The aligner and parser stage counts are derived against these figures. The range compare was moved
+ahead of edge 4 because the ``D_back`` stage with the compare did not fit. Before routing starts,
+placed timing at SS must be within 5% of the period, with scan flops, clock gates, derates and
+uncertainty in.
+
+
+Floorplan
+=========
+
+The die and core are an L: a square bounding box of about 206 um with a notch of about 103 by
+103 um in the northeast quarter, where the flow-export block sits.
+
+Area
+----
+
+Standard cells take about 8,000 um2 (50,000 placed cells at an average of 0.16 um2), and the
+macros 8,427 um2 (four of 16.72 x 84.0 um and four of 16.72 x 42.0 um). At the starting
+utilization of 52% over the L, the core needs 16,427 / 0.52 = 31,590 um2. The L is three quarters
+of its bounding box, so the box needs 42,120 um2, 205.2 um on a side. We round up to 206 um, which
+gives an L of about 31,800 um2 (51.6% utilization) and a notch of 103 by 103 um. Utilization counts
+cells and macros over the L and is measured by our own script, because the sign-off figure counts
+the bounding box.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Edge
+     - Pins
+     - Content and layers
+   * - West, southern half
+     - 552
+     - ``s_axis_tdata[0]`` at the south end rising northward, then ``s_axis_tuser``,
+       ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``s_axis_aclk``. Alternating M4 and
+       M6.
+   * - West, northern half
+     - 0
+     - The translation macros fill that arm.
+   * - Notch edges
+     - 132
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_aclk``.
+       M4 and M6 on the vertical edge, M5 and M7 on the horizontal one.
+   * - South
+     - 127
+     - AHB-Lite, ``clk_hi``, ``clk_lo``, ``clk_sel``, ``rst_n``, scan. M5 and M7.
+
+The 552 ingress pins share about 103 um, one pin per 0.187 um, so each of M4 and M6 carries a pin
+every 0.373 um. That is 7.8 M4 tracks (48 nm pitch) or 5.8 M6 tracks (64 nm pitch) per pin, enough
+for the pins and their escapes.
+
+Placement
+---------
+
+Data flows from the west edge toward the inner corner of the L.
+
+- The ingress registers form a band along the southern half of the west edge in the pins' bit
+  order, with the packet registers behind them.
+- The parser and aligner take the rest of the southwest quarter. The aligner's shift is
+  wire-bound (about 1,000 vertical wires cross each horizontal cut), so its stages are placed as
+  columns that keep each byte lane short.
+- The normalizer, digest and translation key selection sit near the inner corner.
+- The northwest quarter holds only the four translation macros and their compare logic. They
+  stand as two back-to-back pairs with their pins facing a shared channel of at least 10 um, which
+  holds the compare. Two pairs take 2 x (2 x 16.72 + 10) = 86.9 um of the 103 um width, and 84 um
+  of the height.
+- The four digest-table macros stand in the southeast quarter near the inner corner, as two pairs
+  facing a channel.
+- The match logic and record FIFO sit at the inner corner, next to the ``m_axis`` pins on the notch
+  edges.
+- The registers and the clock muxes sit by the south edge, with the clock pins under the centre of
+  the core's registers.
+
+Macros use orientations R0 and MY only, keep halos for hold buffers on their pin side, and stay
+clear of the pin spans. Signal routing uses M1 to M7.
+
+
+Power grid
+==========
+
+VDD and VSS run as M1 and M2 rails on the rows, M5 and M6 straps, and M7 straps that are the
+block's supply pins, where the appliance's grid lands from above. Macro grids join the macros' M4
+supply pins to the M5 straps that cross them. Sign-off feeds each net over its block pins on their
+highest layer, so the M7 straps are fed along their whole length and the drop builds up below them.
+
+The limit is a static drop of 3% per rail, 21 mV of the 0.7 V typical supply at which the power
+is computed. Sign-off takes 3.0 mW per 256x128 macro and 1.8 mW per 256x64 macro. The densest
+current is over a 256x128 macro, 4.3 mA on 1,404 um2, about 3.1 uA/um2, and we size every strap for
+that density. The logic averages about 1.8 uA/um2 for an estimated 30 mW (an estimate until the
+workload's activity is in).
+
+.. list-table:: Static drop per rail at 3.1 uA/um2 (estimate)
+   :header-rows: 1
+   :widths: 52 30 18
+
+   * - Segment
+     - Sizing
+     - Drop (mV)
+   * - M6 strap between M7 straps
+     - 0.288 um wide, 10.8 um pitch, M7 every 21.6 um
+     - 2.6
+   * - M5 strap between M6 straps
+     - 0.12 um wide, 10.8 um pitch
+     - 1.9
+   * - M1 and M2 rails between M5 straps
+     - 0.018 um each, in parallel
+     - 0.7
+   * - Via arrays M7 to M6 and M6 to M5
+     - at least 4 and 2 cuts per crossing
+     - 3.6
+   * - Via stack M5 to M2 at each rail
+     - one cut per level
+     - 0.8
+   * - Total
+     -
+     - 9.6
+
+A segment fed at both ends carries a drop of ``i r L^2 / 8``, with *i* the current per um that the
+strap collects, *r* its resistance per um from the kit's sheet resistance, and *L* the distance
+between feeds. The total is about 1.4% of the supply, half the limit. We keep that margin for
+clusters of flops and for the macro pins, which draw their current at one edge of the macro.
+
+
+Review cases
+============
+
+Six hazards raised against an earlier version of the design have their rules above:
+
+1. An asynchronous ``rst_n`` could put a short pulse on the core clock. ``rst_n`` now reaches the
+   legs only through synchronizers and moves the token by the normal handshake (Resets, Core
+   reset).
+2. The sampling digest is ``D_back`` (Sampling).
+3. A core reset during a host write cannot corrupt the translation table, because the core reset
+   asserts synchronously and the chip enables come from registers it clears (Resets, Core reset).
+4. The functional legs are forced off in shift by ``test_mode`` at the AO222 join (Clocking).
+5. The first AHB access after ``hresetn`` is recorded, and ``hreadyout`` stays low until the
+   internal reset ends (Resets, hclk reset).
+6. Key bytes beyond the UDP payload are zero (Window and key).
+
+
+Verification
+============
+
+The reference model in ``model/`` is plain Python 3.11 with the standard library only. It is a
+transaction model of the core that takes packets in order, without cycle timing:
+
+- ``model/packets.py`` builds frames: Ethernet with 0 to 2 VLAN tags, MPLS, IPv4 and IPv6 outer
+  headers, VXLAN, GENEVE with options and either payload kind, GRE with every C, K and S
+  combination, inner Ethernet with VLAN tags, inner IPv4 and IPv6 with TCP, UDP or other payloads,
+  and NAT44 rewriting that leaves the checksums as they are.
+- ``model/parser.py`` holds the parser, window and key, ``model/crc.py`` the CRC.
+- ``model/matcher.py`` holds the translation and digest tables, records, the record FIFO and
+  counters, the ingress framing and the registers with their table commands.
+- ``python3 -m model.selftest`` checks the CRC's check value and linearity, equal keys across
+  every encapsulation, and that ``D_back`` after NAT equals ``D_in`` before NAT for both keyings. It
+  exits with 1 on any failure. With ``--crc-init 0xffffffff`` it fails, as an affine CRC must.
+
+Vectors
+-------
+
+``python3 model/gen_vectors.py --out tests/cases`` writes every case, and the generated files say
+so in their first line. ``--max-inner-offset N`` (even, 96 to 144, default 128) matches a
+different RTL parameter. The malformed case then places its deepest packets at N and N + 2, and
+encapsulations deeper than N in the encaps case are expected as parse errors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - File
+     - Lines (hex without 0x, lower case; lines that start with ``#`` are comments)
+   * - NAME.cfg
+     - Host actions before traffic. ``W addr data`` writes a word. ``C addr data`` writes CMD,
+       then CMD_STATUS is polled until busy is 0, and result 0 is expected. ``R addr data`` reads
+       and expects the value. The second line is ``# tready: MODE``.
+   * - NAME.beats
+     - ``idle tlast tuser tdata`` per beat: idle cycles before the beat, ``tlast``, 9 digits of
+       ``tuser``, 128 digits of ``tdata`` with bit 511 first. The first beat is the flush beat.
+       ``tuser`` of beats 2 and 3 is random and must be ignored.
+   * - NAME.rec
+     - Expected records in order, 32 digits, bit 127 first.
+   * - NAME.cnt
+     - ``addr value`` for the counters 0x080 to 0x098 after a snapshot.
+   * - NAME.post
+     - Host actions after the traffic, as in NAME.cfg (overwrite case only).
+
+A testbench runs a case in this order:
+
+1. ``clk_sel`` = 0. Both resets, then poll STATUS until ``core_ready`` is 1.
+2. Apply NAME.cfg, then poll STATUS until ``cfg_pending`` is 0.
+3. Drive NAME.beats with the normal handshake, and set ``m_axis_tready`` by the mode: ``high``
+   holds it at 1, ``random`` allows any pattern (the case has at most 16 records), and ``hold N``
+   holds it at 0 from reset until N core cycles after the last beat has been taken, then 1.
+4. Compare each record in order. When all have arrived and at least 256 core cycles have passed
+   since the last beat, write SNAPSHOT, wait 16 ``hclk`` cycles and compare the counters.
+5. Apply NAME.post if it exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Case
+     - Content
+   * - workload
+     - 2,000 packets at line rate (idle 0) over taps 0 (inside), 1 (outside, after NAT) and 2
+       (overlay), mixed encapsulations, NAT in both directions, sample range 0x30000000 to
+       0xAFFFFFFF, with stray and malformed packets.
+   * - encaps
+     - Every encapsulation paired with a native copy at another tap: one record per pair, with
+       both table bits set. Also reads the reset values of the registers.
+   * - nat
+     - Source NAT, reply direction and destination NAT pairs in both orders, ICMP, plain pairs
+       (one record each), a packet whose tables name different partners (two records), and a pool
+       address without an entry.
+   * - sampling
+     - Range 0x50000000 to 0x5FFFFFFF. NAT pairs whose pre-NAT copy is in range and whose post-NAT
+       ``D_in`` is not must pair. Pairs out of range give nothing.
+   * - ipv6flow
+     - One IPv6 UDP flow and runs of IPv6 and IPv4 TCP pure acknowledgments, each copy pairing with
+       its own original.
+   * - shortudp
+     - UDP payloads of 0 to 7 bytes, native copies padded with zeros, tunnel copies followed by
+       other bytes, and a UDP length below 8.
+   * - malformed
+     - Inner header at ``MAX_INNER_OFFSET`` and 2 bytes beyond, GENEVE options past 255 bytes,
+       IHL below 5 and above 12, five MPLS labels, no S bit, GRE version 1, wrong version nibbles,
+       unsupported types and three VLAN tags. Each bad packet carries the inner packet of a native
+       copy sent just before, so a missed error shows as an extra record.
+   * - misframed
+     - Packets with ``tlast`` on beat 1, 2, 4 and 5 between good pairs.
+   * - overflow
+     - ``m_axis_tready`` held low: 16 records kept, the packet that brings records 16 and 17 keeps
+       its first, and 7 are dropped.
+   * - overwrite
+     - Translation entries written, overwritten, cleared and read back. Digest-table entries
+       replaced by the insertion rule (older way, timestamp wrap, tie) and read back after the
+       traffic.
