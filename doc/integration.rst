@@ -105,8 +105,8 @@ Clocks
 - ``clk_hi`` (1.0 GHz) and ``clk_lo`` (625 MHz) are asynchronous to each other and to ``hclk``
   (250 MHz). ``scan_clk`` (100 MHz) is used only with ``test_mode`` at 1.
 - ``clk_sel`` is asynchronous. A change starts a switch that pauses the core clock, and so both
-  forwarded clocks, for about two cycles of each clock (at most 8.4 ns). No pulse is shorter than
-  500 ps.
+  forwarded clocks, for up to 9.8 ns. A change that comes before the previous switch has settled
+  can make the pause up to about 40 ns. No pulse is shorter than 500 ps.
 - Both ``clk_hi`` and ``clk_lo`` must run while a switch is pending and while ``rst_n`` is low. A
   switch never completes if the clock it goes to has stopped, and the core clock stays low.
 - A ``clk_sel`` change during a switch takes effect after that switch completes.
@@ -117,20 +117,21 @@ Reset sequencing
 ================
 
 - ``rst_n`` must be low for at least 64 cycles of ``clk_lo`` (102.4 ns) with both source clocks
-  running. ``hresetn`` must be low for at least 4 ``hclk`` cycles.
+  running, and ``hresetn`` for at least 16 ``hclk`` cycles. This holds for every low pulse, and a
+  glitch on either reset is not supported.
 - At power-up ``hresetn`` must rise no later than ``rst_n``, so that the configuration reaches the
   core before the first packet is accepted.
 - While ``rst_n`` is low the core clock keeps running on ``clk_hi``, whatever ``clk_sel`` says,
   and the forwarded clocks keep toggling. The neighbours see ``s_axis_tready`` and
   ``m_axis_tvalid`` at 0 from three core edges after ``rst_n`` falls.
 - After ``rst_n`` rises the core clears its digest tables for 256 slots (768 core cycles) and keeps
-  ``s_axis_tready`` at 0 meanwhile. With ``clk_sel`` at 1 the clock switches back to ``clk_lo``
-  after the release, with one pause.
+  ``s_axis_tready`` at 0 meanwhile. With ``clk_sel`` at 1 the clock switches back to ``clk_lo`` as
+  soon as the mux sees ``rst_n`` high, with one pause.
 - After the clear, the ingress discards beats up to and including the first ``tlast``. A capture
   block that starts at a packet boundary loses that one packet. It may send a single beat with
   ``tlast`` instead.
 - A reset of one domain alone is allowed at any time. ``rst_n`` alone keeps the translation table
   and the configuration. ``hresetn`` alone returns the configuration to its reset values, which
-  disables translation.
+  disables translation, and the counter registers read 0 until the next snapshot.
 - The host must clear the translation table by command after power-up and before it enables
   translation.

@@ -173,13 +173,14 @@ A record is transferred at a core edge with ``m_axis_tvalid`` and ``m_axis_tread
 until the transfer, except that a core reset withdraws them.
 
 Records wait in a 16-entry FIFO, counting the one shown on the port. A record that finds 16 held
-is dropped and counted in RECORDS_DROPPED. A transfer on ``m_axis`` at the same edge frees an
-entry for it. When a packet brings two records and one entry is free, the first is kept and the
+is dropped and counted in RECORDS_DROPPED, even when a transfer on ``m_axis`` frees an entry at the
+same edge. When a packet brings two records and one entry is free, the first is kept and the
 second dropped. RECORDS counts the records that entered the FIFO.
 
 Records leave in packet order, and the two records of one packet leave in the order given in the
-specification (translated partner first). The latency from the packet's third beat to its record
-is fixed for each packet and at most 45 core cycles with ``m_axis_tready`` at 1.
+specification (translated partner first). With the FIFO empty, ``m_axis_tvalid`` rises with a
+packet's first record 14 to 16 core edges after the edge that took its third beat (13 edges after
+the slot start that took the packet), and a second record follows one edge later.
 
 
 AHB-Lite slave
@@ -187,11 +188,14 @@ AHB-Lite slave
 
 The slave decodes ``haddr[11:2]``, ignores ``haddr[1:0]``, and supports only word transfers
 (``hsize`` = 2). NONSEQ and SEQ transfers are performed alike, and IDLE and BUSY transfers get an
-OKAY response with no action. Every transfer completes with no wait states, with two exceptions:
+OKAY response with no action. Every transfer completes with no wait states, with three exceptions:
 
 - A transfer with ``hsize`` other than 2 gets the two-cycle ERROR response and has no effect.
 - The first transfer after ``hresetn`` rises is recorded, and ``hreadyout`` stays low until the
   internal reset ends (at most three ``hclk`` cycles). The transfer is then performed.
+- A read of a counter (0x080 to 0x098) waits while a snapshot is pending or in flight, so it
+  returns the new copy. A snapshot takes at most 16 ``hclk`` cycles with the core clock running,
+  and a clock switch adds its pause.
 
 Reads of unmapped addresses return 0 with OKAY. Writes to read-only or unmapped addresses are
 ignored with OKAY.
@@ -248,7 +252,7 @@ Registers
      - CMD
      - RW
      - 0
-     - A write starts a table command. Reads back the command last started
+     - A write starts a table command. Reads back the fields of the last write
    * - 0x024
      - CMD_STATUS
      - RO
@@ -286,9 +290,10 @@ Registers
      - The core clock runs on ``clk_lo``. Changes within three ``hclk`` cycles of the switch
    * - 2
      - cfg_pending
-     - A configuration write has not yet reached the core. Set from the data phase of the write
+     - A configuration write, or the hclk reset, has not yet reached the core. Set at the end of
+       the write's data phase, cleared when the transfer's handshake is complete
 
-.. list-table:: Counters (32 bits, wrapping, cleared by the core reset)
+.. list-table:: Counters (32 bits, wrapping)
    :header-rows: 1
    :widths: 12 22 66
 
@@ -317,10 +322,10 @@ Registers
      - RECORDS_DROPPED
      - Records dropped because the FIFO was full
 
-The counters read the snapshot bank, which holds the values copied at the last SNAPSHOT and is
-cleared by the core reset. The copy is made at one core edge for all seven counters, so they agree
-with each other. A read made 16 ``hclk`` cycles or more after the SNAPSHOT write returns the new
-copy.
+The counters count in the core and are cleared by the core reset. The registers at 0x080 to
+0x098 hold the values copied at the last SNAPSHOT and are cleared by the hclk reset. The copy is
+made at one core edge for all seven counters, so they agree with each other. A core reset alone
+leaves the registers at the last snapshot, and the next one returns the counts since the reset.
 
 
 Table commands
@@ -362,16 +367,17 @@ Table commands
    * - Write to a digest table, op 3, table 3, clear with table other than 0, way 2 or 3 of a
        digest table
      - Result 2, no action
-   * - CMD written while busy
-     - Ignored, and the command in flight completes with result 2 (its access may have been made)
    * - Any command while the core is in reset or clearing the digest tables
-     - Result 1, no access
+     - Result 1, no access, also for a command that would get result 2
+   * - CMD written while busy
+     - No action. Result 2 at once, kept when the command in flight finishes. That command is
+       still carried out, and a read still loads DATA0..3
 
-CMD_STATUS.busy is 1 from the data phase of the CMD write until the result is in. With the core out
-of reset and its clock running, a read or write is done within 32 ``hclk`` cycles and a clear within
-256 slots plus 32 ``hclk`` cycles. A clock switch adds its pause. The command's fields and data are
-captured at the CMD write, so writes to DATA0..3 during a command do not change it, but a read
-command overwrites DATA0..3 when it completes.
+CMD reads back the fields of every write, also one made while busy. CMD_STATUS.busy is 1 from the
+end of the CMD write's data phase until the result is in and the crossing is idle again. With the
+core out of reset and its clock running, a read or write is done within 32 ``hclk`` cycles and a
+clear within 256 slots plus 32 ``hclk`` cycles. A clock switch adds its pause. The command's fields
+and data are captured at the CMD write, so writes to DATA0..3 during a command do not change it.
 
 The host must clear the translation table after power-up, before it sets CONTROL.nat_en, because
 the macros power up with random contents and the core reset does not clear them.
@@ -381,11 +387,12 @@ Configuration transfer
 ======================
 
 CONTROL, SAMPLE_LO, SAMPLE_HI, POOL_PREFIX and POOL_MASK reach the core together, at one core edge.
-A transfer starts after each write to one of them, after the hclk reset ends, and whenever the
-``hclk`` side sees core_ready rise. STATUS.cfg_pending is 1 from the write until the transfer that
-carries it has been acknowledged. With the core clock running, the core's copy agrees with the
-registers within 32 ``hclk`` cycles of the last write, or of the end of the hclk reset. The core
-reset does not change the core's copy.
+A transfer starts after each write to one of them and after the hclk reset ends. STATUS.cfg_pending
+is 1 from the write until the handshake of the transfer that carries it is complete. The core's
+copy agrees with the registers within 32 ``hclk`` cycles of the last write, or of the end of the
+hclk reset, a clock switch included. The core's copy has no reset, and a transfer is carried out
+also while the core is in reset or clearing, so a core reset alone leaves the configuration in
+force.
 
 
 Where requests meet
@@ -418,16 +425,25 @@ Where requests meet
        or the next
    * - SNAPSHOT written while one is in flight
      - A second copy follows the first, and the bank ends with the later copy
-   * - Counter read while a copy is arriving
-     - Each word is old or new. Reads 16 ``hclk`` cycles after the SNAPSHOT write are new
+   * - Counter read after a SNAPSHOT write
+     - Waits until the copy has arrived, then returns the new value
+   * - SNAPSHOT during the core reset
+     - Acknowledged without a copy. The registers take the bank unchanged, which holds the last
+       snapshot taken outside a core reset (undefined after power-up)
+   * - DATA0..3 written while a read command is in flight
+     - The read overwrites them when it completes with result 0
    * - Host command during the core reset or the digest-table clear
      - Result 1, no access. Retry after core_ready is 1
    * - Core reset while a command is in flight
      - Result 1, whether or not the access was made. A retry repeats it with the same outcome,
        because reads and writes are idempotent
    * - hclk reset while a command is in flight
-     - The access may or may not be made, and the result is lost. CMD_STATUS reads 0 after the
-       reset. A new command stays busy until the old handshake has returned to idle
+     - The command is carried out if the core has seen it, and its result is lost. CMD_STATUS.busy
+       then reads 1 after the reset until the core has finished, and a CMD write meanwhile gets
+       result 2
+   * - hclk reset while a snapshot is in flight
+     - The counter registers read 0 until the next SNAPSHOT. A counter read waits until the old
+       handshake is idle
    * - hclk reset while a configuration transfer is in flight
      - The core takes the old or the new values, then the transfer after the reset loads the reset
        values
@@ -439,16 +455,17 @@ Where requests meet
      - Not taken (``s_axis_tready`` is 0). They wait with ``tvalid`` held
    * - Clock switch under traffic
      - No beat, packet or record is lost or duplicated. The core and forwarded clocks pause for at
-       most 8.4 ns, and handshakes with ``hclk`` take that much longer
+       most 9.8 ns, and handshakes with ``hclk`` take that much longer
    * - ``clk_sel`` reversed during a switch
-     - The switch completes, then the reverse switch starts
+     - The switch completes, then the reverse switch starts. The pause is then longer, as the
+       specification gives
    * - ``clk_sel`` changed during the core reset
      - Takes effect after the reset, because the legs hold ``clk_hi`` during it
    * - ``m_axis_tready`` low
      - The FIFO absorbs up to 16 records, then records are dropped and counted. Traffic on
        ``s_axis`` is never stopped
    * - A record arrives at a full FIFO as one leaves
-     - Kept
+     - Dropped and counted
    * - Two records of a packet, one free entry
      - The first kept, the second dropped
    * - First AHB transfer after ``hresetn`` rises

@@ -436,9 +436,10 @@ the partner's flow reference from the translated table's entry.
        (13:12 = 10, bit 10 = 1)
 
 Records enter a 16-entry FIFO in packet order and leave on ``m_axis``, one beat each with ``tlast``
-set. The 16 entries include the record shown on ``m_axis``. A record that finds 16 records held is
-dropped and counted in RECORDS_DROPPED, unless one leaves on ``m_axis`` at the same edge. Of two
-records from one packet with one free entry, the first is kept and the second dropped.
+set. The 16 entries include the record shown on ``m_axis``. A record is written at edge 7 against
+the occupancy at the start of that cycle, so a record that finds 16 records held is dropped and
+counted in RECORDS_DROPPED even when one leaves on ``m_axis`` at the same edge. Of two records from
+one packet with one free entry, the first is kept and the second dropped.
 
 
 Pipeline and slot schedule
@@ -450,10 +451,40 @@ core reset and runs freely after it. A slot start is an edge at which ``phase`` 
 A packet that has taken its third beat waits in a holding register and enters the pipeline at the
 next slot start. The next packet's third beat can land on that same edge, so the holding register
 is loaded and emptied at one edge. From the slot start the pipeline has a fixed latency, never
-stalls, and every table access of a packet falls on a fixed phase. The front end (ingress, parser,
-aligner, normalizer) delivers the key ``FRONT_LATENCY`` edges after the slot start, a constant
-given in the RTL package. The latency from the slot start to the record's FIFO entry is at most 40
-core cycles.
+stalls, and every table access of a packet falls on a fixed phase.
+
+The ingress keeps four banks: one for each of the first two beats, the holding register, loaded
+with all three beats at the third, and the packet register, loaded from it at the slot start.
+Bytes 0 to 11 (the outer MAC addresses) and bytes beyond ``MAX_INNER_OFFSET + 63`` are never read,
+so they are not stored. The front end then takes five edges (``FRONT_LATENCY``), counted from the
+slot start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - 0
+     - Packet register loaded
+   * - 1
+     - Parser stage 1: outer Ethernet, VLAN tags, MPLS labels and outer IP, outer L4 position
+   * - 2
+     - Parser stage 2: VXLAN, GENEVE or GRE decoded at every possible L4 position, window base
+       registered in 4-byte steps from byte 12
+   * - 3
+     - Parser stage 3: inner Ethernet read at the base. Aligner coarse shift to the base
+   * - 4
+     - Parser stage 4: inner IP checks, L4 position. Aligner fine shift of 0, 2, 4 or 8 bytes into
+       the 64-byte window
+   * - 5
+     - Normalizer: key registered, ``key_valid``
+
+The packet register is reloaded at the next slot start, so every read of the packet, the coarse
+shift included, must fall within the three cycles after it is loaded. The coarse shift therefore
+uses the base from parser stage 2, and the fine shift works on its 72-byte result. An inner
+Ethernet header leaves the inner IP header 0, 4 or 8 bytes past the base (no, one or two tags),
+and an inner IP header without one starts 2 bytes past it.
 
 Edge 0 is the edge at which the translation set index is registered. The translation read, its
 way compare and the digest-table hit form a dependent chain of seven cycles:
@@ -481,11 +512,14 @@ way compare and the digest-table hit form a dependent chain of seven cycles:
    * - 7
      - Hits registered, records built, inserts written (the macros capture the write at edge 7)
 
-The next packet reads the digest tables at its own edge 5, which is edge 8 of this packet, after
-the write at edge 7, so no bypass is needed. Reads, writes and host accesses of a digest table fall
-on three different phases (edges 5, 7 and 6). The translation table has one read per slot, at the
-phase of edge 1, and gives the other two phases to host commands. Assertions in the RTL check the
-seven cycles and at most one access per macro per cycle.
+Edge 0 is the sixth edge after the slot start, so a record is written into the FIFO 13 edges after
+the slot start that took its packet. The next packet reads the digest tables at its own edge 5,
+which is edge 8 of this packet, after the write at edge 7, so no bypass is needed. Reads, writes
+and host accesses of a digest table fall on three different phases (edges 5, 7 and 6). The
+translation table has one read per slot, at the phase of edge 1, and gives the other two phases to
+host reads and writes. A clear takes one set per slot. The digest-table clear after a core reset
+writes in the phase of the inserts, because no packet is accepted until it is done. Assertions in
+the RTL check the seven cycles and at most one access per macro per cycle.
 
 The inner table runs in step with the translated one, with its index held from the digest stage, so
 that both hits are known at edge 7.
@@ -496,22 +530,23 @@ Configuration and host commands
 
 The registers live in the ``hclk`` domain. The configuration (CONTROL, SAMPLE_LO, SAMPLE_HI,
 POOL_PREFIX, POOL_MASK, 130 bits) reaches the core by a request and acknowledge handshake, all bits
-at one core edge. A transfer starts after every configuration write, after the hclk reset ends,
-and whenever the hclk side sees ``core_ready`` rise. STATUS.cfg_pending is 1 while a write has not
-yet reached the core.
+at one core edge. A transfer starts after every configuration write and after the hclk reset ends.
+STATUS.cfg_pending is 1 while a write has not yet reached the core.
 
-We settled that the core's copy of the configuration is loaded only by a transfer and is not
-changed by the core reset. A core reset alone then leaves the configuration in force, and the
-transfer at ``core_ready`` only repeats it. At power-up the core's copy is undefined until the
-first transfer, so ``hresetn`` must be released no later than ``rst_n``. The transfer that follows
-the hclk reset then lands within the digest-table clear, long before the first packet is accepted.
+The core's copy of the configuration has no reset and is loaded only by a transfer. A transfer that
+arrives while the core is in reset or clearing is still carried out, so a core reset alone leaves
+the configuration in force and needs no transfer of its own. At power-up the core's copy is
+undefined until the first transfer, so ``hresetn`` must be released no later than ``rst_n``. The
+transfer that follows the hclk reset then lands within the digest-table clear, long before the
+first packet is accepted.
 
 A configuration change reaches packets at a slot boundary of its own. A packet in flight during the
 change can use the old values for translation (edge 0) and the new ones for sampling (edge 4).
 
 Host table commands (read, write, clear) are carried to the core with their data and executed at
-the host phases of the table. They are refused (result 1) while the core is in reset or clearing.
-The interface document gives their codes, results and timing.
+the host phases of the table. They are refused (result 1) while the core is in reset or clearing,
+and a refusal takes priority over a bad command. The interface document gives their codes, results
+and timing.
 
 
 Clocking
@@ -539,8 +574,8 @@ Each functional leg works on the falling edge of its own clock:
 The two gates are therefore never on together, and a gate turns on or off only while its clock is
 low. No core clock pulse is shorter than the high phase of the faster clock (500 ps). A reversal of
 ``clk_sel`` during a switch completes the switch first and then starts the reverse one. During a
-switch the core clock stays low from the last pulse of the old clock to the first pulse of the new
-one:
+switch from a settled state the core clock stays low from the last pulse of the old clock to the
+first pulse of the new one:
 
 .. list-table:: Pause during a switch
    :header-rows: 1
@@ -549,23 +584,31 @@ one:
    * - Step
      - clk_hi to clk_lo
      - clk_lo to clk_hi
-   * - Old gate off, then low for one falling edge
-     - 2 x 1.0 ns
-     - 2 x 1.6 ns
+   * - Old gate enable low, offer at the next falling edge
+     - 1 x 1.0 ns
+     - 1 x 1.6 ns
    * - Give through the new leg's synchronizer (up to 3 falling edges)
      - 3 x 1.6 ns
      - 3 x 1.0 ns
-   * - New gate on at its next falling edge
-     - 1 x 1.6 ns
-     - 1 x 1.0 ns
+   * - Token taken, then new gate enable set, at the next two falling edges
+     - 2 x 1.6 ns
+     - 2 x 1.0 ns
+   * - First rising edge of the new clock
+     - 0.8 ns
+     - 0.5 ns
    * - Pause, at most
-     - 8.4 ns
-     - 7.2 ns
+     - 9.8 ns
+     - 7.1 ns
 
-The pause is about two cycles of each clock, and both source clocks must run while a switch is
-pending. The forwarded clocks ``s_axis_aclk`` and ``m_axis_aclk`` are the mux output, so the
-neighbours pause with the core and see exactly its edges. No generated clock is defined at the mux
-output. Each rate mode selects its clock by case analysis on the mux's gating cells.
+A leg also offers the token only after the previous handshake has returned to idle, and its gate
+is already off while it waits. When ``clk_sel`` changes again before the previous switch has
+settled, the pause therefore includes that wait. The clock mux unit testbench sweeps such
+reversals over the whole switch, and its longest pause was 30.8 ns, with every synchronizer
+resolving in two edges. A flop that resolves a cycle late lengthens the wait, so the reset lengths
+below allow 40 ns. Both source clocks must run while a switch is pending. The forwarded clocks
+``s_axis_aclk`` and ``m_axis_aclk`` are the mux output, so the neighbours pause with the core and
+see exactly its edges. No generated clock is defined at the mux output. Each rate mode selects its
+clock by case analysis on the mux's gating cells.
 
 The insertion budget from ``clk_hi`` or ``clk_lo`` to the register clock pins is 350 ps, of which we
 plan 55 ps for the port driver and trunk, 75 ps for the mux (ICGx4 and AO222x2) and 220 ps for the
@@ -576,19 +619,21 @@ are SLVT and count in the SLVT share of at most 25%. Clock wires run on M5 to M7
 Resets
 ======
 
-Functional registers have a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
-The flops of the clock mux and of the reset synchronizers are the only exceptions, and they carry no
-asynchronous reset either.
+Registers that need a reset have a synchronous one, because no ASAP7 scan flop has an asynchronous
+one. Nothing in the block has an asynchronous reset, the clock mux and the reset synchronizers
+included.
 
 Core reset
 ----------
 
 ``rst_n`` reaches the mux legs only through a two-flop falling-edge synchronizer in each leg. While
-the synchronized reset is active, both legs behave as if ``clk_sel`` were 0. The token moves to the
-``clk_hi`` leg by the normal handshake, so the core clock keeps running on ``clk_hi`` during the
-reset, with no short pulse. The leg reset also makes the token consistent after power-up: the
-``clk_lo`` leg clears its token and enable, and the ``clk_hi`` leg takes the token only after it has
-seen the ``clk_lo`` leg's enable low through its synchronizer.
+its synchronized reset is active the ``clk_hi`` leg behaves as if ``clk_sel`` were 0, and the
+``clk_lo`` leg parks. One falling edge after its gate enable is low, it drops its token, offers one
+to the ``clk_hi`` leg and acknowledges any offer from it, all at one edge. The ``clk_hi`` leg takes
+every token offered, so whatever the state before, power-up included, it ends with the only token
+and the core clock runs on ``clk_hi`` during the reset, with no short pulse. After a park the
+``clk_lo`` leg takes only an offer that rises again, so a late copy of an old offer cannot make a
+second token.
 
 The core reset is ``rst_n`` through a three-flop synchronizer on the core clock, with synchronous
 assertion and release. It asserts three core edges after ``rst_n`` falls and releases three core
@@ -596,65 +641,34 @@ edges after ``rst_n`` rises. Every core register sees the reset change at one cl
 macros' chip enables come from registers that the reset clears. A core reset during a host write
 to the translation table therefore either lets the write complete or stops it before the macro's
 edge, never halfway. After the release the core clears both digest tables, one set per slot for
-256 slots, and then raises ``core_ready`` and ``s_axis_tready``. With ``clk_sel`` = 1 the clock then
-switches back to ``clk_lo``.
+256 slots, and then raises ``core_ready`` and ``s_axis_tready``. With ``clk_sel`` = 1 the legs
+switch back to ``clk_lo`` as soon as they see ``rst_n`` high, so the release can come on either
+clock, and the switch adds one pause.
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are forced to 0 by the synchronized core reset, and
 ``s_axis_tready`` also during the clear, so no port accepts or offers a transfer while the logic
 behind it is in reset.
 
-The minimum length of ``rst_n`` follows from the worst case, a core on ``clk_lo`` with a switch
-from ``clk_hi`` to ``clk_lo`` just begun:
-
-.. list-table:: rst_n, worst case
-   :header-rows: 1
-   :widths: 52 16 16 16
-
-   * - Step
-     - clk_hi cycles
-     - clk_lo cycles
-     - ns
-   * - ``rst_n`` through the ``clk_lo`` leg's synchronizer
-     -
-     - 3
-     - 4.8
-   * - The switch in progress completes
-     - 2
-     - 4
-     - 8.4
-   * - Give and take return to 0 through both synchronizers
-     - 3
-     - 3
-     - 7.8
-   * - Switch back to ``clk_hi``
-     - 4
-     - 2
-     - 7.2
-   * - Core reset synchronizer asserts
-     - 3
-     -
-     - 3.0
-   * - Three clocked core reset cycles
-     - 3
-     -
-     - 3.0
-   * - Total
-     - 15
-     - 12
-     - 34.2
-
-34.2 ns is 21.4 cycles of ``clk_lo``. Each of the six synchronizer crossings in the sequence can
-take one more cycle when a flop resolves late, which gives about 30 cycles. We require ``rst_n`` low
-for at least **64 cycles of** ``clk_lo`` (102.4 ns) with both source clocks running, twice that
-figure.
+The minimum length of ``rst_n`` follows from the worst case, ``rst_n`` falling as a long pause of
+the core clock begins. The pause (40 ns allowed, above) is followed by up to four core edges for the
+synchronizer to assert (6.4 ns on ``clk_lo``) and three clocked reset cycles (4.8 ns), 51.2 ns or
+32 cycles of ``clk_lo`` in all. In reset the legs move to ``clk_hi``, which only shortens the last
+two steps. We require ``rst_n`` low for at least **64 cycles of** ``clk_lo`` (102.4 ns) with both
+source clocks running, twice that figure. Every low pulse of ``rst_n`` must meet it, and a shorter
+pulse is not supported.
 
 hclk reset
 ----------
 
 ``hresetn`` enters a two-flop synchronizer in the ``hclk`` domain, with synchronous assertion and
-release. The internal reset asserts within three ``hclk`` edges of ``hresetn`` falling, and every
-``hclk`` register needs one clocked edge under reset, so ``hresetn`` must be low for at least
-**4 hclk cycles**.
+release, so the internal reset lasts at least as long as ``hresetn`` less one ``hclk`` cycle. The
+reset drops any request that the ``hclk`` side has up toward the core, but the core side can still
+catch it at the end of a clock pause and carry it out. The ``hclk`` side starts nothing new until it
+sees the core side idle, so the internal reset must last until a caught request shows as busy, or
+the request data could change under the core. That takes the pause (40 ns), two core edges to set
+busy (3.2 ns on ``clk_lo``) and up to three ``hclk`` edges to return it (12 ns). With the cycle
+lost to the synchronizer, ``hresetn`` needs 59.2 ns, 14.8 ``hclk`` cycles, and we require at least
+**16 hclk cycles**.
 
 The AHB address phase register samples ``hsel & htrans[1] & hready`` at every edge and has no
 reset, because AMBA requires IDLE during reset. The first access after ``hresetn`` rises is
@@ -671,16 +685,19 @@ Reset of one domain alone
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Pipeline, holding register, record FIFO, counters and snapshot bank cleared. Records in the
-       FIFO are lost. Digest tables cleared after the release. Translation table and the core's
-       configuration kept. Registers keep their values. A command in flight completes with result
-       1 whether or not its access was made, and a retry repeats it with the same outcome. The
-       ingress drops the packet it was taking and waits for the next ``tlast``.
+     - Pipeline, holding register, record FIFO and counters cleared. Records in the FIFO are lost.
+       Digest tables cleared after the release. Translation table, the core's configuration, the
+       snapshot bank and the registers kept, so the counter registers show the last snapshot until
+       the next one. A command in flight completes with result 1 whether or not its access was
+       made, and a retry repeats it with the same outcome. The ingress drops the packet it was
+       taking and waits for the next ``tlast``.
    * - ``hresetn`` alone
-     - Registers return to their reset values, and the configuration transfer that follows puts
-       those values into the core within 32 ``hclk`` cycles of the internal reset ending. Traffic
-       continues meanwhile with the old configuration. A command in flight may or may not be made
-       and its result is lost. Tables and counters are kept.
+     - Registers return to their reset values, the counter registers included, and the
+       configuration transfer that follows puts those values into the core within 32 ``hclk``
+       cycles of the internal reset ending. Traffic continues meanwhile with the old
+       configuration. A command in flight is carried out if the core has seen it, and its result is
+       lost. CMD_STATUS.busy then reads 1 after the reset until the core has finished it. Tables,
+       the core's counters and the snapshot bank are kept.
    * - Both
      - As both rows. At power-up ``hresetn`` must rise no later than ``rst_n``.
 
@@ -703,10 +720,11 @@ Crossings
      - Four-phase handshake, two-flop synchronizers
    * - Command response {result, data}
      - core to hclk
-     - Same handshake, data held until the request falls
+     - Same handshake, data held in core registers until the next response
    * - Counter snapshot
      - hclk to core, back
-     - Request, the core copies every counter into a held bank at one edge and acknowledges
+     - Same handshake. The core copies every counter into a held bank at one edge, and the
+       ``hclk`` side copies the bank into the counter registers when the acknowledge arrives
    * - ``core_ready``, ``clk_lo_active``
      - core to hclk
      - Two-flop synchronizers
@@ -716,6 +734,18 @@ Crossings
    * - Token give and take
      - between the legs
      - Two-flop falling-edge synchronizers
+
+Data words cross without synchronizers, because each is stable from before its request or
+acknowledge is seen until the handshake has returned to idle. A reset on either side leaves each
+handshake consistent:
+
+- An ``hclk`` reset drops the request at once. A request that the core side has seen is still
+  carried out there and its response is discarded. No new request starts until the core side
+  reports idle.
+- While the core is in reset its side answers every request at once, also one that was waiting
+  for the core. A command gets result 1 and no access. A snapshot gets no copy, so the counter
+  registers take the bank as it was, the last snapshot taken outside a core reset (undefined after
+  power-up). A configuration transfer is still loaded.
 
 Every crossing is bounded in the SDC of each mode by ``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``, never by clock groups. The core is on ``clk_hi`` in ``full`` and on
@@ -864,7 +894,7 @@ A register-to-register stage at SS in ``full`` leaves this much for nominal logi
      - **709**
      - **552** (estimate)
 
-The aligner and parser stage counts are derived against these figures. The range compare was moved
+The parser and aligner stages of the front end must fit these figures. The range compare was moved
 ahead of edge 4 because the ``D_back`` stage with the compare did not fit. Before routing starts,
 placed timing at SS must be within 5% of the period, with scan flops, clock gates, derates and
 uncertainty in.
@@ -886,6 +916,11 @@ of its bounding box, so the box needs 42,120 um2, 205.2 um on a side. We round u
 gives an L of about 31,800 um2 (51.6% utilization) and a notch of 103 by 103 um. Utilization counts
 cells and macros over the L and is measured by our own script, because the sign-off figure counts
 the bounding box.
+
+The 50,000 placed cells remain an estimate. Unit synthesis of the RTL gave about 17,000 cells for
+the front end (ingress to normalizer) and about 31,000 for ``pim_core`` with the front end. The
+registers, crossings and clock mux come on top, and scan, the clock trees, repair and hold buffers
+are added after synthesis.
 
 Pins
 ----
@@ -995,8 +1030,8 @@ Review cases
 Six hazards raised against an earlier version of the design have their rules above:
 
 1. An asynchronous ``rst_n`` could put a short pulse on the core clock. ``rst_n`` now reaches the
-   legs only through synchronizers and moves the token by the normal handshake (Resets, Core
-   reset).
+   legs only through synchronizers and parks the ``clk_lo`` leg, which hands the only token to the
+   ``clk_hi`` leg (Resets, Core reset).
 2. The sampling digest is ``D_back`` (Sampling).
 3. A core reset during a host write cannot corrupt the translation table, because the core reset
    asserts synchronously and the chip enables come from registers it clears (Resets, Core reset).
@@ -1060,7 +1095,7 @@ A testbench runs a case in this order:
    holds it at 1, ``random`` allows any pattern (the case has at most 16 records), and ``hold N``
    holds it at 0 from reset until N core cycles after the last beat has been taken, then 1.
 4. Compare each record in order. When all have arrived and at least 256 core cycles have passed
-   since the last beat, write SNAPSHOT, wait 16 ``hclk`` cycles and compare the counters.
+   since the last beat, write SNAPSHOT and compare the counters. Their reads wait for the copy.
 5. Apply NAME.post if it exists.
 
 .. list-table::
