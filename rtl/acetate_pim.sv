@@ -272,6 +272,9 @@ module acetate_pim #(
   assign snap_req = snap_core_start & ~core_rst;
 
   // CORE
+  logic core_m_tvalid;
+  logic core_m_tlast;
+
   pim_core #(
     .MAX_INNER_OFFSET(MAX_INNER_OFFSET)
   ) u_core (
@@ -284,8 +287,8 @@ module acetate_pim #(
     .s_tlast(s_axis_tlast),
     .s_tready(s_axis_tready),
     .m_tdata(m_axis_tdata),
-    .m_tvalid(m_axis_tvalid),
-    .m_tlast(m_axis_tlast),
+    .m_tvalid(core_m_tvalid),
+    .m_tlast(core_m_tlast),
     .m_tready(m_axis_tready),
     .cfg_match_en(cfg_core[0]),
     .cfg_nat_en(cfg_core[1]),
@@ -307,5 +310,10 @@ module acetate_pim #(
     .snap_counters(snap_counters),
     .core_ready(core_ready)
   );
+
+  // The record register clears one edge into the reset, so the port is gated
+  // as well: no record is offered from the edge at which the core reset asserts.
+  assign m_axis_tvalid = core_m_tvalid & ~core_rst;
+  assign m_axis_tlast = core_m_tlast & ~core_rst;
 
 endmodule

@@ -249,7 +249,11 @@ module acetate_pim_host_tb;
 
   task automatic expect_config(input logic [31:0] sample_lo, input logic [31:0] sample_hi,
                                input logic [31:0] prefix, input logic [31:0] mask, input logic [1:0] control, input string what);
-    if (m_axis_tdata !== {mask, prefix, sample_hi, sample_lo} || {m_axis_tlast, m_axis_tvalid} !== control) begin
+    logic [1:0] shown;
+    // The ports are forced low while the core reset is asserted, so the
+    // stand-in's CONTROL bits can only be seen outside it.
+    shown = rst_n ? control : 2'b00;
+    if (m_axis_tdata !== {mask, prefix, sample_hi, sample_lo} || {m_axis_tlast, m_axis_tvalid} !== shown) begin
       fail($sformatf("%s: core configuration %h %b", what, m_axis_tdata, {m_axis_tlast, m_axis_tvalid}));
     end
   endtask
