@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+"""Run the CI steps in order and print one pass/fail line for each."""
+
+import argparse
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Each step is a make target; a target that cannot run exits non-zero and counts as a failure.
+STEPS = [
+    ("model self-test", ["make", "model-check"]),
+    ("unit benches", ["make", "unit"]),
+    ("sign-off lock, design, bench", ["make", "signoff-ci"]),
+    ("flow through global placement", ["make", "ci-place"]),
+    ("floorplan and scan targets", ["make", "check-floorplan"]),
+    ("equivalence of the placed netlist", ["make", "equiv"]),
+    ("sign-off early on the placed design", ["make", "signoff-early"]),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--keep-going", action="store_true",
+                        help="run every step even after a failure")
+    args = parser.parse_args()
+
+    passed = 0
+    failed = 0
+    for name, command in STEPS:
+        start = time.time()
+        print(f"=== {name}: {' '.join(command)}", flush=True)
+        result = subprocess.run(command, cwd=ROOT)
+        seconds = time.time() - start
+        if result.returncode == 0:
+            passed += 1
+            print(f"PASS {name} ({seconds:.0f} s)", flush=True)
+        else:
+            failed += 1
+            print(f"FAIL {name} (exit {result.returncode}, {seconds:.0f} s)", flush=True)
+            if not args.keep_going:
+                break
+
+    not_run = len(STEPS) - passed - failed
+    failed += not_run
+    print(f"ci: {passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
