@@ -1,0 +1,46 @@
+# CORE CLOCK OF THE LAYOUT
+# Layout is timed at full rate with the test inputs free, so that scan shift
+# paths on scan_clk get hold repair beside the functional paths on clk_hi.
+set core_clock clk_hi
+set core_period 1000
+set host_clock hclk
+set host_period 4000
+set core_chain_clock scan_clk
+set core_chain_period 10000
+set host_chain_clock scan_clk
+set host_chain_period 10000
+set constraints_dir [file dirname [info script]]
+
+source $constraints_dir/clocks.sdc
+
+# MODE SELECTION
+# The join's clk_lo input is held at 0, as at full rate. Reduced rate uses the
+# same tree through the other gate and has more time on every setup path.
+set_case_analysis 0 [get_pins u_clock_mux.u_join/B1]
+# test_mode is static, so scan_clk and the functional clocks never share a
+# register at one time.
+set_clock_groups -physically_exclusive -group scan_clk -group {clk_hi clk_lo hclk s_axis_aclk m_axis_aclk}
+
+source $constraints_dir/environment.sdc
+source /opt/signoff/sdc.tcl
+source $constraints_dir/ingress.sdc
+source $constraints_dir/match.sdc
+source $constraints_dir/ahb.sdc
+source $constraints_dir/scan.sdc
+source $constraints_dir/clock_mux.sdc
+source $constraints_dir/resets.sdc
+source $constraints_dir/host_crossings.sdc
+
+# TEST INPUTS
+# scan_en and test_mode are left free here and driven by the tester.
+set test_inputs [get_ports {scan_en test_mode}]
+set test_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$test_outside -max 3000 $test_inputs
+set_input_delay {*}$test_outside -min 0 $test_inputs
+
+# ASYNCHRONOUS PINS
+# The layout checks want a clock behind every endpoint, so these pins get a
+# zero input delay. Their set_max_delay bounds still hold, and hold is not
+# checked on them.
+set_input_delay 0 -clock clk_hi [get_ports {clk_sel rst_n}]
+set_input_delay 0 -clock hclk [get_ports hresetn]
