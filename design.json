@@ -26,26 +26,80 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_hi", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_lo", "period_ns": 1.6, "target_ns": 1.6},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_hi",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_lo",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "acetate_pim_tb",
-    "files": ["tb/acetate_pim_tb.sv"],
+    "files": [
+      "tb/acetate_pim_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cases +cases=encaps,ipv6flow",
+      "+test=cases +cases=nat,sampling",
+      "+test=cases +cases=shortudp,malformed,misframed",
+      "+test=cases +cases=overflow,overwrite",
+      "+test=switchover",
+      "+test=reset",
+      "+test=hreset",
+      "+test=contention"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/matcher.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings/common.tcl", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings/common.tcl",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -477,23 +477,23 @@ module pim_core
   assign snap_counters = snapshot;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) key_valid |-> !$past(key_valid) && !$past(key_valid, 2))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) key_valid |-> !$past(key_valid) && !$past(key_valid, 2))
     else $error("core: more than one packet in a slot");
-  assert property (@(posedge clk) disable iff (rst) key_valid && phase_locked |-> table_phase_q == 2'd0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) key_valid && phase_locked |-> table_phase_q == 2'd0)
     else $error("core: key_valid moved to another phase of the slot");
-  assert property (@(posedge clk) disable iff (rst) key_valid |-> core_ready)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) key_valid |-> core_ready)
     else $error("core: packet during the digest table clear");
-  assert property (@(posedge clk) disable iff (rst) own_valid == $past(stage0_valid, 4))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) own_valid == $past(stage0_valid, 4))
     else $error("core: translation address to sample decision is not four edges");
-  assert property (@(posedge clk) disable iff (rst) result_done == $past(own_sampled, 3))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) result_done == $past(own_sampled, 3))
     else $error("core: sample decision to registered hit is not three edges");
-  assert property (@(posedge clk) disable iff (rst) sample |-> table_phase == 2'd1)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) sample |-> table_phase == 2'd1)
     else $error("core: digest table read loaded outside its phase");
-  assert property (@(posedge clk) disable iff (rst) nat_go |-> table_phase != 2'd0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) nat_go |-> table_phase != 2'd0)
     else $error("core: host translation access in the packet phase");
-  assert property (@(posedge clk) disable iff (rst) inner_result_valid == translated_result_valid)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) inner_result_valid == translated_result_valid)
     else $error("core: digest tables out of step");
-  assert property (@(posedge clk) disable iff (rst) cmd_valid |-> !cmd_busy)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) cmd_valid |-> !cmd_busy)
     else $error("core: table command while one is in progress");
 
 endmodule

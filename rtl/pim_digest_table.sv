@@ -232,11 +232,11 @@ module pim_digest_table
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) $onehot0({look, host_read, read_data, clear}))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({look, host_read, read_data, clear}))
     else $error("digest table: two accesses loaded at one edge");
-  assert property (@(posedge clk) disable iff (rst) read_data |-> mem_read_edge == {DIG_WAYS{1'b1}})
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) read_data |-> mem_read_edge == {DIG_WAYS{1'b1}})
     else $error("digest table: compare outside the read data cycle");
-  assert property (@(posedge clk) disable iff (rst) host_data |-> mem_read_edge[host_way_q])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) host_data |-> mem_read_edge[host_way_q])
     else $error("digest table: host read outside the read data cycle");
 
 endmodule

@@ -118,7 +118,7 @@ module pim_front #(
   );
 
   // CHECKS
-  a_latency: assert property (@(posedge clk) disable iff (rst) key_valid |-> $past(pkt_valid, FRONT_LATENCY));
-  a_key_spacing: assert property (@(posedge clk) disable iff (rst) key_valid |-> !$past(key_valid) && !$past(key_valid, 2));
+  a_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0) key_valid |-> $past(pkt_valid, FRONT_LATENCY));
+  a_key_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0) key_valid |-> !$past(key_valid) && !$past(key_valid, 2));
 
 endmodule

@@ -125,8 +125,8 @@ module pim_ingress #(
 
   // CHECKS
   // A packet completes at most once per three beats, so the held one has always left by then.
-  a_no_overwrite: assert property (@(posedge clk) disable iff (rst) complete |-> (!held || slot_start));
-  a_one_per_slot: assert property (@(posedge clk) disable iff (rst) pkt_valid |-> !$past(pkt_valid));
-  a_take_at_slot: assert property (@(posedge clk) disable iff (rst) pkt_valid |-> $past(slot_start));
+  a_no_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0) complete |-> (!held || slot_start));
+  a_one_per_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0) pkt_valid |-> !$past(pkt_valid));
+  a_take_at_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0) pkt_valid |-> $past(slot_start));
 
 endmodule

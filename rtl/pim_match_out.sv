@@ -174,11 +174,11 @@ module pim_match_out
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) count <= 5'(DEPTH))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= 5'(DEPTH))
     else $error("record FIFO: occupancy above its depth");
-  assert property (@(posedge clk) disable iff (rst) m_tvalid == (count != 5'd0))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) m_tvalid == (count != 5'd0))
     else $error("record FIFO: valid disagrees with occupancy");
-  assert property (@(posedge clk) disable iff (rst) head_select == DEPTH'(1) << 4'(read_ptr + 4'd1))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) head_select == DEPTH'(1) << 4'(read_ptr + 4'd1))
     else $error("record FIFO: head select disagrees with the read pointer");
 
 endmodule

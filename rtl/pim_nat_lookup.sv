@@ -276,13 +276,13 @@ module pim_nat_lookup
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(lookup_valid && host_valid))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lookup_valid && host_valid))
     else $error("translation table: packet and host access loaded at one edge");
-  assert property (@(posedge clk) disable iff (rst) $past(lookup_valid) |-> stage0_valid && stage0_lookup)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(lookup_valid) |-> stage0_valid && stage0_lookup)
     else $error("translation table: read issued without its stage 0");
-  assert property (@(posedge clk) disable iff (rst) read_valid && stage0_lookup |-> mem_read_edge == {NAT_WAYS{1'b1}})
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) read_valid && stage0_lookup |-> mem_read_edge == {NAT_WAYS{1'b1}})
     else $error("translation table: compare outside the read data cycle");
-  assert property (@(posedge clk) disable iff (rst) host_read_data |-> mem_read_edge[host_way_q])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) host_read_data |-> mem_read_edge[host_way_q])
     else $error("translation table: host read outside the read data cycle");
 
 endmodule
