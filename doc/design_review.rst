@@ -25,8 +25,9 @@ First review
      - high
      - Simulation uses our own model of each macro (same ports and read timing, unknown output
        while ``ce_in`` is low, plain overwrite). The documents say so.
-     - ``+test=tables`` overwrites a used entry and reads it back; gate-level runs start from
-       random state.
+     - The overwrite case (``+test=cases +cases=overflow,overwrite``) overwrites a used entry and
+       reads it back; the back-end unit bench starts its memories at random; gate-level runs start
+       from random state.
    * - R2
      - Standard CRC-32C is affine, so the XOR update of the digest after NAT misses by a constant
        and the translated table never hits.
@@ -34,27 +35,29 @@ First review
      - CRC-32C polynomial with zero initial value and no final XOR over a fixed-length key with
        fixed field positions; the correction is the CRC of the changed bits at their positions.
      - Reference model self-test (translated-back digest after NAT equals the inner digest before
-       NAT); ``+test=nat``.
+       NAT), seen to fail with a CRC initial value of all ones; the nat case.
    * - R3
      - A reply to a translated address is looked up by its source, misses, and never pairs with
        its pre-NAT copy.
      - high
      - Key on the source when it lies in the public pool, else on the destination; one read and a
        correction for each field.
-     - ``+test=nat`` (flows in both directions).
+     - The nat case (``+test=cases +cases=nat,sampling``), flows in both directions.
    * - R4
      - A plain packet seen at two taps hits the same partner in both tables and gives two records.
      - medium
      - One record per packet, with a flag for each table that hit; a second record only when the
        tables hit different partners.
-     - ``+test=nat`` (pairs without NAT expect exactly one record, and a case with two partners).
+     - The nat and encaps cases (pairs without NAT expect exactly one record; one packet hits two
+       different partners and gives two records).
    * - R5
      - Packets of one IPv6 UDP flow, or a run of TCP pure acknowledgments, share one key and pair
        with the wrong copy.
      - medium
      - The key carries the IP payload length, the TCP acknowledgment number and the first 8 bytes
        of UDP payload.
-     - ``+test=flows`` (one IPv6 UDP flow and pure acknowledgments must pair one to one).
+     - The ipv6flow case (``+test=cases +cases=encaps,ipv6flow``): one IPv6 UDP flow and pure
+       acknowledgments pair one to one.
    * - R6
      - ``clk_sel`` reversed early in a switch leaves both legs enabled and the core clock shows a
        10 ps low gap.
@@ -76,15 +79,17 @@ First review
      - high
      - Frame on ``tlast``; after a core reset discard beats through the first ``tlast``; drop and
        count a packet whose ``tlast`` is not on its third beat.
-     - ``+test=reset`` (reset after the first and after the second beat); ``+test=malformed``.
+     - ``+test=reset`` (resets after the first and after the second beat of a packet); the
+       misframed case.
    * - R9
      - The clear after ``rst_n`` erases the host's translation entries, and a host write
        acknowledged during the clear is lost.
      - high
      - ``rst_n`` clears only the digest tables; the host clears the translation table by command;
        table commands are refused with a busy result during reset and the clear.
-     - ``+test=reset`` (host write in each slot of the clear; a populated translation table
-       survives ``rst_n``).
+     - ``+test=reset`` (a host translation write reaches the core in each of slots 0 to 251 of
+       the clear and is refused; slots 252 to 255 are not reached, because a write that arrives
+       that late is answered after the clear; a populated translation table survives ``rst_n``).
    * - R10
      - The stage budget left out clock-to-output, and the translated-back digest stage with the
        range compare misses 1 GHz.
@@ -134,7 +139,7 @@ Second review
      - high
      - One decision, made on the translated-back digest (the inner digest when no translation
        hits), controls lookup and insertion in both tables.
-     - ``+test=sampling`` (pre-NAT copy in range, post-NAT inner digest out of range).
+     - The sampling case (pre-NAT copy in range, post-NAT inner digest out of range).
    * - S3
      - An asynchronously asserted core reset racing a clock edge loads the translation macros'
        write enable and address inconsistently, and a host entry is overwritten.
@@ -160,4 +165,5 @@ Second review
      - A short UDP payload brings padding or trailer bytes into the key, so two taps' digests differ.
      - medium
      - Key bytes beyond the UDP payload length are set to zero before the digest.
-     - ``+test=flows`` with payloads of 0 to 7 bytes and different trailing bytes at each tap.
+     - The shortudp case (``+test=cases +cases=shortudp,malformed,misframed``): payloads of 0 to 7
+       bytes with different trailing bytes at each tap.

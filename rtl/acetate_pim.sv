@@ -1,6 +1,6 @@
 // Acetate-PIM top level: clocks, resets, host registers, crossings and the core.
 module acetate_pim #(
-  parameter int MAX_INNER_OFFSET = 128  // bytes, even, 96 to 144
+  parameter int MAX_INNER_OFFSET = 144  // bytes, even, 96 to 144
 ) (
   input  logic clk_hi,
   input  logic clk_lo,

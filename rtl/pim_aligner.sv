@@ -1,6 +1,6 @@
 // Two-step byte shift that moves the inner IP header of the held packet to window byte 0.
 module pim_aligner #(
-  parameter int MAX_INNER_OFFSET = 128,
+  parameter int MAX_INNER_OFFSET = 144,
   parameter int SHIFT_BITS       = 5
 ) (
   input  logic                  clk,

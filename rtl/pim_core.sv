@@ -2,7 +2,7 @@
 module pim_core
   import pim_pkg::*;
 #(
-  parameter int MAX_INNER_OFFSET = 128
+  parameter int MAX_INNER_OFFSET = 144
 ) (
   input  logic clk,
   input  logic rst,

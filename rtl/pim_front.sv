@@ -1,6 +1,6 @@
 // Front end of the core pipeline, from the ingress stream to the flow key.
 module pim_front #(
-  parameter int MAX_INNER_OFFSET = 128
+  parameter int MAX_INNER_OFFSET = 144
 ) (
   input  logic         clk,
   input  logic         rst,

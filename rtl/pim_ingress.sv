@@ -1,6 +1,6 @@
 // Stream slave that frames packets on tlast and hands one to the pipeline at each slot start.
 module pim_ingress #(
-  parameter int MAX_INNER_OFFSET = 128
+  parameter int MAX_INNER_OFFSET = 144
 ) (
   input  logic          clk,
   input  logic          rst,

@@ -1,6 +1,6 @@
 // Header parser that locates the inner IP header of the held packet.
 module pim_parser #(
-  parameter int MAX_INNER_OFFSET = 128,
+  parameter int MAX_INNER_OFFSET = 144,
   parameter int SHIFT_BITS       = 5
 ) (
   input  logic                  clk,
