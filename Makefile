@@ -25,18 +25,20 @@ stamp = mkdir -p $(@D); \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FLOW_COMMON := flow/common.tcl flow/settings/common.tcl tools/flow.mk
+# The flow's constraints source the mode files, so a timed stage takes them all.
+TIMING_INPUTS := $(FLOW_SDC) $(wildcard constraints/*.sdc)
 
-# stage NAME, INPUTS
+# stage NAME, INPUTS, EXTRA CHECK
 define stage
 $(FLOW_DIR)/$(1).stamp: $(2) $(FLOW_COMMON) flow/$(1:$(firstword $(subst _, ,$(1)))_%=%).tcl FORCE
 	@$$(call stamp,$(2) $(FLOW_COMMON) flow/$(1:$(firstword $(subst _, ,$(1)))_%=%).tcl)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	@echo "== $(1)"
-	@start=$$$$(date +%s); \
-	$$(call run_pnr,flow/$(1:$(firstword $(subst _, ,$(1)))_%=%).tcl,$(FLOW_DIR)/$(1).log); \
+	@$$(call run_pnr,flow/$(1:$(firstword $(subst _, ,$(1)))_%=%).tcl,$(FLOW_DIR)/$(1).log); \
 	$$(call check_pnr_log,$(FLOW_DIR)/$(1).log); \
-	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(FLOW_DIR)/times.txt
+	$(3) \
+	echo "$(1) $$$$(cat $(FLOW_DIR)/$(1).log.usage)" >> $(FLOW_DIR)/times.txt
 endef
 
 # STAGES
@@ -48,8 +50,58 @@ $(eval $(call stage,5_scan_swap,$(FLOW_DIR)/4_pins.odb flow/settings/scan.tcl))
 $(eval $(call stage,6_global_place,$(FLOW_DIR)/5_scan_swap.odb $(FLOW_SDC) flow/settings/place.tcl))
 $(eval $(call stage,7_scan_stitch,$(FLOW_DIR)/6_global_place.odb $(FLOW_SDC) flow/settings/scan.tcl))
 $(eval $(call stage,8_place,$(FLOW_DIR)/7_scan_stitch.odb $(FLOW_SDC) flow/settings/place.tcl))
+$(eval $(call stage,9_cts,$(FLOW_DIR)/8_place.odb $(TIMING_INPUTS) flow/settings/cts.tcl flow/settings/macros.tcl))
+$(eval $(call stage,10_global_route,$(FLOW_DIR)/9_cts.odb $(TIMING_INPUTS) flow/settings/route.tcl,$$(call check_overflow,$(FLOW_DIR)/10_global_route.log);))
+$(eval $(call stage,11_detailed_route,$(FLOW_DIR)/10_global_route.odb $(TIMING_INPUTS) flow/settings/route.tcl))
+$(eval $(call stage,12_fill,$(FLOW_DIR)/11_detailed_route.odb flow/settings/finish.tcl))
+$(eval $(call stage,final,$(FLOW_DIR)/12_fill.odb $(TIMING_INPUTS) flow/settings/finish.tcl))
 
-.PHONY: floorplan macros pdn pins scan-swap global-place scan-stitch place FORCE
+# GDS
+# The routed DEF streamed with the kit's layer map, each cell an instance
+# of the kit's drawn layout.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py scripts/layout_db.py
+	@echo "== gds"
+	@start=$$(date +%s); \
+	$(PYTHON) scripts/merge_gds.py $(FLOW_DIR)/final.def $@.new > $(FLOW_DIR)/gds.log 2>&1 \
+	  || { cat $(FLOW_DIR)/gds.log; rm -f $@.new; exit 1; }; \
+	mv $@.new $@; cat $(FLOW_DIR)/gds.log; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/times.txt
+
+# ECO
+# Each mode is checked alone at each corner on the final layout, as
+# sign-off checks it. A round of the ECO mends the endpoints that the
+# checks list, routes the change and writes the final files again. The
+# rounds go on until the checks list nothing, or fail after ECO_ROUNDS.
+ECO_CORNERS := slow fast
+ECO_ROUNDS := 3
+
+eco_checks = rm -f $(FLOW_DIR)/eco_misses.*; \
+	for entry in $(MODE_SDCS); do \
+	  for corner in $(ECO_CORNERS); do \
+	    mode=$${entry%%:*}; \
+	    ECO_MODE=$$mode ECO_CORNER=$$corner ECO_SDC=$${entry\#*:} \
+	      $(call run_pnr,flow/eco_check.tcl,$(FLOW_DIR)/eco_check_$${mode}_$$corner.log); \
+	    $(call check_pnr_log,$(FLOW_DIR)/eco_check_$${mode}_$$corner.log); \
+	  done; \
+	done; \
+	if [ $$(ls $(FLOW_DIR)/eco_misses.* | wc -l) -ne $$(( $(words $(MODE_SDCS)) * $(words $(ECO_CORNERS)) )) ]; then \
+	  echo "eco: a mode or corner was not checked"; exit 1; fi
+
+.PHONY: eco
+eco: $(FLOW_DIR)/final.odb
+	@echo "== eco"
+	@round=0; \
+	while $(eco_checks); grep . $(FLOW_DIR)/eco_misses.*; do \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "eco: endpoints still miss after $$round rounds"; exit 1; fi; \
+	  round=$$(( round + 1 )); \
+	  $(call run_pnr,flow/eco.tcl,$(FLOW_DIR)/eco_$$round.log); \
+	  $(call check_pnr_log,$(FLOW_DIR)/eco_$$round.log); \
+	  echo "eco round $$round $$(cat $(FLOW_DIR)/eco_$$round.log.usage)" >> $(FLOW_DIR)/times.txt; \
+	done; \
+	echo "eco: nothing misses after $$round rounds"
+	$(PYTHON) scripts/merge_gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+
+.PHONY: floorplan macros pdn pins scan-swap global-place scan-stitch place cts route finish gds layout FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 macros: $(FLOW_DIR)/2_macros.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -58,6 +110,11 @@ scan-swap: $(FLOW_DIR)/5_scan_swap.odb
 global-place: $(FLOW_DIR)/6_global_place.odb
 scan-stitch: $(FLOW_DIR)/7_scan_stitch.odb
 place: $(FLOW_DIR)/8_place.odb
+cts: $(FLOW_DIR)/9_cts.odb
+route: $(FLOW_DIR)/11_detailed_route.odb
+finish: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+layout: gds
 FORCE:
 
 # PLACEMENT REPORT
@@ -77,6 +134,53 @@ $(FLOW_DIR)/8_place.report: $(FLOW_DIR)/8_place.odb flow/report_place.tcl flow/r
 
 .PHONY: place-report
 place-report: $(FLOW_DIR)/8_place.report
+
+# REPORTS BEHIND THE TREE
+# Setup and hold in each mode's own constraints at both corners, with the
+# clocks propagated, and core skew and insertion in both rate modes.
+CLOCK_MODES := $(filter full:% reduced:%,$(MODE_SDCS))
+
+# tree_report STAGE
+define tree_report
+$(FLOW_DIR)/$(1).report: $(FLOW_DIR)/$(1).odb flow/report_timing.tcl flow/report_clock.tcl \
+    scripts/clock_tree_check.py $(wildcard constraints/*.sdc)
+	@rm -f $$@
+	@for entry in $$(MODE_SDCS); do \
+	  mode=$$$${entry%%:*}; \
+	  REPORT_STAGE=$(1) REPORT_MODE=$$$$mode REPORT_SDC=$$$${entry#*:} REPORT_TREE=1 \
+	    $$(call run_pnr,flow/report_timing.tcl,$$(FLOW_DIR)/$(1)_$$$$mode.log); \
+	  $$(call check_pnr_log,$$(FLOW_DIR)/$(1)_$$$$mode.log); \
+	  cat $$(FLOW_DIR)/$(1).$$$$mode.timing >> $$@.new; \
+	done
+	@for entry in $$(CLOCK_MODES); do \
+	  mode=$$$${entry%%:*}; \
+	  REPORT_STAGE=$(1) REPORT_MODE=$$$$mode REPORT_SDC=$$$${entry#*:} \
+	    $$(call run_pnr,flow/report_clock.tcl,$$(FLOW_DIR)/$(1)_clock_$$$$mode.log); \
+	  $$(call check_pnr_log,$$(FLOW_DIR)/$(1)_clock_$$$$mode.log); \
+	done
+	@$$(PYTHON) scripts/clock_tree_check.py $$(foreach entry,$$(CLOCK_MODES),$$(FLOW_DIR)/$(1).$$(firstword $$(subst :, ,$$(entry))).clock) \
+	  >> $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
+	@$$(PYTHON) scripts/slvt_share.py $$(FLOW_DIR)/$(1).def >> $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
+	@$$(PYTHON) scripts/utilization.py $$(FLOW_DIR)/$(1).def >> $$@.new
+	@mv $$@.new $$@
+	@cat $$@
+endef
+
+$(eval $(call tree_report,9_cts))
+$(eval $(call tree_report,10_global_route))
+$(eval $(call tree_report,final))
+
+.PHONY: cts-report route-report final-report
+cts-report: $(FLOW_DIR)/9_cts.report
+route-report: $(FLOW_DIR)/10_global_route.report
+final-report: $(FLOW_DIR)/final.report
+
+# The clock tree check must fail on the placed tree with a skew limit
+# below the measured skew.
+.PHONY: check-clock-bad
+check-clock-bad: $(FLOW_DIR)/9_cts.report
+	! $(PYTHON) scripts/clock_tree_check.py $(foreach entry,$(CLOCK_MODES),$(FLOW_DIR)/9_cts.$(firstword $(subst :, ,$(entry))).clock) \
+	  --max-skew 1
 
 # CI
 # The flow through global placement and scan stitching, the netlist of which
@@ -115,6 +219,11 @@ signoff-early: $(FLOW_DIR)/7_scan_stitch.odb
 pictures: $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/8_place.odb
 	$(PYTHON) scripts/layout_picture.py $(FLOW_DIR)/3_pdn.def $(FLOW_DIR)/pictures/power_grid.png
 	$(PYTHON) scripts/layout_picture.py --cells-only $(FLOW_DIR)/8_place.def $(FLOW_DIR)/pictures/placement.png
+
+# Small picture of the routed block for the README
+.PHONY: layout-picture
+layout-picture: $(FLOW_DIR)/final.odb
+	$(PYTHON) scripts/layout_picture.py --width 600 $(FLOW_DIR)/final.def $(FLOW_DIR)/pictures/layout.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

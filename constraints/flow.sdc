@@ -44,3 +44,19 @@ set_input_delay {*}$test_outside -min 0 $test_inputs
 # checked on them.
 set_input_delay 0 -clock clk_hi [get_ports {clk_sel rst_n}]
 set_input_delay 0 -clock hclk [get_ports hresetn]
+
+# SCAN PINS AT FULL RATE
+# The mode constraints also time the scan pins against each chain's own
+# functional clock, so the layout repairs hold on both arrivals.
+set core_functional_outside [at_mean_arrival $core_clock]
+set_input_delay {*}$core_functional_outside -add_delay -max [expr {0.30 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_functional_outside -add_delay -min 0 $core_scan_inputs
+set host_functional_outside [at_mean_arrival $host_clock]
+set_input_delay {*}$host_functional_outside -add_delay -max [expr {0.30 * $host_period}] $host_scan_inputs
+set_input_delay {*}$host_functional_outside -add_delay -min 0 $host_scan_inputs
+
+# TEST MODE AT THE JOINS
+# test_mode is static in every mode, so its gating checks against scan_clk at
+# the two clock joins are no real hold checks; left in, hold repair chases a
+# -4.8 ns miss with thousands of buffers.
+set_false_path -hold -to [get_pins {u_clock_mux.u_join/C2 u_hclk_mux.u_join/B2}]

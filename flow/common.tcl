@@ -2,18 +2,29 @@ source flow/settings/common.tcl
 
 set flow_dir $::env(FLOW_DIR)
 
-proc read_libraries {} {
+# Stages up to placement time the slow corner alone. From the clock tree
+# on, repair sees both corners in one session.
+proc read_libraries {{corners slow}} {
   read_lef $::tech_lef
   foreach lef [concat $::cell_lefs $::macro_lefs] {
     read_lef $lef
   }
-  foreach lib $::slow_libs {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [set ::${corners}_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-proc read_stage {stage} {
-  read_libraries
+proc read_stage {stage {corners slow}} {
+  read_libraries $corners
   read_db $::flow_dir/$stage.odb
 }
 
@@ -24,6 +35,16 @@ proc read_timing {} {
   source $::platform_dir/setRC.tcl
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_dont_use $::dont_use
+}
+
+# Behind the tree the clocks are propagated, and the port budgets of the
+# constraints count from the registers' mean clock arrival, so the
+# constraints are read once the tree stands.
+proc read_timing_with_tree {} {
+  set ::clock_tree_built 1
+  read_timing
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $::clock_wire_layer
 }
 
 proc write_stage {stage} {
@@ -123,4 +144,65 @@ proc clock_root {iterm} {
     set net [$next getNet]
   }
   return "none"
+}
+
+# FILL
+# Fills the gaps in the rows and checks that every site of every row is
+# taken by a cell.
+proc fill_rows {fillers} {
+  set block [ord::get_db_block]
+  filler_placement $fillers
+  global_connect
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict incr taken [$box yMin] [expr {[$box xMax] - [$box xMin]}]
+  }
+  set needed [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict incr needed [$box yMin] [expr {[$box xMax] - [$box xMin]}]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set open 0
+  dict for {y width} $needed {
+    set filled [expr {[dict exists $taken $y] ? [dict get $taken $y] : 0}]
+    if {$filled != $width} {
+      incr open
+      if {$open <= 20} {
+        puts [format "row at y = %.3f um: %.3f of %.3f um filled" [expr {double($y) / $dbu}] \
+          [expr {double($filled) / $dbu}] [expr {double($width) / $dbu}]]
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open rows are not filled"
+  }
+  puts "rows filled: [dict size $needed] row lines"
+}
+
+# HAND-OFF FILES
+# The database, DEF and netlist are written before extraction, which drops
+# the router's patches from the database. The netlist leaves out the cells
+# without logic.
+proc write_final {physical_cells} {
+  write_db $::flow_dir/final.odb
+  write_def $::flow_dir/final.def
+  set physical_masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach pattern $physical_cells {
+        if {[string match $pattern [$master getName]]} {
+          lappend physical_masters [$master getName]
+        }
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_masters $::flow_dir/final.v
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::flow_dir/final.spef
+  read_spef $::flow_dir/final.spef
 }

@@ -69,7 +69,7 @@ set height [expr {double([[[$block findInst [lindex $digest 0]] getMaster] getHe
 set x_west [snap_down [expr {$xn + $digest_corner_gap_x}] $site_width]
 set x_east [snap_down [expr {$x_west + $width + $digest_channel}] $site_width]
 set y_top [snap_down [expr {$yn - $digest_corner_gap_y - $height}] $macro_y_grid]
-set y_bottom [snap_down [expr {$y_top - $height}] $macro_y_grid]
+set y_bottom [snap_down [expr {$y_top - $height - $digest_stack_gap}] $macro_y_grid]
 foreach name $digest x [list $x_west $x_east $x_west $x_east] y [list $y_top $y_top $y_bottom $y_bottom] \
     orientation {MY R0 MY R0} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact

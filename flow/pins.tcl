@@ -58,7 +58,7 @@ proc free_tracks {layer_name axis} {
   } else {
     set tracks [$grid getGridX]
   }
-  set keepout [expr {[$layer getSpacing] + [$layer getWidth]}]
+  set keepout [expr {round($::pin_strap_spacing * [[ord::get_db_tech] getDbUnitsPerMicron]) + [$layer getWidth] / 2}]
   set straps {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {

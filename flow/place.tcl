@@ -3,6 +3,23 @@ source flow/settings/place.tcl
 
 read_stage 7_scan_stitch
 read_timing
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+# Each port meets a buffer first, so that a neighbour sees one known load
+# or drive. buffer_ports leaves the clock inputs out, which get one each.
+buffer_ports -inputs -outputs
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set name [$bterm getName]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $clock_port_buffer \
+      -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+  }
+}
 
 # REPAIR
 estimate_parasitics -placement

@@ -23,7 +23,5 @@ puts $report "tap_and_endcap_cells $physical"
 # CONGESTION
 # Global route of the placement, without clock trees, to read the overflow
 # by layer. Nothing of it is kept.
-set routable [check_routability -report_file $flow_dir/8_place_congestion.rpt]
-puts $report "routable_without_overflow $routable"
-global_route -allow_congestion -verbose
+global_route -allow_congestion -verbose -congestion_report_file $flow_dir/8_place_congestion.rpt
 close $report

@@ -18,3 +18,58 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - DRC
      - Cells
      - Area (um2)
+   * - ``cts_tree_roots`` (tree from the joins, placement estimate)
+     - ec15e5b+
+     - clock tree
+     - 62.1 (flow constraints)
+     - 0.0
+     -
+     - 10.0 (flow constraints)
+     -
+     -
+     -
+     -
+   * - ``first_route``
+     - ec15e5b+
+     - detailed route, 4 markers
+     - 65.4 (flow constraints)
+     - 0.0
+     -
+     - -1.8 (flow constraints)
+     - 0
+     - 4
+     -
+     -
+   * - ``first_signoff`` (first GDS)
+     - ec15e5b+
+     - GDS
+     - 73.5
+     - 0.0
+     - 306.1
+     - -16.4
+     - 0
+     - 0
+     - 43,087
+     - 7,001
+   * - ``first_signoff`` (port buffers, flat adjustment, first ECO)
+     - ec15e5b+
+     - GDS and ECO
+     - 73.6
+     - 0.0
+     - 314.8
+     - 2.5
+     - 7
+     - 0
+     - 43,256
+     - 7,033
+   * - ``eco_hold`` (split adjustment, checked ECO)
+     - ed5b187+
+     - GDS and ECO
+     - 34.9
+     - 0.0
+     - 314.8
+     - 7.2
+     - 0
+     - 0
+     - 42,456
+     - 6,941

@@ -18,7 +18,7 @@ def core_corners(layout, margin):
 
 
 def utilization(layout, masters, margin):
-    """Cell, tap and macro area over the L and over the core's bounding box, in percent."""
+    """Cell, tap and macro area over the L and over the core's bounding box, in percent; filler left out."""
     x0, xn, x1, y0, yn, y1 = core_corners(layout, margin)
     l_area = (x1 - x0) * (yn - y0) + (xn - x0) * (y1 - yn)
     box_area = (x1 - x0) * (y1 - y0)
@@ -28,6 +28,8 @@ def utilization(layout, masters, margin):
         if master is None:
             raise KeyError(f"no LEF for {component.master}")
         area = master.width * master.height
+        if master.cell_class == "CORE SPACER":
+            continue
         if master.cell_class.startswith("BLOCK"):
             macros += area
         else:

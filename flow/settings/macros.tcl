@@ -10,6 +10,9 @@ set translation_channel 13.5
 set digest_channel 16.0
 set digest_corner_gap_x 12.0
 set digest_corner_gap_y 8.0
+# The lowest and highest pins sit 0.05 um from a macro's edge, so stacked
+# macros abutting each other leave the router no legal way into them.
+set digest_stack_gap 0.96
 
 # KEEP-OUTS
 # Orientations that put the pins on the left (R0) or the right (MY) edge.

@@ -9,6 +9,9 @@ set pin_min_tracks 3
 # pitch gets a span this much longer than the pitch alone needs.
 set span_factor 1.25
 set corner_avoidance 2.0
+# Supply straps are wide metal, which the kit spaces 0.072 um from any
+# other wire on M4 to M7, so a pin track keeps that much from a strap edge.
+set pin_strap_spacing 0.072
 
 # WEST EDGE
 # Ingress in the capture block's bit order, south to north, on the southern

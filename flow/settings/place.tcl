@@ -8,3 +8,8 @@ set place_seed 1
 # Cells may fill the rows up to this share while repair runs.
 set repair_max_utilization 80
 set setup_margin 0
+
+# PORT BUFFERS
+# Clock inputs take a buffer of the tree's kind, which the insertion
+# budget counts in the port driver and trunk.
+set clock_port_buffer BUFx8_ASAP7_75t_SL
