@@ -5,8 +5,8 @@ PNR ?= laypnr
 PNR_THREADS ?= 8
 OPENROAD ?= openroad
 
-# run_pnr SCRIPT LOG
-run_pnr = $(PNR) -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 \
+# run_pnr SCRIPT LOG, with wall time and peak memory in LOG.usage
+run_pnr = /usr/bin/time -f '%e s, %M kB' -o $(2).usage $(PNR) -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 \
 	|| { tail -n 40 $(2); echo "$(1) failed, see $(2)"; exit 1; }
 
 # Messages after which a stage fails: a constraint that matches nothing,
@@ -17,3 +17,9 @@ check_pnr_log = if grep -E '$(PNR_LOG_FAILURES)' $(1); then \
 
 # Overflow and the most crowded place of a global route
 pnr_congestion = grep -hE '^(Total|\[INFO GRT-9011\])' $(1) | tail -n 2
+
+# The final congestion report of a global route ends in its overflow,
+# which must be 0.
+check_overflow = overflow=$$(grep -E '^Total +[0-9]' $(1) | head -n 1 | awk '{print $$NF}'); \
+	if [ -z "$$overflow" ]; then echo "$(1): no congestion report"; exit 1; fi; \
+	if [ "$$overflow" != 0 ]; then echo "$(1): global route overflow $$overflow"; exit 1; fi
