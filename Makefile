@@ -13,6 +13,7 @@ PYTHON ?= python3
 
 -include tools/synth.mk
 include tools/flow.mk
+include tools/sim.mk
 
 export FLOW_DIR NETLIST FLOW_SDC MODE_SDCS PLATFORM_DIR OPENROAD
 
@@ -227,3 +228,38 @@ layout-picture: $(FLOW_DIR)/final.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# CHECKS OF THE TEAM
+.PHONY: model-check unit signoff-ci equiv-ci signoff scripts-signoff
+model-check:
+	$(PYTHON) -m model.selftest
+
+unit:
+	$(MAKE) --no-print-directory -C tests/unit/clocking
+	bash tests/unit/front/run_bench.sh $(MAX_INNER_OFFSET) 1500 1
+	$(PYTHON) tests/unit/back/run_back.py --front
+
+# The sign-off command's function checks, which need only the sources.
+signoff-ci:
+	signoff run signoff/acetate_pim.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+
+# The equivalence check of the netlist that CI's flow ends with.
+equiv-ci: $(FLOW_DIR)/7_scan_stitch.odb
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/7_scan_stitch.v
+
+# Our own scripts on the routed design: scan shift through every chain, the
+# four-state check on the final netlist, skew and insertion, SLVT share and
+# utilization over the L (the last three in the final report).
+scripts-signoff: $(FLOW_DIR)/final.report
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) --no-print-directory xprop-gate NETLIST=$(FLOW_DIR)/final.v
+
+# Every level from a clean checkout to GDS, ECO included, then the whole
+# sign-off run and our own scripts. Runs outside CI.
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory final-report
+	status=0; signoff run signoff/acetate_pim.toml || status=$$?; \
+	$(MAKE) --no-print-directory scripts-signoff || status=1; exit $$status

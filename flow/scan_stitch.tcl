@@ -256,7 +256,7 @@ proc drive_bins {net bins master prefix} {
     }
     set name ${prefix}_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $branch

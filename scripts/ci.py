@@ -13,10 +13,16 @@ ROOT = Path(__file__).resolve().parent.parent
 STEPS = [
     ("model self-test", ["make", "model-check"]),
     ("unit benches", ["make", "unit"]),
-    ("sign-off lock, design, bench", ["make", "signoff-ci"]),
-    ("flow through global placement", ["make", "ci-place"]),
+    ("sign-off lock, design, bench, coverage, mutants", ["make", "signoff-ci"]),
+    ("four-state check on the RTL", ["make", "xprop-rtl"]),
+    ("flow through global placement and scan stitching", ["make", "ci-place"]),
+    ("four-state check on the synthesized netlist", ["make", "xprop-gate"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
-    ("equivalence of the placed netlist", ["make", "equiv"]),
+    ("floorplan check fails on a bad floorplan", ["make", "check-floorplan-bad"]),
+    ("flow stops on a constraint that matches nothing", ["make", "check-flow-gates"]),
+    ("scan shift through every chain of the stitched netlist",
+     ["make", "scan-shift", "SCAN_NETLIST=build/flow/7_scan_stitch.v"]),
+    ("equivalence of the stitched netlist with the RTL", ["make", "equiv-ci"]),
     ("sign-off early on the placed design", ["make", "signoff-early"]),
 ]
 
