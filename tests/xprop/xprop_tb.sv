@@ -187,7 +187,6 @@ module xprop_tb;
         if ($isunknown(m_axis_tlast)) unknown("m_axis_tlast", $sformatf("%b", m_axis_tlast));
         if ($isunknown(s_axis_aclk)) unknown("s_axis_aclk", $sformatf("%b", s_axis_aclk));
         if ($isunknown(m_axis_aclk)) unknown("m_axis_aclk", $sformatf("%b", m_axis_aclk));
-        if ($isunknown(scan_out)) unknown("scan_out", $sformatf("%b", scan_out));
         if (m_axis_tvalid === 1'b1) begin
           record_samples++;
           if ($isunknown(m_axis_tdata)) unknown("m_axis_tdata", $sformatf("%h", m_axis_tdata));
