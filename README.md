@@ -1,0 +1,69 @@
+# Acetate-PIM
+
+Acetate-PIM is a tunnel-aware packet identity matcher, one block of an overlay monitoring appliance
+ASIC. It pairs each packet seen at one tap with the same packet seen at another tap after
+encapsulation or NAT: it finds the innermost IP header (VLAN, MPLS, VXLAN, GENEVE, GRE), builds a
+canonical key, takes a CRC-32C digest of the fields that survive encapsulation, restores the pre-NAT
+address and port from a 1,024-entry translation table, and looks both digests up in two tables of
+recent packets. A hit from another tap leaves the block as a 128-bit match record on AXI4-Stream.
+The block takes one packet every three core cycles and is implemented in ASAP7 from SystemVerilog to
+a routed GDS, with eight SRAM macros in an L-shaped outline.
+
+![Routed layout](doc/layout.png)
+
+## Status
+
+The block is **not signed off**. The first whole sign-off run on the routed GDS (record
+`runs/first_full_signoff.rst`, layout of commit 4424476) passed every layout, timing, equivalence,
+crossing, DRC, LVS, power and IR-drop check; its testbench checks failed because the testbench was
+being extended during the run. Open items stand in `signoff/pending`. The RTL is frozen (see below).
+
+| Target | Limit | Measured | Source |
+| --- | --- | --- | --- |
+| Setup at SS, full rate (1.0 GHz) | 0 ps or more | +57.5 ps | sign-off, run above |
+| Setup at SS, reduced rate (625 MHz) | 0 ps or more | +313.5 ps | sign-off, run above |
+| Hold at FF and SS, every mode | 0 ps or more | +2.7 ps (worst, FF) | sign-off, run above |
+| Core skew, both rate modes | 80 ps | 36.3 ps | `scripts/clock_tree_check.py`, same layout |
+| Insertion delay from clk_hi / clk_lo, mux included | 350 ps | 307.2 / 303.1 ps | `scripts/clock_tree_check.py`, same layout |
+| SLVT share of cells | 25 % | 1.26 % | `scripts/slvt_share.py`, same layout |
+| Starting utilization over the L | 52 % | 51.3 % at the floorplan, 57.5 % routed | `scripts/utilization.py`, same layout |
+| Static IR drop per rail | 3 % | 0.54 % (fed at the M7 pins) | sign-off, run above (estimate: typical-only macro views) |
+| Throughput | 3.0 core cycles per packet | 3.0 | testbench workload run |
+| Switchover: shortest core clock pulse | 500 ps | 500 ps, no packet lost or duplicated | testbench switchover run |
+| Translation address to digest-table hit | 7 cycles | 7 (RTL assertion, every bench run) | testbench |
+| Placed cells | about 50,000 | 43,087 (MAX_INNER_OFFSET 144) | sign-off, run above; `runs/trial_synthesis.rst` |
+| DRC, LVS, router violations | none | none | sign-off, run above |
+| Power at 1.0 GHz, workload | | 46.4 mW (41.8 mW macros, estimate) | sign-off, run above |
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file; `acetate_pim` is the top |
+| `models/` | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
+| `model/` | Python reference model and the generator of `tests/cases/` |
+| `tb/` | self-checking top-level testbench |
+| `tests/` | vector cases, unit benches, the four-state check and the scan shift check |
+| `constraints/` | SDC for the modes `full`, `reduced` and `shift`, and for the layout flow |
+| `flow/` | one Tcl script per layout stage, settings by stage |
+| `scripts/` | the team's checks: floorplan and scan targets, utilization over the L, skew and insertion, SLVT share, pictures |
+| `signoff/` | sign-off configuration, the locked limits and the list of open items |
+| `tools/` | everything that names a tool of the flow; `tools/README.rst` gives versions and which tool runs each step |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Building
+
+The flow needs the tools named in `tools/README.rst`, the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`, and the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts
+as signed off.
+
+| Command | Result |
+| --- | --- |
+| `make ci` | the CI checks (this is the test command that `.ci/run` calls) |
+| `make synth` | netlist in `build/synth/` |
+| `make place` | placed, scan-stitched design in `build/flow/` |
+| `make layout` | routed design and GDS in `build/flow/` |
+| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off run and our own scripts |
+
+Build outputs go to `build/`, which may be a link to a cache folder.
