@@ -21,9 +21,11 @@ HOST_SEEDS := 1 2 3
 all: mux host
 
 $(BUILD)/mux/Vtb: $(MUX_FILES)
+	mkdir -p $(BUILD)/mux
 	$(VERILATOR) $(VFLAGS) --top-module pim_clock_mux_tb --Mdir $(BUILD)/mux -o Vtb $(MUX_FILES)
 
 $(BUILD)/host/Vtb: $(HOST_FILES)
+	mkdir -p $(BUILD)/host
 	$(VERILATOR) $(VFLAGS) --top-module acetate_pim_host_tb --Mdir $(BUILD)/host -o Vtb $(HOST_FILES)
 
 # A run passes only with BENCH PASS, no error line and a zero exit code.
