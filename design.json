@@ -78,7 +78,9 @@
       "+test=switchover",
       "+test=reset",
       "+test=hreset",
-      "+test=contention"
+      "+test=contention",
+      "+test=cases +cases=parser,ageing,records,range5,rangea,poola,poolb",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -758,7 +758,27 @@ Scan and clock gating
 Every functional register is a scan flop. The flops are swapped after the floorplan and stitched
 by location after the first global placement into 16 chains of at most 1,000 flops. No chain mixes
 the core and ``hclk`` domains. The flops of ``pim_clock_mux`` and of the reset synchronizers make
-the clocks and resets, so they stay off the chains, and the scan script lists them.
+the clocks and resets, so they stay off the chains. The scan stitch stage writes the list, which
+holds 29 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Count
+     - Reason
+   * - ``u_clock_mux``: enable, token, give and take of each leg
+     - 8
+     - they gate the core clock, and scan shift runs through the same clock
+   * - ``u_clock_mux``: ``clk_sel``, ``rst_n`` and token synchronizers of each leg
+     - 16
+     - falling-edge synchronizers of the mux legs
+   * - ``u_core_reset_sync``
+     - 3
+     - make the core reset
+   * - ``u_host_reset_sync``
+     - 2
+     - make the host reset
 
 In ``shift``, ``test_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks both trees through the
 AO222 and AO22 joins. The functional legs are forced off by ``test_mode``, whatever the source

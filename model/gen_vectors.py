@@ -735,6 +735,375 @@ def case_overwrite(max_offset):
     return case, "random"
 
 
+def case_ageing(max_offset):
+    case = Case("ageing", max_offset, 21)
+    case.notes.append("insertion over the older way: equal timestamps of all zeros, all ones and mixed bits, and")
+    case.notes.append("differences of 2^31, 2^31 - 1, +1 and -1; probes show which way was kept, and the host reads")
+    case.notes.append("both tables back after the traffic (NAME.post)")
+    rng = case.rng
+
+    # (way 0 timestamp, way 1 timestamp), and whether way 0 is the one replaced
+    scenarios = [
+        (0x00000000, 0x00000000, True),
+        (0xFFFFFFFF, 0xFFFFFFFF, True),
+        (0xA5C3F00F, 0xA5C3F00F, True),
+        (0x80000000 + 0x1234, 0x00001234, True),
+        (0x7FFFFFFF + 0x2000, 0x00002000, False),
+        (0x3C3C3C3B, 0x3C3C3C3C, True),
+        (0x3C3C3C3D, 0x3C3C3C3C, False),
+    ]
+    targets = (0x07, 0x2B, 0x4E, 0x93, 0xB5, 0xC8, 0xF1)
+    for n, ((ts0, ts1, way0_replaced), target) in enumerate(zip(scenarios, targets)):
+        f = flows_at_index(rng, target, 3, 1000 * (n + 1))
+        case.send(p.native(f[0]), 2, ts0, idle=case.random_idle())
+        case.send(p.native(f[1]), 2, ts1, idle=case.random_idle())
+        case.send(p.native(f[2]), 2, (ts0 + 0x100) & MASK32, idle=case.random_idle())
+        kept, kept_ts = (f[1], ts1) if way0_replaced else (f[0], ts0)
+        gone = f[0] if way0_replaced else f[1]
+        expect_pair(case.send(p.native(kept), 5, (kept_ts + 0x200) & MASK32), kept_ts)
+        assert not case.send(p.native(gone), 6, (kept_ts + 0x300) & MASK32).records
+
+    # An empty way holds tag 0 and tap 0, and must not hit a packet whose tag is 0. Set 0x61 has
+    # both ways empty, set 0x62 only way 1.
+    remote = p.addr("198.51.100.8")
+    zero_tag = [udp_with_digest(rng, (n << 25) | (0x60 + n), random_v4(rng, 172), remote, 7000 + n, 53)
+                for n in (1, 2)]
+    assert not case.send(p.native(zero_tag[0]), 3).records
+    case.send(p.native(flows_at_index(rng, 0x62, 1, 8000)[0]), 4)
+    assert not case.send(p.native(zero_tag[1]), 5).records
+
+    for target in targets + (0x61, 0x62):
+        for table in (TABLE_INNER, TABLE_TRANSLATED):
+            for way in range(2):
+                case.read_entry(table, target, way, case.post)
+    return case, "random"
+
+
+def udp_with_digest(rng, target, src, dst, sport, dport):
+    """IPv4 UDP packet whose digest is the target, set by its first four payload bytes."""
+    tail = payload(rng, 4)
+    ident = rng.getrandbits(16)
+
+    def build(head):
+        return p.ipv4(src, dst, p.PROTO_UDP, p.udp(sport, dport, head + tail), ident=ident)
+
+    # The payload bytes are key bytes 42 to 45, and the digest is linear in them.
+    basis = {}
+
+    def reduce(vector, combination):
+        for pivot in sorted(basis, reverse=True):
+            if vector >> pivot & 1:
+                vector ^= basis[pivot][0]
+                combination ^= basis[pivot][1]
+        return vector, combination
+
+    for bit in range(32):
+        key = bytearray(50)
+        key[42 + bit // 8] = 0x80 >> (bit % 8)
+        vector, combination = reduce(digest(bytes(key)), 1 << (31 - bit))
+        if vector:
+            basis[vector.bit_length() - 1] = (vector, combination)
+    base = digest(packet_key(p.capture(p.native(build(bytes(4)))))[1])
+    rest, head = reduce(target ^ base, 0)
+    assert rest == 0
+    packet = build(head.to_bytes(4, "big"))
+    assert digest(packet_key(p.capture(p.native(packet)))[1]) == target
+    return packet
+
+
+def case_range(name, max_offset, seed, value):
+    case = Case(name, max_offset, seed)
+    case.notes.append("sample range of the single value %08x; digests one below, equal and one above, each" % value)
+    case.notes.append("sent at two taps, so only the equal ones pair")
+    case.configure(CONTROL_MATCH, value, value, pool=False)
+    rng = case.rng
+    remote = p.addr("198.51.100.77")
+    targets = [value - 1, value, value + 1, value ^ 0x80000000, value + 1, value - 1]
+    for n, target in enumerate(targets):
+        flow = udp_with_digest(rng, target & MASK32, random_v4(rng, 172), remote, 3000 + n, 53)
+        a = case.send(p.native(flow), n % 4, idle=case.random_idle())
+        b = case.send(random_encapsulation(rng, flow), 4 + n % 4, idle=case.random_idle())
+        if target == value:
+            expect_pair(b, a.timestamp)
+        else:
+            assert not a.sampled and not b.sampled and not b.records
+    return case, "random"
+
+
+def case_records(max_offset):
+    case = Case("records", max_offset, 25)
+    case.notes.append("packets that bring two records, alone, back to back and at every FIFO position, then a")
+    case.notes.append("record in every slot, with m_axis_tready high two cycles in four")
+    case.configure(CONTROL_MATCH | CONTROL_NAT)
+    rng = case.rng
+    remote = p.addr("93.184.216.34")
+
+    # Flows whose copies use sets of their own, so no insert evicts a partner. The entries go to
+    # every way, so the flow references read back below have all bits set somewhere.
+    flows = []
+    sets = set()
+    while len(flows) < 28:
+        n = len(flows)
+        port = rng.randrange(20000, 60000)
+        private, public = p.addr("10.3.0.%d" % (n + 1)), p.addr("203.0.113.%d" % (100 + n))
+        inside = tcp4(rng, private, remote, 5000 + n, 443)
+        outside = p.nat44(inside, src=public, sport=port)
+        used = {digest(packet_key(p.capture(p.native(ip)))[1]) & 0xFF for ip in (inside, outside)}
+        if len(used) < 2 or used & sets or n % 4 in case.nat_used.get(nat_set(public, port, p.PROTO_TCP), ()):
+            continue
+        sets |= used
+        case.nat_add(p.PROTO_TCP, public, port, private, 5000 + n, way=n % 4)
+        flows.append((inside, public, port))
+
+    def prepare(inside, public, public_port):
+        outside = case.send(p.native(p.nat44(inside, src=public, sport=public_port)), 1)
+        expect_pair(case.send(p.native(inside), 0), outside.timestamp, (0, 1))
+
+    # one at a time, then in twos and in a run of four at line rate
+    for group in ([0], [1], [2, 3], [4, 5, 6, 7]):
+        for index in group:
+            prepare(*flows[index])
+        for index in group:
+            tunnel = case.send(p.over_gre(flows[index][0], sequence=True), 2, idle=[0, 0, 0])
+            assert len(tunnel.records) == 2
+    for index in range(8, 12):
+        prepare(*flows[index])
+
+    # three records a flow, so the second record of a pair lands in every FIFO entry
+    positions = set()
+    for index in range(12, 28):
+        prepare(*flows[index])
+        positions.add((case.core.counters["RECORDS"] + 1) % 16)
+        assert len(case.send(p.over_gre(flows[index][0], key=True), 2).records) == 2
+    assert len(positions) == 16
+
+    # One record in every slot. With m_axis_tready high two cycles in four, whatever the phase,
+    # some record arrives at the edge that takes the only record held.
+    run = [udp4(rng, random_v4(rng, 172), remote, 6000 + n, 53) for n in range(16)]
+    firsts = [case.send(p.native(flow), 3) for flow in run]
+    for flow, first in zip(run, firsts):
+        expect_pair(case.send(p.over_vxlan(flow), 4, idle=[0, 0, 0]), first.timestamp)
+
+    # Translation is for IPv4 only: an IPv6 source whose last 32 bits and port match an entry
+    # is not translated.
+    inside, public, public_port = flows[0]
+    v6 = tcp6(rng, p.addr("2001:db8:7::cb00:7164"), random_v6(rng), public_port, 443)
+    a = case.send(p.native(v6), 6)
+    b = case.send(p.over_gre(v6, key=True), 7)
+    assert not b.translation.hit and expect_pair(b, a.timestamp)["own_ref"] == 0
+
+    # entries of the translated packets, with their flow references, read back by the host
+    for inside, public, public_port in flows[:12]:
+        outside = p.nat44(inside, src=public, sport=public_port)
+        for table, ip in ((TABLE_INNER, inside), (TABLE_INNER, outside), (TABLE_TRANSLATED, inside)):
+            for way in range(2):
+                case.read_entry(table, digest(packet_key(p.capture(p.native(ip)))[1]) & 0xFF, way, case.post)
+    return case, "pattern 0011"
+
+
+def case_pool(name, max_offset, seed, prefix, mask):
+    case = Case(name, max_offset, seed)
+    case.notes.append("pool %08x mask %08x; entries for the prefix and for every address one bit away from it," % (
+        prefix, mask))
+    case.notes.append("each used in source and destination keying; only addresses inside the pool translate")
+    case.write(REG_POOL_PREFIX, prefix)
+    case.write(REG_POOL_MASK, mask)
+    case.command(command_word(OP_CLEAR, TABLE_NAT))
+    case.write(REG_CONTROL, CONTROL_MATCH | CONTROL_NAT)
+    rng = case.rng
+    remote = p.addr("93.184.216.34")
+
+    addresses = [prefix] + [prefix ^ (1 << bit) for bit in range(32)]
+    for n, address in enumerate(addresses):
+        assert case.nat_add(p.PROTO_TCP, address.to_bytes(4, "big"), 20000 + 37 * n,
+                            p.addr("10.5.%d.%d" % (n, n + 1)), 3000 + n) is not None
+
+    for n, address in enumerate(addresses):
+        public, private = address.to_bytes(4, "big"), p.addr("10.5.%d.%d" % (n, n + 1))
+        public_port, private_port = 20000 + 37 * n, 3000 + n
+        inside_pool = (address & mask) == (prefix & mask)
+
+        # outbound after source NAT, then a reply before destination NAT
+        inside = tcp4(rng, private, remote, private_port, 443)
+        outside = case.send(p.native(p.nat44(inside, src=public, sport=public_port)), 1, idle=case.random_idle(1))
+        copy = case.send(p.native(inside), 0, idle=case.random_idle(1))
+        reply = tcp4(rng, remote, private, 443, private_port)
+        reply_outside = case.send(p.native(p.nat44(reply, dst=public, dport=public_port)), 1,
+                                  idle=case.random_idle(1))
+        reply_copy = case.send(p.over_vxlan(reply), 2, idle=case.random_idle(1))
+        assert outside.translation.hit == reply_outside.translation.hit == inside_pool
+        if inside_pool:
+            expect_pair(copy, outside.timestamp, (0, 1))
+            expect_pair(reply_copy, reply_outside.timestamp, (0, 1))
+        else:
+            assert not copy.records and not reply_copy.records
+    return case, "high"
+
+
+def l4_positions():
+    """Outer stacks by the position k of the outer L4 header, which starts at byte 34 + 4k."""
+    positions = {}
+    for vlans in range(3):
+        for labels in range(5):
+            quad = vlans + labels
+            positions.setdefault(quad + 5, []).append((vlans, labels, True, 5))
+            for ihl in range(5, 16):
+                positions.setdefault(quad + ihl - 5, []).append((vlans, labels, False, ihl))
+    return positions
+
+
+def near_misses(value):
+    return [value ^ (1 << bit) for bit in range(16)]
+
+
+def tunnel_variants(position, max_offset):
+    """(kind, header words, protocol or port, body, inner version, expected) for one L4 position.
+
+    Bodies are "ip" or "ethN" (inner Ethernet with N tags). A bad variant carries the body that a
+    parser which missed the fault would read, so a missed error shows as an extra record.
+    """
+    ip4_miss, ip6_miss, teb_miss = (near_misses(value) for value in (p.ETH_IPV4, p.ETH_IPV6, p.ETH_TEB))
+    variants = []
+
+    # GRE: every C, K and S combination
+    for flags in range(8):
+        variants += [
+            ("gre", flags, p.ETH_IPV4, "ip", 4, "pair"),
+            ("gre", flags, p.ETH_IPV6, "ip", 6, "pair"),
+            ("gre", flags, p.ETH_TEB, "eth%d" % (flags % 3), 4, "pair"),
+            ("gre", flags, p.ETH_TEB, "eth%d" % ((flags + 1) % 3), 6, "pair"),
+        ]
+        version = 1 + (flags + position) % 7
+        variants.append([("gre-version%d" % version, flags, p.ETH_IPV4, "ip", 4, "error"),
+                         ("gre-version%d" % version, flags, p.ETH_IPV6, "ip", 6, "error"),
+                         ("gre-version%d" % version, flags, p.ETH_TEB, "eth1", 4, "error")][flags % 3])
+        other = ip4_miss[(position + flags) % 16] if flags < 6 else (0x880B, 0x0000)[flags - 6]
+        variants.append(("gre", flags, other, "ip", 4, "error"))
+    variants.append(("gre", position % 8, teb_miss[position % 16], "eth0", 4, "error"))
+    variants.append(("gre", (position + 3) % 8, ip6_miss[position % 16], "ip", 6, "error"))
+
+    # GENEVE: options of 0 to 3 words, and the deepest inner header with one word more
+    for words in range(4):
+        variants += [
+            ("geneve", words, p.ETH_IPV4, "ip", 4, "pair"),
+            ("geneve", words, p.ETH_IPV6, "ip", 6, "pair"),
+            ("geneve", words, p.ETH_TEB, "eth%d" % (words % 3), 4, "pair"),
+            ("geneve", words, p.ETH_TEB, "eth%d" % ((words + 1) % 3), 6, "pair"),
+        ]
+    # inner IP at 64 + 4 * (position + words) after inner Ethernet, else at 50 + 4 * (position + words)
+    for words, protocol, body in (((max_offset - 64) // 4 - position, p.ETH_TEB, "eth0"),
+                                  ((max_offset - 50) // 4 - position, p.ETH_IPV4, "ip")):
+        if words >= 0:
+            variants.append(("geneve", words, protocol, body, 4, "pair"))
+        if words >= -1:
+            variants.append(("geneve", words + 1, protocol, body, 4, "deep"))
+    variants.append(("geneve", position % 4, ip4_miss[(position + 5) % 16], "ip", 4, "error"))
+    variants.append(("geneve", (position + 1) % 4, (0x0806, 0x88CC)[position % 2], "ip", 4, "error"))
+    variants.append(("geneve", (position + 2) % 4, teb_miss[(position + 3) % 16], "eth0", 4, "error"))
+    variants.append(("geneve", (position + 3) % 4, ip6_miss[(position + 7) % 16], "ip", 6, "error"))
+
+    # VXLAN, UDP ports one bit away from both tunnel ports, and both tunnel ports under TCP
+    variants.append(("vxlan", 0, p.VXLAN_PORT, "eth%d" % (position % 3), 4, "pair"))
+    variants.append(("vxlan", 0, p.VXLAN_PORT, "eth%d" % ((position + 1) % 3), 6, "pair"))
+    variants.append(("geneve-port", position % 4, near_misses(p.GENEVE_PORT)[position % 16], "eth0", 4, "none"))
+    variants.append(("vxlan-port", 0, near_misses(p.VXLAN_PORT)[position % 16], "eth0", 4, "none"))
+    variants.append(("geneve-tcp", position % 4, p.GENEVE_PORT, "eth0", 4, "none"))
+    variants.append(("vxlan-tcp", 0, p.VXLAN_PORT, "eth1", 4, "none"))
+    return variants
+
+
+def tag_types(count, serial):
+    """Tag types 0x8100 and 0x88A8 in every order over successive packets."""
+    return [(p.ETH_VLAN, p.ETH_QINQ)[(serial >> tag) & 1] for tag in range(count)]
+
+
+def tunnel_frame(variant, ip_packet, stack, rng, serial):
+    kind, words, value, body, _, _ = variant
+    if body == "ip":
+        inner = ip_packet
+    else:
+        tags = int(body[3:])
+        inner = p.ethernet(p.ip_ethertype(ip_packet), ip_packet, tags, tag_types=tag_types(tags, serial >> 2))
+    if kind.startswith("gre"):
+        version = int(kind[11:]) if kind.startswith("gre-version") else 0
+        l4 = p.gre(value, inner, bool(words & 4), rng.getrandbits(32) if words & 2 else None,
+                   rng.getrandbits(32) if words & 1 else None, version)
+        proto = p.PROTO_GRE
+    elif kind.startswith("geneve"):
+        protocol = p.ETH_TEB if kind != "geneve" else value
+        l4 = bytearray(p.geneve(rng.getrandbits(24), protocol, inner, words, sport=rng.randrange(1024, 65536)))
+        if kind != "geneve":
+            l4[2:4] = struct.pack("!H", value)
+        l4 = bytes(l4)
+        proto = p.PROTO_TCP if kind.endswith("tcp") else p.PROTO_UDP
+    else:
+        l4 = bytearray(p.vxlan(rng.getrandbits(24), inner, sport=rng.randrange(1024, 65536)))
+        l4[2:4] = struct.pack("!H", value)
+        l4 = bytes(l4)
+        proto = p.PROTO_TCP if kind.endswith("tcp") else p.PROTO_UDP
+    vlans, labels, outer_v6, ihl = stack
+    return p.outer_stack(proto, l4, outer_v6, ihl, vlans, labels, tag_types(vlans, serial))
+
+
+def parser_inner(rng, version, serial):
+    if version == 6:
+        src, dst = random_v6(rng), random_v6(rng)
+        if serial % 2:
+            return p.ipv6(src, dst, p.PROTO_ICMPV6, p.icmp_echo(serial & 0xFFFF, 1, bytes(8)),
+                          flow_label=rng.getrandbits(20))
+        return udp6(rng, src, dst, rng.getrandbits(16), 53, data=b"")
+    src, dst = random_v4(rng, 172), random_v4(rng, 198)
+    if serial % 2:
+        return tcp4(rng, src, dst, rng.getrandbits(16), 443, data=payload(rng, 4))
+    return udp4(rng, src, dst, rng.getrandbits(16), 53, data=payload(rng, 8))
+
+
+def case_parser(max_offset):
+    case = Case("parser", max_offset, 22)
+    case.notes.append("GRE, GENEVE and VXLAN at every outer L4 position (0 to 2 VLAN tags, 0 to 4 MPLS labels,")
+    case.notes.append("outer IPv4 IHL 5 to 15 and IPv6), each paired with a native copy at another tap; bad")
+    case.notes.append("versions, protocols and ports carry the inner packet, so a missed error shows as a record")
+    rng = case.rng
+    positions = l4_positions()
+    tap_pairs = [(0, 1), (2, 3), (15, 0), (7, 9), (4, 12), (11, 6)]
+    serial = 0
+    counts = {"pair": 0, "error": 0, "too deep": 0, "none": 0}
+    for position in sorted(positions):
+        stacks = positions[position]
+        for n, variant in enumerate(tunnel_variants(position, max_offset)):
+            stack = stacks[(n + position) % len(stacks)]
+            inner = parser_inner(rng, variant[4], serial)
+            native_tap, tunnel_tap = tap_pairs[serial % len(tap_pairs)]
+            frame = tunnel_frame(variant, inner, stack, rng, serial)
+            parse, _ = packet_key(p.capture(frame), max_offset)
+            expected = variant[5]
+            if expected == "pair" and parse.error:
+                assert parse.error == "too deep", (position, variant, parse)
+                expected = "too deep"
+            elif expected == "deep":
+                assert parse.error == "too deep" and parse.l3_off <= max_offset + 4, (position, variant, parse)
+                expected = "too deep"
+            elif expected == "error":
+                assert parse.error == "unsupported", (position, variant, parse)
+            elif expected == "none":
+                assert parse.tunnel == "none", (position, variant, parse)
+            counts[expected] += 1
+            if serial % 3 == 2:
+                first = case.send(frame, tunnel_tap, idle=case.random_idle(1))
+                second = case.send(p.native(inner, serial % 3), native_tap, idle=case.random_idle(1))
+            else:
+                first = case.send(p.native(inner, serial % 3), native_tap, idle=case.random_idle(1))
+                second = case.send(frame, tunnel_tap, idle=case.random_idle(1))
+            if expected == "pair":
+                expect_pair(second, first.timestamp)
+            else:
+                assert not second.records, (position, variant)
+            serial += 1
+    case.notes.append("%d positions, %d pairs, %d bad headers, %d too deep, %d near or under TCP tunnel ports" % (
+        len(positions), counts["pair"], counts["error"], counts["too deep"], counts["none"]))
+    return case, "high"
+
+
 def case_workload(max_offset, packets=2000):
     low, high = 0x30000000, 0xAFFFFFFF
     case = Case("workload", max_offset, 20)
@@ -820,6 +1189,13 @@ CASES = {
     "misframed": case_misframed,
     "overflow": case_overflow,
     "overwrite": case_overwrite,
+    "ageing": case_ageing,
+    "parser": case_parser,
+    "records": case_records,
+    "range5": lambda max_offset: case_range("range5", max_offset, 23, 0x55555555),
+    "rangea": lambda max_offset: case_range("rangea", max_offset, 24, 0xAAAAAAAA),
+    "poola": lambda max_offset: case_pool("poola", max_offset, 26, 0xCB0071A5, 0xFFFF0000),
+    "poolb": lambda max_offset: case_pool("poolb", max_offset, 27, 0x34FF8E5A, 0x0000FFFF),
 }
 
 

@@ -147,6 +147,14 @@ def outer_ip(v6, proto, payload, ident=0x4242, options=b""):
     return ipv4(OUTER4_SRC, OUTER4_DST, proto, payload, ident=ident, options=options)
 
 
+def outer_stack(proto, l4, outer_v6=False, ihl=5, vlans=0, labels=0, tag_types=None):
+    """Outer Ethernet with VLAN tags and MPLS labels, then the outer IP header around an L4 payload."""
+    outer = outer_ip(outer_v6, proto, l4, options=b"" if outer_v6 else bytes([1]) * (4 * (ihl - 5)))
+    if labels:
+        return ethernet(ETH_MPLS, mpls([1000 + n for n in range(labels)], outer), vlans, tag_types=tag_types)
+    return ethernet(ETH_IPV6 if outer_v6 else ETH_IPV4, outer, vlans, tag_types=tag_types)
+
+
 def native(ip_packet, vlans=0):
     return ethernet(ip_ethertype(ip_packet), ip_packet, vlans)
 

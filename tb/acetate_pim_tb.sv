@@ -65,6 +65,7 @@ module acetate_pim_tb;
   real host_skew = 0.4;
   bit clocks_running = 1'b0;
   bit scan_clock_on = 1'b0;
+  bit functional_parked = 1'b0;   // clk_hi, clk_lo and hclk held high
 
   logic clk_hi = 1'b0;
   logic clk_lo = 1'b0;
@@ -81,14 +82,14 @@ module acetate_pim_tb;
     host_skew = 0.1 * period_h;
     clocks_running = 1'b1;
     fork
-      forever #(period_hi / 2.0) clk_hi = ~clk_hi;
+      forever #(period_hi / 2.0) clk_hi = functional_parked ? 1'b1 : ~clk_hi;
       begin
         #(0.137 * period_hi);
-        forever #(period_lo / 2.0) clk_lo = ~clk_lo;
+        forever #(period_lo / 2.0) clk_lo = functional_parked ? 1'b1 : ~clk_lo;
       end
       begin
         #(0.291 * period_hi);
-        forever #(period_h / 2.0) hclk = ~hclk;
+        forever #(period_h / 2.0) hclk = functional_parked ? 1'b1 : ~hclk;
       end
       forever begin
         #(period_scan / 2.0);
@@ -385,10 +386,13 @@ module acetate_pim_tb;
   localparam int TREADY_HIGH = 0;
   localparam int TREADY_RANDOM = 1;
   localparam int TREADY_HOLD = 2;
+  localparam int TREADY_PATTERN = 3;
 
   int rx_mode = RX_NONE;
   int rx_tready_mode = TREADY_HIGH;
   bit rx_hold_done = 1'b0;
+  string rx_pattern = "1";
+  int rx_pattern_step = 0;
   logic [15:0] rx_lfsr = 16'hACE1;
   bit rx_valid_seen = 1'b0;
   bit rx_ready_seen = 1'b0;
@@ -430,6 +434,10 @@ module acetate_pim_tb;
       return rx_lfsr[1:0] != 2'b00;
     end
     if (rx_tready_mode == TREADY_HOLD) return rx_hold_done;
+    if (rx_tready_mode == TREADY_PATTERN) begin
+      rx_pattern_step = (rx_pattern_step + 1) % rx_pattern.len();
+      return rx_pattern.getc(rx_pattern_step) == "1";
+    end
     return 1'b1;
   endfunction
 
@@ -497,6 +505,9 @@ module acetate_pim_tb;
       if ($realtime - s_fall > max_low) max_low = $realtime - s_fall;
       if ($realtime - s_fall > event_low) event_low = $realtime - s_fall;
     end
+    if (monitor_on && test_mode === 1'b1 && s_rise >= 0.0 &&
+        ($realtime - s_rise < period_scan - 0.002 || $realtime - s_rise > period_scan + 0.002))
+      fail($sformatf("core clock period %0.3f ns in test mode", $realtime - s_rise));
     s_rise = $realtime;
   end
 
@@ -519,12 +530,32 @@ module acetate_pim_tb;
     if (monitor_on && ($isunknown(s_axis_aclk) || $isunknown(m_axis_aclk))) fail("forwarded clock unknown");
   end
 
+  // Every output leaves a register of its own clock domain, so it changes only while that
+  // clock is high, at its rising edge.
+  always @(s_axis_tready or m_axis_tvalid or m_axis_tlast or m_axis_tdata) begin
+    if (monitor_on && s_axis_aclk !== 1'b1) fail("stream output changed away from a core clock edge");
+  end
+
+  always @(hreadyout or hrdata or hresp) begin
+    if (monitor_on && (test_mode === 1'b1 ? scan_clk : hclk) !== 1'b1)
+      fail("AHB output changed away from a host clock edge");
+  end
+
   // AHB MASTER
-  // Non-pipelined transfers: every task starts and ends one skew after an hclk edge.
+  real last_hreset_end = 0.0;
+  bit hreset_fresh = 1'b0;    // the next transfer is the first after hresetn rose and may wait
+
+  // Non-pipelined transfers: every task starts and ends one skew after an edge of the host
+  // clock, which is scan_clk in test mode.
   task automatic host_cycle();
-    @(posedge hclk);
+    if (test_mode === 1'b1) @(posedge scan_clk);
+    else @(posedge hclk);
     #(host_skew);
   endtask
+
+  function automatic real host_period();
+    return test_mode === 1'b1 ? period_scan : period_h;
+  endfunction
 
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             input logic [2:0] size, output logic [31:0] rdata, output bit error);
@@ -566,13 +597,16 @@ module acetate_pim_tb;
     rdata = data;
     error = response;
     if (response && !error_first) fail($sformatf("ERROR response to %03h took a single cycle", address));
+    if (waited > 0 && size == 3'd2 && !hreset_fresh &&
+        (write || address < REG_COUNTERS || address >= REG_COUNTERS + 4 * COUNTERS))
+      fail($sformatf("transfer to %03h (write %0d) took %0d wait states", address, write, waited));
+    hreset_fresh = 1'b0;
     host_cycle();
     ahb_data_phase = 1'b0;
     hwdata = '0;
   endtask
 
   real last_config_write = 0.0;
-  real last_hreset_end = 0.0;
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
@@ -630,7 +664,7 @@ module acetate_pim_tb;
       polls++;
     end while (status[2] !== 1'b0 && polls < 4 * CONFIG_BOUND_HCLK);
     if (status[2] !== 1'b0) fail("STATUS.cfg_pending never fell");
-    else if (pending_seen - since > (CONFIG_BOUND_HCLK + 3) * period_h)
+    else if (pending_seen - since > (CONFIG_BOUND_HCLK + 3) * host_period())
       fail($sformatf("configuration still pending %0.1f ns after the write or reset", pending_seen - since));
   endtask
 
@@ -644,6 +678,11 @@ module acetate_pim_tb;
   real command_limit = 0.0;
   bit switching = 1'b0;
 
+  function automatic real core_period();
+    if (test_mode === 1'b1) return period_scan;
+    return clk_sel === 1'b1 || switching ? period_lo : period_hi;
+  endfunction
+
   int switch_events = 0;
   int switch_mark = 0;
 
@@ -653,13 +692,15 @@ module acetate_pim_tb;
     return PAUSE_ALLOWED * (switch_events - switch_mark + ((clk_sel !== 1'b0 || !rst_n) ? 2 : 0));
   endfunction
 
+  bit command_clear = 1'b0;
+
   task automatic command_start(input logic [31:0] word);
     switch_mark = switch_events;
     reg_write(REG_CMD, word);
     command_issued = $realtime;
-    command_limit = COMMAND_HCLK * period_h;
-    if (word[1:0] == 2'(OP_CLEAR))
-      command_limit += 3.0 * CLEAR_SLOTS * (clk_sel === 1'b1 || switching ? period_lo : period_hi);
+    command_limit = COMMAND_HCLK * host_period();
+    command_clear = word[1:0] == 2'(OP_CLEAR);
+    if (command_clear) command_limit += 3.0 * CLEAR_SLOTS * core_period();
   endtask
 
   task automatic command_finish(input bit expect_busy, output int result);
@@ -674,8 +715,12 @@ module acetate_pim_tb;
     if (status[0] !== 1'b0) fail("table command never finished");
     result = status[2:1];
     command_answered = $realtime;
-    if (command_answered - command_issued > command_limit + 2.0 * period_h + pause_allowance())
+    if (command_answered - command_issued > command_limit + 2.0 * host_period() + pause_allowance())
       fail($sformatf("table command took %0.1f ns", command_answered - command_issued));
+    // one set per slot, so a clear takes 256 slots on the fastest clock at least
+    if (command_clear && result == RESULT_OK &&
+        command_answered - command_issued < 3.0 * CLEAR_SLOTS * (test_mode === 1'b1 ? period_scan : period_hi))
+      fail($sformatf("translation clear took only %0.1f ns", command_answered - command_issued));
   endtask
 
   task automatic table_command(input logic [31:0] word, output int result);
@@ -691,15 +736,19 @@ module acetate_pim_tb;
 
   logic [31:0] counter_values[COUNTERS];
 
-  // Counter reads wait for the copy, so they follow the SNAPSHOT write at once.
+  // Counter reads wait for the copy, so they follow the SNAPSHOT write at once. Other reads
+  // must not wait, and the words beside the counters read 0.
   task automatic read_counters();
     real start;
     switch_mark = switch_events;
     reg_write(REG_SNAPSHOT, 32'd1);
     start = $realtime;
+    reg_expect(REG_ID, ID_VALUE, "read while a snapshot is pending");
     for (int i = 0; i < COUNTERS; i++) reg_read(REG_COUNTERS + 12'(4 * i), counter_values[i]);
-    if ($realtime - start > (SNAPSHOT_HCLK + 2 * COUNTERS + 2) * period_h + pause_allowance())
+    if ($realtime - start > (SNAPSHOT_HCLK + 2 * COUNTERS + 4) * host_period() + pause_allowance())
       fail($sformatf("snapshot and counter reads took %0.1f ns", $realtime - start));
+    reg_expect(REG_COUNTERS - 12'h4, 32'h0, "unmapped word below the counters");
+    reg_expect(REG_COUNTERS + 12'(4 * COUNTERS), 32'h0, "unmapped word above the counters");
   endtask
 
   function automatic void expect_counter(input int index, input longint expected, input string what);
@@ -1266,11 +1315,19 @@ module acetate_pim_tb;
       fail($sformatf("case %s lists %0d counters, expected %0d", name, count_address.size(), COUNTERS));
       ok = 1'b0;
     end
-    if (case_tready != "high" && case_tready != "random" && !(case_tready.len() > 5 &&
-        case_tready.substr(0, 4) == "hold ")) begin
+    if (case_tready != "high" && case_tready != "random" &&
+        !(case_tready.len() > 5 && case_tready.substr(0, 4) == "hold ") &&
+        !(case_tready.len() > 8 && case_tready.substr(0, 7) == "pattern ")) begin
       fail({"case ", name, " states no m_axis_tready pattern I know: '", case_tready, "'"});
       ok = 1'b0;
     end
+    if (case_tready.len() > 8 && case_tready.substr(0, 7) == "pattern ")
+      for (int i = 8; i < case_tready.len(); i++)
+        if (case_tready.getc(i) != "0" && case_tready.getc(i) != "1") begin
+          fail({"case ", name, " has a bad m_axis_tready pattern: '", case_tready, "'"});
+          ok = 1'b0;
+          break;
+        end
     return ok;
   endfunction
 
@@ -1320,6 +1377,7 @@ module acetate_pim_tb;
     host_cycle();
     hresetn = 1'b1;
     last_hreset_end = $realtime;
+    hreset_fresh = 1'b1;
     rst_n = 1'b1;
     wait_core_ready();
     checks_on = 1'b1;
@@ -1333,6 +1391,7 @@ module acetate_pim_tb;
     repeat (hclk_cycles) host_cycle();
     hresetn = 1'b1;
     last_hreset_end = $realtime;
+    hreset_fresh = 1'b1;
     rst_n = 1'b1;
   endtask
 
@@ -1369,7 +1428,11 @@ module acetate_pim_tb;
     hold = 0;
     if (case_tready == "random") rx_tready_mode = TREADY_RANDOM;
     else if (case_tready == "high") rx_tready_mode = TREADY_HIGH;
-    else begin
+    else if (case_tready.substr(0, 7) == "pattern ") begin
+      rx_tready_mode = TREADY_PATTERN;
+      rx_pattern = case_tready.substr(8, case_tready.len() - 1);
+      rx_pattern_step = 0;
+    end else begin
       rx_tready_mode = TREADY_HOLD;
       hold = case_tready.substr(5, case_tready.len() - 1).atoi();
     end
@@ -1496,6 +1559,7 @@ module acetate_pim_tb;
 
   task automatic run_switchover();
     logic [31:0] status;
+    beat_t flush;
     power_up();
     fork
       begin
@@ -1513,6 +1577,95 @@ module acetate_pim_tb;
     note($sformatf("switchover: %0d clk_sel changes, %0d reversals, shortest pulse %0.3f ns, longest low %0.3f ns",
                    switch_events, reversals, min_pulse, max_low));
     if (switch_events < 40 || reversals < 20) fail("switchover: too few clk_sel changes for the traffic");
+
+    for (int round = 0; round < 96; round++) reset_in_switch(round);
+    wait_core_ready();
+    host_cycle();
+    reg_read(REG_STATUS, status);
+    if (status[1] !== clk_sel) fail($sformatf("STATUS.clk_lo_active is %0d with clk_sel %0d", status[1], clk_sel));
+    note($sformatf("switchover: shortest pulse %0.3f ns after the resets in a switch", min_pulse));
+
+    // whole sample range, and the flush beat that the ingress waits for after a core reset
+    reg_write(REG_SAMPLE_LO, 32'h0000_0000);
+    reg_write(REG_SAMPLE_HI, 32'hFFFF_FFFF);
+    wait_config_applied();
+    flush.data = '0;
+    flush.user = '0;
+    flush.last = 1'b1;
+    flush.idle = 0;
+    flush.packet = -1;
+    flush.beat = 0;
+    tx_queue.push_back(flush);
+    rx_mode = RX_PAIRS;
+    pair_kind = PAIR_PLAIN;
+    pair_lag = 0;
+    for (int round = 0; round < 48; round++) config_in_switch(round);
+    reg_write(REG_CONTROL, 32'h1);
+    wait_config_applied();
+    judge_pairs("switchover");
+  endtask
+
+  // A CONTROL write whose transfer meets the clock pause of a switch, at a phase that steps
+  // through the pause. The pairs sent after cfg_pending falls must follow match_en.
+  task automatic config_in_switch(input int round);
+    real applied;
+    logic [31:0] control;
+    control = {31'd0, 1'(round % 2)};
+    fork
+      reg_write(REG_CONTROL, control);
+      begin
+        #(0.05 + 0.43 * ((round * 17) % 47));
+        clk_sel = ~clk_sel;
+        switch_events++;
+      end
+    join
+    wait_config_applied();
+    applied = $realtime;
+    add_plain_pair();
+    add_plain_pair();
+    wait_stream_idle();
+    wait_core_cycles(2 * RECORD_LATENCY);
+    host_cycle();
+    add_window(applied, $realtime, control[0] ? EXPECT_MUST : EXPECT_NONE);
+  endtask
+
+  // A core reset that falls while a switch is under way, at a phase that steps through the whole
+  // handshake, in both directions. The clock must be on clk_hi during the reset, and clk_sel
+  // changes soon after the release must still find one token: a stale offer left over from the
+  // cut switch would turn both gates on together.
+  task automatic reset_in_switch(input int round);
+    real fall_time;
+    real cut;
+    real after;
+    if (clk_sel !== 1'(round % 2)) begin
+      clk_sel = ~clk_sel;
+      switch_events++;
+    end
+    #(60.0 * period_lo);
+    check_selected_clock($sformatf("before reset %0d in a switch", round));
+    cut = 0.05 + 0.211 * ((round * 13) % 41);
+    after = 0.3 + 0.637 * ((round * 7) % 23);
+    event_low = 0.0;
+    clk_sel = ~clk_sel;
+    switch_events++;
+    #(cut);
+    assert_core_reset();
+    fall_time = $realtime;
+    #(40.0 * period_lo);
+    check_selected_clock_is(period_hi, $sformatf("core reset %0d in a switch", round));
+    release_at(fall_time + RESET_LO_CYCLES * period_lo);
+    #(after);
+    clk_sel = ~clk_sel;
+    switch_events++;
+    if (round % 3 == 0) begin
+      #(3.0 * after + 2.0);
+      clk_sel = ~clk_sel;
+      switch_events++;
+    end
+    #(60.0 * period_lo);
+    check_selected_clock($sformatf("after reset %0d in a switch", round));
+    if (event_low > PAUSE_ALLOWED + 0.001)
+      fail($sformatf("reset %0d in a switch: core clock paused %0.3f ns", round, event_low));
   endtask
 
   // RESET RUN
@@ -1668,6 +1821,35 @@ module acetate_pim_tb;
     if (!inflight_snapshot) translation_check(target_set, target_way, "command in flight at reset");
   endtask
 
+  // A SNAPSHOT written during a core reset copies nothing: the counter registers show the last
+  // snapshot taken before it, not the counts that came after.
+  task automatic snapshot_in_reset();
+    logic [31:0] last_copy[COUNTERS];
+    beat_t b;
+    real fall_time;
+    last_copy = counter_values;
+    for (int n = 0; n < 12; n++) begin
+      b.data = '0;
+      b.user = '0;
+      b.last = n % 3 == 2;
+      b.idle = 0;
+      b.packet = -1;
+      b.beat = n % 3;
+      tx_queue.push_back(b);
+    end
+    wait_stream_idle();
+    wait_core_cycles(2 * RECORD_LATENCY);
+    host_cycle();
+    assert_core_reset();
+    fall_time = $realtime;
+    repeat (4) host_cycle();
+    reg_write(REG_SNAPSHOT, 32'd1);
+    for (int i = 0; i < COUNTERS; i++)
+      reg_expect(REG_COUNTERS + 12'(4 * i), last_copy[i], "counter after a SNAPSHOT during the core reset");
+    release_at(fall_time + RESET_LO_CYCLES * period_lo);
+    wait_core_ready();
+  endtask
+
   task automatic run_reset();
     int rounds;
     int full_rounds;
@@ -1702,6 +1884,7 @@ module acetate_pim_tb;
     stop_pair_traffic();
     judge_pairs("reset");
     check_epoch_counters("reset", 1'b1, 0);
+    snapshot_in_reset();
 
     // A write that reaches the core in the last slots answers after the clear, so those are
     // left out of the count.
@@ -1729,6 +1912,7 @@ module acetate_pim_tb;
     repeat (cycles) host_cycle();
     hresetn = 1'b1;
     last_hreset_end = $realtime;
+    hreset_fresh = 1'b1;
   endtask
 
   // Configuration restored after an hresetn that cuts a transfer of CONTROL = 0 at each cycle.
@@ -1808,6 +1992,15 @@ module acetate_pim_tb;
     wait_config_applied();
   endtask
 
+  localparam logic [11:0] writable[9] = '{REG_CONTROL, REG_SAMPLE_LO, REG_SAMPLE_HI, REG_POOL_PREFIX,
+                                          REG_POOL_MASK, 12'h030, 12'h034, 12'h038, 12'h03C};
+
+  function automatic logic [31:0] pattern_of(input int index, input int pass);
+    logic [31:0] value;
+    value = 32'hA5C3_5A3C ^ (32'h0101_0101 * index);
+    return pass == 0 ? value : ~value;
+  endfunction
+
   task automatic run_hreset();
     logic [31:0] data;
     bit error;
@@ -1826,6 +2019,19 @@ module acetate_pim_tb;
     reg_expect(REG_CONTROL, 32'h1, "first read after hresetn");
     wait_core_cycles(150);
     host_cycle();
+
+    // two complementary patterns in every writable register, and none seen at another address
+    off_start = $realtime;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 9; i++) reg_write(writable[i], pattern_of(i, pass));
+      for (int i = 0; i < 9; i++)
+        reg_expect(writable[i], pattern_of(i, pass) & (i == 0 ? 32'h3 : 32'hFFFF_FFFF), "register pattern");
+      for (int i = 0; i < 9; i++)
+        for (int b = 6; b < 12; b++)
+          if (((writable[i] ^ 12'(1 << b)) & 12'hFE0) != REG_COUNTERS)
+            reg_expect(writable[i] ^ 12'(1 << b), 32'h0, "unmapped address one bit from a register");
+    end
+    add_window(off_start - 50.0, $realtime + 1000.0, EXPECT_MAY);
 
     // every register back to its reset value, a write in the first cycle after
     reg_write(REG_CONTROL, 32'h3);
@@ -1972,12 +2178,19 @@ module acetate_pim_tb;
     command_start(command_word(OP_WRITE, TABLE_INNER, 8'h10, 0));
     command_finish(1'b0, result);
     if (result != RESULT_BAD) fail($sformatf("write command to a digest table gave result %0d", result));
+    reg_expect(REG_CMD, command_word(OP_WRITE, TABLE_INNER, 8'h10, 0), "CMD after a bad command");
     command_start(command_word(OP_READ, 3, 8'h10, 0));
     command_finish(1'b0, result);
     if (result != RESULT_BAD) fail($sformatf("command to table code 3 gave result %0d", result));
+    reg_expect(REG_CMD, command_word(OP_READ, 3, 8'h10, 0), "CMD after a bad command");
     command_start(command_word(OP_READ, TABLE_INNER, 8'h10, 2));
     command_finish(1'b0, result);
     if (result != RESULT_BAD) fail($sformatf("digest-table read of way 2 gave result %0d", result));
+    reg_expect(REG_CMD, command_word(OP_READ, TABLE_INNER, 8'h10, 2), "CMD after a bad command");
+    command_start(command_word(3, TABLE_TRANSLATED, 8'hC3, 1));
+    command_finish(1'b0, result);
+    if (result != RESULT_BAD) fail($sformatf("command with op 3 gave result %0d", result));
+    reg_expect(REG_CMD, command_word(3, TABLE_TRANSLATED, 8'hC3, 1), "CMD after a bad command");
 
     // CMD written while a clear runs: result 2 at once and kept, the clear still done
     translation_write(8'h33, 1, 128'h8000_0000_0000_0000_0000_0000_1234_5678);
@@ -2090,6 +2303,34 @@ module acetate_pim_tb;
                      nat_records));
   endtask
 
+  // TEST MODE RUN
+  // With test_mode high and scan_en low, scan_clk clocks the core and the host registers through
+  // the two joins, so the block must work as in operation with scan_clk as both clocks, whatever
+  // the functional clocks do. The host side is then driven from scan_clk edges.
+  task automatic run_testmode();
+    scan_clock_on = 1'b1;
+    functional_parked = 1'b1;
+    test_mode = 1'b1;
+    power_up();
+    check_selected_clock_is(period_scan, "test mode with the functional clocks parked");
+    run_case("encaps");
+
+    functional_parked = 1'b0;
+    fork
+      begin
+        #(100.0 * period_lo);
+        repeat (300) begin
+          clk_sel = ~clk_sel;
+          #(37.3 * period_lo);
+        end
+      end
+    join_none
+    #(10.0 * period_scan);
+    check_selected_clock_is(period_scan, "test mode with the functional clocks running");
+    run_case("nat");
+    check_selected_clock_is(period_scan, "test mode after clk_sel changes");
+  endtask
+
   // MAIN
   initial begin : main
     string test;
@@ -2114,6 +2355,7 @@ module acetate_pim_tb;
       "reset": run_reset();
       "hreset": run_hreset();
       "contention": run_contention();
+      "testmode": run_testmode();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
