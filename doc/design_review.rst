@@ -96,22 +96,26 @@ First review
      - high
      - Stage budget of about 670 ps with RVT flops; the sample compare has its own stage before
        edge 4.
-     - Placed timing at SS on the translation chain, recorded in ``runs/``.
+     - Sign-off timing at SS on the routed layout: the sample compare of edge 4 meets 1 GHz with
+       69 ps to spare, and no other stage of the chain is among the worst paths (record of the
+       first whole sign-off run).
    * - R11
      - The northwest arm cannot hold four translation macros with their channels and half of the
        ingress and aligner.
      - high
      - Ingress pins on the southern half of the west edge, datapath in the southwest quarter, the
        northwest quarter for the translation macros and their compare only.
-     - ``scripts/check_floorplan.py`` in CI (pin sides and order, keep-outs, macro orientation);
-       placed density and congestion pictures in ``runs/``.
+     - ``scripts/check_floorplan.py`` in CI (pin sides and order, keep-outs, macro orientation),
+       seen to fail on a turned macro; global routing with no overflow (records of the first
+       route and the first sign-off checks).
    * - R12
      - The clock front end leaves no margin on the 350 ps insertion limit.
      - high
      - One join cell for the three legs, SLVT mux and tree cells inside the SLVT share, tree wires
        on M5 to M7; budget 55 ps driver and trunk, 75 ps mux, 220 ps tree.
-     - Skew and insertion script after clock tree synthesis in both rate modes, recorded in
-       ``runs/``.
+     - ``scripts/clock_tree_check.py`` after the tree and on the routed layout: 36.3 ps of skew,
+       307.2 ps of insertion from ``clk_hi`` and 303.1 ps from ``clk_lo`` (record of the first
+       whole sign-off run).
 
 Second review
 -------------
@@ -154,7 +158,9 @@ Second review
      - high
      - The legs are joined by an AO222 cell gated by ``test_mode``, so the functional legs are off
        in shift whatever their clocks do; their ICG test enables are tied low.
-     - Clock-mux unit bench with functional clocks toggling and parked high; scan shift simulation.
+     - Clock-mux unit bench with functional clocks toggling and parked high; ``+test=testmode``
+       (core and host side on ``scan_clk`` with the functional clocks parked high, then
+       toggling); scan shift simulation of the routed netlist with parked and toggling clocks.
    * - S5
      - The first AHB access after ``hresetn`` rises is lost when another slave drives ``hready``.
      - medium

@@ -73,3 +73,25 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 42,456
      - 6,941
+   * - ``trial_synthesis`` (MAX_INNER_OFFSET 96, 128, 144)
+     - 420cc9c
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 32,224 / 33,517 / 33,899
+     - 13,395 / 13,617 / 13,671
+   * - ``first_full_signoff`` (MAX_INNER_OFFSET 144, whole sign-off)
+     - 4424476
+     - GDS, ECO, whole sign-off
+     - 57.5
+     - 0.0
+     - 313.5
+     - 2.7
+     - 0
+     - 0
+     - 43,087
+     - 7,007

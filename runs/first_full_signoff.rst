@@ -62,3 +62,19 @@ no router or DRC violation (the deck ran on 80 of 400 windows), die bounding box
 The sign-off figure ``clock_skew_ns`` reads 254 ps because it includes the clock mux's own
 falling-edge flops, which sit ahead of the join. Our own check of the core registers reads 36.3 ps of
 skew and 307.2 ps of insertion from ``clk_hi`` (303.1 ps from ``clk_lo``), within 80 and 350 ps.
+
+Translation chain (review finding R10)
+--------------------------------------
+
+The five worst setup paths at SS in ``full``, from the run's own report::
+
+    0.0575  u_core.u_front.u_ingress.pkt_bank[109]      -> u_core.u_front.u_parser.stage1_proto[1]
+    0.0650  u_core.u_front.u_normalizer.key_high[192]   -> u_core.u_digest.stage0_din[27]
+    0.0655  u_core.u_front.u_ingress.pkt_bank[109]      -> u_core.u_front.u_parser.stage1_err
+    0.0672  u_core.u_front.u_normalizer.key_low[83]     -> u_core.u_digest.stage0_din[29]
+    0.0690  cfg_core[4]                                 -> u_core.u_translated.mem_ce[1]
+
+The last is the sample compare of edge 4, the stage that R10 moved ahead of the digest-table index
+registers. It meets 1 GHz with 69 ps to spare after routing and extraction. No other path of the
+seven-cycle chain is among the worst five, so every stage of the chain from the translation address
+to the digest-table hit has at least that much slack.

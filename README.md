@@ -35,6 +35,37 @@ being extended during the run. Open items stand in `signoff/pending`. The RTL is
 | DRC, LVS, router violations | none | none | sign-off, run above |
 | Power at 1.0 GHz, workload | | 46.4 mW (41.8 mW macros, estimate) | sign-off, run above |
 
+## RTL freeze
+
+The RTL is frozen at commit 7aef98d (MAX_INNER_OFFSET 144). From here on, every RTL change needs a
+reason from a report, a review or a failing test, recorded in its commit and in `runs/`.
+
+## Verification
+
+The reference model (`model/`) writes the vector cases in `tests/cases/`; the testbench
+(`tb/acetate_pim_tb.sv`) has eleven runs, listed in `design.json`, which take about 2 s together in
+two-state simulation. In the sign-off command's function checks (commit abf2b78) the bench passes,
+coverage is 100 % of 698 lines and 255 branches, and the mutants are caught 30 of 30 over all
+modules and 18 of 20 in control logic. Our own checks: the four-state check after reset on the RTL
+and on the synthesized and routed netlists (`tests/xprop/`), the scan shift through all sixteen
+chains of the routed netlist with the functional clocks toggling and parked (`tests/scan/`), and the
+unit benches of the clock mux, the host side, the front end and the back end (`tests/unit/`).
+
+## Open items
+
+- The whole sign-off run has not yet passed on one layout with the final testbench; see
+  `signoff/pending` and the latest record in `runs/`.
+- The SRAM macros have typical-only timing and power views and no GDS in the kit, so every figure
+  that rests on them (SRAM paths, power, IR drop) is an estimate, and DRC and LVS treat them as
+  black boxes.
+- IR drop is fed at the block's M7 pin shapes; the appliance's bump map is not known here.
+- Placed cells are 43,087 against the plan's 50,000, the most that MAX_INNER_OFFSET allows
+  (`runs/trial_synthesis.rst`).
+- The forwarded-clock latencies of the integration notes come from this layout and move with it.
+- A clock-mux bench with synchronizers that resolve a cycle late showed that an `rst_n` pulse far
+  shorter than the specified minimum during a switch can turn both gates on; the specification
+  therefore requires every `rst_n` pulse to meet its minimum length.
+
 ## Layout of the repository
 
 | Folder | Contents |
