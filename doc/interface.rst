@@ -137,7 +137,10 @@ Ports
      - One bit per chain
 
 The RTL ties ``scan_out`` to 0, and the layout flow connects the chains. ``test_mode`` and
-``scan_en`` must be 0 for functional operation.
+``scan_en`` must be 0 for functional operation at ``clk_hi`` or ``clk_lo``. With ``test_mode`` at
+1 and ``scan_en`` at 0 (capture), ``scan_clk`` clocks the core and the host side through the clock
+joins, and the block works as in functional operation at the scan clock's rate, whatever the
+functional clocks do.
 
 
 Ingress

@@ -1082,8 +1082,8 @@ Vectors
 -------
 
 ``python3 model/gen_vectors.py --out tests/cases`` writes every case, and the generated files say
-so in their first line. ``--max-inner-offset N`` (even, 96 to 144, default 128) matches a
-different RTL parameter. The malformed case then places its deepest packets at N and N + 2, and
+so in their first line. ``--max-inner-offset N`` (even, 96 to 144) matches a
+different RTL parameter (default 144). The malformed case then places its deepest packets at N and N + 2, and
 encapsulations deeper than N in the encaps case are expected as parse errors.
 
 .. list-table::
@@ -1105,7 +1105,7 @@ encapsulations deeper than N in the encaps case are expected as parse errors.
    * - NAME.cnt
      - ``addr value`` for the counters 0x080 to 0x098 after a snapshot.
    * - NAME.post
-     - Host actions after the traffic, as in NAME.cfg (overwrite case only).
+     - Host actions after the traffic, as in NAME.cfg (overwrite, ageing and records).
 
 A testbench runs a case in this order:
 
@@ -1113,7 +1113,8 @@ A testbench runs a case in this order:
 2. Apply NAME.cfg, then poll STATUS until ``cfg_pending`` is 0.
 3. Drive NAME.beats with the normal handshake, and set ``m_axis_tready`` by the mode: ``high``
    holds it at 1, ``random`` allows any pattern (the case has at most 16 records), and ``hold N``
-   holds it at 0 from reset until N core cycles after the last beat has been taken, then 1.
+   holds it at 0 from reset until N core cycles after the last beat has been taken, then 1, and
+   ``pattern BITS`` repeats the given bits, one per core cycle.
 4. Compare each record in order. When all have arrived and at least 256 core cycles have passed
    since the last beat, write SNAPSHOT and compare the counters. Their reads wait for the copy.
 5. Apply NAME.post if it exists.
@@ -1158,3 +1159,19 @@ A testbench runs a case in this order:
      - Translation entries written, overwritten, cleared and read back. Digest-table entries
        replaced by the insertion rule (older way, timestamp wrap, tie) and read back after the
        traffic.
+   * - parser
+     - GRE with every C, K and S combination and each protocol, GRE version 1, GENEVE with 0 to 3
+       option words and each payload kind, VXLAN, and UDP and TCP ports one bit off the tunnel
+       ports, at every outer L4 position (VLAN 0 to 2 of both tag types, MPLS 0 to 4, IHL 5 to 15,
+       IPv6), each paired with a native copy.
+   * - ageing
+     - Timestamp ties and differences of 2^31, 2^31 - 1 and 1 in both directions, so the insertion
+       rule decides the evicted way; both tables read back.
+   * - records
+     - Packets that bring two records into every FIFO entry, with ``m_axis_tready`` on a fixed
+       pattern; an IPv6 source equal to a translation entry is not translated.
+   * - range5, rangea
+     - Single-value sample ranges, with digests one below, equal and one above.
+   * - poola, poolb
+     - Complementary pool prefixes and masks, with entries for the prefix and every address one bit
+       away, in source and destination keying.

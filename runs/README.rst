@@ -95,3 +95,14 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 43,087
      - 7,007
+   * - ``signoff_pass`` (whole sign-off, SIGNOFF PASS)
+     - baa561a
+     - GDS, ECO, whole sign-off
+     - 57.5
+     - 0.0
+     - 313.5
+     - 2.7
+     - 0
+     - 0
+     - 43,087
+     - 7,007

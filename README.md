@@ -13,27 +13,28 @@ a routed GDS, with eight SRAM macros in an L-shaped outline.
 
 ## Status
 
-The block is **not signed off**. The first whole sign-off run on the routed GDS (record
-`runs/first_full_signoff.rst`, layout of commit 4424476) passed every layout, timing, equivalence,
-crossing, DRC, LVS, power and IR-drop check; its testbench checks failed because the testbench was
-being extended during the run. Open items stand in `signoff/pending`. The RTL is frozen (see below).
+The whole sign-off run gives **SIGNOFF PASS** on the routed GDS built from commit baa561a
+(`runs/signoff_pass.rst`), and our own scripts pass on that layout (`runs/make_signoff.rst`). The
+SRAM macros have typical-only views, so the figures that rest on them are estimates. The figures
+below come from those runs; the layout is byte for byte the same in each. The RTL is frozen (see
+below).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup at SS, full rate (1.0 GHz) | 0 ps or more | +57.5 ps | sign-off, run above |
-| Setup at SS, reduced rate (625 MHz) | 0 ps or more | +313.5 ps | sign-off, run above |
-| Hold at FF and SS, every mode | 0 ps or more | +2.7 ps (worst, FF) | sign-off, run above |
+| Setup at SS, full rate (1.0 GHz) | 0 ps or more | +57.5 ps | sign-off, `runs/signoff_pass.rst` |
+| Setup at SS, reduced rate (625 MHz) | 0 ps or more | +313.5 ps | sign-off, `runs/signoff_pass.rst` |
+| Hold at FF and SS, every mode | 0 ps or more | +2.7 ps (worst, FF) | sign-off, `runs/signoff_pass.rst` |
 | Core skew, both rate modes | 80 ps | 36.3 ps | `scripts/clock_tree_check.py`, same layout |
 | Insertion delay from clk_hi / clk_lo, mux included | 350 ps | 307.2 / 303.1 ps | `scripts/clock_tree_check.py`, same layout |
 | SLVT share of cells | 25 % | 1.26 % | `scripts/slvt_share.py`, same layout |
 | Starting utilization over the L | 52 % | 51.3 % at the floorplan, 57.5 % routed | `scripts/utilization.py`, same layout |
-| Static IR drop per rail | 3 % | 0.54 % (fed at the M7 pins) | sign-off, run above (estimate: typical-only macro views) |
+| Static IR drop per rail | 3 % | 0.54 % (fed at the M7 pins) | sign-off, `runs/signoff_pass.rst` (estimate: typical-only macro views) |
 | Throughput | 3.0 core cycles per packet | 3.0 | testbench workload run |
 | Switchover: shortest core clock pulse | 500 ps | 500 ps, no packet lost or duplicated | testbench switchover run |
 | Translation address to digest-table hit | 7 cycles | 7 (RTL assertion, every bench run) | testbench |
-| Placed cells | about 50,000 | 43,087 (MAX_INNER_OFFSET 144) | sign-off, run above; `runs/trial_synthesis.rst` |
-| DRC, LVS, router violations | none | none | sign-off, run above |
-| Power at 1.0 GHz, workload | | 46.4 mW (41.8 mW macros, estimate) | sign-off, run above |
+| Placed cells | about 50,000 | 43,087 (MAX_INNER_OFFSET 144) | sign-off, `runs/signoff_pass.rst`; `runs/trial_synthesis.rst` |
+| DRC, LVS, router violations | none | none | sign-off, `runs/signoff_pass.rst` |
+| Power at 1.0 GHz, workload | | 46.4 mW (41.8 mW macros, estimate) | sign-off, `runs/signoff_pass.rst` |
 
 ## RTL freeze
 
@@ -53,8 +54,6 @@ unit benches of the clock mux, the host side, the front end and the back end (`t
 
 ## Open items
 
-- The whole sign-off run has not yet passed on one layout with the final testbench; see
-  `signoff/pending` and the latest record in `runs/`.
 - The SRAM macros have typical-only timing and power views and no GDS in the kit, so every figure
   that rests on them (SRAM paths, power, IR drop) is an estimate, and DRC and LVS treat them as
   black boxes.
