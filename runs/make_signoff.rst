@@ -18,3 +18,16 @@ layout flow to GDS, the hold ECO, the final report, the whole sign-off run, then
 
 The rows are now removed, and the next whole run on the same layout stands in the record of the
 sign-off verdict below.
+
+Second clean-checkout run
+-------------------------
+
+``make signoff`` ran again in a fresh clone of commit 7d83cfd, with an empty build folder, in
+21 min 11 s. The layout came out byte for byte equal again, our scripts passed (scan shift through
+all sixteen chains, four-state check of the routed netlist, skew, insertion and SLVT share), and the
+sign-off run ended::
+
+    SIGNOFF PASS acetate_pim: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable there only because the clone has no copy of the locked limits beside it;
+the run in the working tree compared them and passed.

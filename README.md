@@ -14,7 +14,8 @@ a routed GDS, with eight SRAM macros in an L-shaped outline.
 ## Status
 
 The whole sign-off run gives **SIGNOFF PASS** on the routed GDS built from commit baa561a
-(`runs/signoff_pass.rst`), and our own scripts pass on that layout (`runs/make_signoff.rst`). The
+(`runs/signoff_pass.rst`), and `make signoff` from a clean checkout of commit 7d83cfd gives
+SIGNOFF PASS with our own scripts passing (`runs/make_signoff.rst`). The
 SRAM macros have typical-only views, so the figures that rest on them are estimates. The figures
 below come from those runs; the layout is byte for byte the same in each. The RTL is frozen (see
 below).
