@@ -31,7 +31,14 @@ define synthesize
 	cat $(1)/summary.txt
 endef
 
-$(SYNTH_DIR)/acetate_pim.v: $(SYNTH_INPUTS) $(SYNTH_DIR)/offset.txt
+# A new checkout gives every file a new date, so synthesis runs again only
+# when the content of its inputs or its settings change.
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(MAX_INNER_OFFSET) $(SYNTH_SDC) $(SYNTH_CLOCK_GATING)"; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/acetate_pim.v: $(SYNTH_DIR)/inputs.stamp $(SYNTH_DIR)/offset.txt
 	$(call synthesize,$(SYNTH_DIR),$(MAX_INNER_OFFSET))
 
 .PHONY: synth synth-sweep equiv-synth equiv sdc-early FORCE
