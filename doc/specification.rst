@@ -9,7 +9,7 @@ and take a 32-bit digest of it. A second digest is formed as if the NAT table ha
 original address and port. Each digest is looked up in its own table of recent packets, and a hit
 written by another tap leaves the block as a 128-bit match record.
 
-The block is one flat level in ASAP7 with eight SRAM macros, about 50,000 placed cells and an
+The block is one flat level in ASAP7 with eight SRAM macros, about 44,000 placed cells and an
 L-shaped outline. It runs at 1.0 GHz (``clk_hi``, mode ``full``) or 625 MHz (``clk_lo``, mode
 ``reduced``) at SS, 0.63 V, 100 C, and has a third mode ``shift`` for scan. Throughput is one packet
 per three core cycles in both rate modes (333 and 208 Mpps).
@@ -923,24 +923,44 @@ uncertainty in.
 Floorplan
 =========
 
-The die and core are an L: a square bounding box of about 206 um with a notch of about 103 by
-103 um in the northeast quarter, where the flow-export block sits.
+The die and core are an L: a bounding box of 191.16 by 190.62 um with a notch of 92.99 by 92.88 um
+in the northeast quarter, where the flow-export block sits. The die polygon is (0, 0), (0, 190.62),
+(98.17, 190.62), (98.17, 97.74), (191.16, 97.74), (191.16, 0) um, and the core is the same L set in
+by 1.08 um.
 
 Area
 ----
 
-Standard cells take about 8,000 um2 (50,000 placed cells at an average of 0.16 um2), and the
-macros 8,427 um2 (four of 16.72 x 84.0 um and four of 16.72 x 42.0 um). At the starting
-utilization of 52% over the L, the core needs 16,427 / 0.52 = 31,590 um2. The L is three quarters
-of its bounding box, so the box needs 42,120 um2, 205.2 um on a side. We round up to 206 um, which
-gives an L of about 31,800 um2 (51.6% utilization) and a notch of 103 by 103 um. Utilization counts
-cells and macros over the L and is measured by our own script, because the sign-off figure counts
-the bounding box.
+The outline is sized from the synthesized netlist at ``MAX_INNER_OFFSET`` 144, read on the
+floorplan database once taps and macros are placed:
 
-The 50,000 placed cells remain an estimate. Unit synthesis of the RTL gave about 17,000 cells for
-the front end (ingress to normalizer) and about 31,000 for ``pim_core`` with the front end. The
-registers, crossings and clock mux come on top, and scan, the clock trees, repair and hold buffers
-are added after synthesis.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Item
+     - Area (um2)
+   * - Standard cells (34,518 cells)
+     - 5,463
+   * - Tap and end cells
+     - 143
+   * - Macros (four of 16.72 x 84.0 um, four of 16.72 x 42.0 um)
+     - 8,427
+   * - Total
+     - 14,033
+
+At the starting utilization of 52% over the L, the core needs 14,033 / 0.52 = 26,987 um2. A core
+box of 3,500 sites by 698 rows (189.0 by 188.46 um) with a notch of 1,722 sites by 344 rows
+(92.99 by 92.88 um) gives an L of 26,982 um2, so the floorplan starts at 52.0%. The notch is 24%
+of the box. It is kept a little under a quarter so that the die's bounding box, the core box plus
+the 1.08 um margin on each side, stays at 36,439 um2, below the 36,550 um2 limit. The two arms are
+96.0 um (west arm, east to west) and 95.6 um (south arm, north to south) wide, which leaves room
+for the four translation macros and their two 13.5 um channels (93.9 um) and for the digest stack
+(92.96 um). Utilization counts cells, taps and macros over the L and is measured by our own script,
+because the sign-off figure counts the bounding box.
+
+Scan, the clock trees, repair and hold buffers are added after the floorplan, so the routed block
+has about 43,700 placed cells and a utilization of about 58% over the L.
 
 Pins
 ----
@@ -968,9 +988,9 @@ Pins
      - 127
      - AHB-Lite, ``clk_hi``, ``clk_lo``, ``clk_sel``, ``rst_n``, scan. M5 and M7.
 
-The 552 ingress pins share about 103 um, one pin per 0.187 um, so each of M4 and M6 carries a pin
-every 0.373 um. That is 7.8 M4 tracks (48 nm pitch) or 5.8 M6 tracks (64 nm pitch) per pin, enough
-for the pins and their escapes.
+The 552 ingress pins share 93.5 um (2.0 to 95.5 um from the south edge), one pin per 0.169 um, so
+each of M4 and M6 carries a pin every 0.339 um. That is 7.1 M4 tracks (48 nm pitch) or 5.3 M6
+tracks (64 nm pitch) per pin, enough for the pins and their escapes.
 
 Placement
 ---------
@@ -984,9 +1004,9 @@ Data flows from the west edge toward the inner corner of the L.
   columns that keep each byte lane short.
 - The normalizer, digest and translation key selection sit near the inner corner.
 - The northwest quarter holds only the four translation macros and their compare logic. They
-  stand as two back-to-back pairs with their pins facing a shared channel of at least 10 um, which
-  holds the compare. Two pairs take 2 x (2 x 16.72 + 10) = 86.9 um of the 103 um width, and 84 um
-  of the height.
+  stand as two back-to-back pairs with their pins facing a shared channel of 13.5 um, which
+  holds the compare. Two pairs take 2 x (2 x 16.72 + 13.5) = 93.9 um of the 96.0 um width, and
+  84 um of the 92.9 um height.
 - The four digest-table macros stand in the southeast quarter near the inner corner, as two pairs
   facing a channel.
 - The match logic and record FIFO sit at the inner corner, next to the ``m_axis`` pins on the notch

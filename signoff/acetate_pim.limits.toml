@@ -67,3 +67,7 @@ load_ff = 5.0
 [[goal]]                       # one packet per three core cycles, from the workload run
 figure = "bench_core_cycles_per_packet"
 max = 3.0
+
+[[goal]]                       # bounding box of the L at 52% starting utilization (RTL freeze)
+figure = "die_area_um2"
+max = 36550

@@ -24,7 +24,9 @@ set west_span {2.0 95.5}
 set notch_corner_gap 1.0
 set notch_pin_pitch 0.192
 set notch_setback 0.1
-set notch_south_bits 112
+# Every data bit runs along the notch's south edge. The vertical edge ends
+# under the translation macros, and data pins there came within 3 um of them.
+set notch_south_bits 128
 
 # SOUTH EDGE
 set south_pin_pitch 0.384
