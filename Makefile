@@ -176,6 +176,24 @@ cts-report: $(FLOW_DIR)/9_cts.report
 route-report: $(FLOW_DIR)/10_global_route.report
 final-report: $(FLOW_DIR)/final.report
 
+# The worst hold endpoints of each mode at each corner, one session each,
+# on the final layout.
+HOLD_COUNT ?= 10
+
+.PHONY: hold-report
+hold-report: $(FLOW_DIR)/final.odb
+	@for entry in $(MODE_SDCS); do \
+	  for corner in $(ECO_CORNERS); do \
+	    mode=$${entry%%:*}; \
+	    HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_SDC=$${entry#*:} HOLD_COUNT=$(HOLD_COUNT) \
+	      $(call run_pnr,flow/report_hold.tcl,$(FLOW_DIR)/hold_$${mode}_$$corner.log); \
+	    $(call check_pnr_log,$(FLOW_DIR)/hold_$${mode}_$$corner.log); \
+	    test $$(wc -l < $(FLOW_DIR)/hold.$$mode.$$corner) -eq $(HOLD_COUNT) \
+	      || { echo "hold-report: $$mode $$corner lists too few endpoints"; exit 1; }; \
+	    echo "$$mode $$corner"; cat $(FLOW_DIR)/hold.$$mode.$$corner; \
+	  done; \
+	done
+
 # The clock tree check must fail on the placed tree with a skew limit
 # below the measured skew.
 .PHONY: check-clock-bad
