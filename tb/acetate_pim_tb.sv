@@ -399,6 +399,7 @@ module acetate_pim_tb;
   logic [127:0] rx_data_seen = '0;
   logic [127:0] expected_records[$];
   int expected_next = 0;
+  int receptions[logic [127:0]];
 
   always @(posedge m_axis_aclk) begin
     #(stream_skew);
@@ -447,6 +448,7 @@ module acetate_pim_tb;
     if (core_cycle != epoch_start_cycle || epoch_pending) epoch_records++;
     if ($isunknown(value)) fail($sformatf("record with unknown bits %032h", value));
     if (rx_mode == RX_CASE) begin
+      if (!$isunknown(value)) receptions[value]++;
       if (expected_next >= expected_records.size()) begin
         fail($sformatf("extra record %032h", value));
       end else begin
@@ -462,6 +464,8 @@ module acetate_pim_tb;
     end
   endfunction
 
+  int pairs_duplicated = 0;
+
   // Invariants on generated traffic: a record names a known pair, comes once, comes after its
   // own packet was taken, and in the order in which the pairs completed.
   function automatic void pair_record(input logic [127:0] value);
@@ -471,7 +475,10 @@ module acetate_pim_tb;
       return;
     end
     index = pair_of_record[value];
-    if (pairs[index].received) fail($sformatf("record of pair %0d received twice", index));
+    if (pairs[index].received) begin
+      fail($sformatf("record of pair %0d received twice", index));
+      pairs_duplicated++;
+    end
     if (!packets[pairs[index].second].counted)
       fail($sformatf("record of pair %0d before its packet was taken", index));
     if (index <= last_pair_received)
@@ -528,6 +535,127 @@ module acetate_pim_tb;
 
   always @(s_axis_aclk or m_axis_aclk) begin
     if (monitor_on && ($isunknown(s_axis_aclk) || $isunknown(m_axis_aclk))) fail("forwarded clock unknown");
+  end
+
+  // SWITCH FIGURES
+  // Every core clock rise is traced to the source clock that made it, and a change of source is
+  // a completed switch. A switch takes in the last period of the old clock, the pause and the
+  // first period of the new one.
+  localparam int SOURCE_NONE = 0;
+  localparam int SOURCE_HI = 1;
+  localparam int SOURCE_LO = 2;
+  localparam int TO_LO = 0;
+  localparam int TO_HI = 1;
+
+  real hi_rose = -1.0;
+  real hi_fell = -1.0;
+  real lo_rose = -1.0;
+  real lo_fell = -1.0;
+  bit figures_on = 1'b0;
+  int switches_seen[2];
+  real switch_high[2];                    // shortest high phase
+  real switch_low[2];                     // shortest low phase
+  real switch_pause_min[2];
+  real switch_pause_max[2];
+
+  always @(posedge clk_hi) hi_rose = $realtime;
+  always @(negedge clk_hi) hi_fell = $realtime;
+  always @(posedge clk_lo) lo_rose = $realtime;
+  always @(negedge clk_lo) lo_fell = $realtime;
+
+  // The source's own edge process may run before or after this one in the same time step, so a
+  // source high now whose last logged fall is later than its last logged rise has just risen.
+  function automatic int rise_source_now();
+    bit hi_now;
+    bit lo_now;
+    hi_now = clk_hi === 1'b1 && (hi_rose == $realtime || hi_fell > hi_rose);
+    lo_now = clk_lo === 1'b1 && (lo_rose == $realtime || lo_fell > lo_rose);
+    if (hi_now && !lo_now) return SOURCE_HI;
+    if (lo_now && !hi_now) return SOURCE_LO;
+    return SOURCE_NONE;
+  endfunction
+
+  function automatic void start_switch_figures();
+    for (int d = 0; d < 2; d++) begin
+      switches_seen[d] = 0;
+      switch_high[d] = 1.0e9;
+      switch_low[d] = 1.0e9;
+      switch_pause_min[d] = 1.0e9;
+      switch_pause_max[d] = 0.0;
+    end
+    figures_on = 1'b1;
+  endfunction
+
+  function automatic void take_phase(input int direction, input bit high, input real width);
+    if (width < 0.0) return;
+    if (high && width < switch_high[direction]) switch_high[direction] = width;
+    if (!high && width < switch_low[direction]) switch_low[direction] = width;
+  endfunction
+
+  function automatic void report_switch_figures(input string part, input int expected);
+    string name;
+    figures_on = 1'b0;
+    for (int d = 0; d < 2; d++) begin
+      name = d == TO_LO ? "hi->lo" : "lo->hi";
+      if (switches_seen[d] == 0) begin
+        $display("switchover: %s, %s: no switch seen", part, name);
+      end else begin
+        $display("switchover: %s, %s: %0d switches, shortest pulse %0.3f ns high, %0.3f ns low, pause %0.3f to %0.3f ns",
+                 part, name, switches_seen[d], switch_high[d], switch_low[d], switch_pause_min[d],
+                 switch_pause_max[d]);
+      end
+      if (switches_seen[d] < expected)
+        fail($sformatf("switchover: %s, %s: %0d switches traced, at least %0d expected", part, name,
+                       switches_seen[d], expected));
+    end
+  endfunction
+
+  int core_source = SOURCE_NONE;
+  real core_rose = -1.0;
+  real core_fell = -1.0;
+  real last_low = -1.0;
+  real last_high = -1.0;
+  real low_before_high = -1.0;
+  int new_clock_phases = 0;               // phases of the new clock still to take in
+  int new_clock_direction = TO_LO;
+
+  always @(posedge s_axis_aclk) begin
+    int source;
+    int direction;
+    real low;
+    source = rise_source_now();
+    low = core_fell >= 0.0 ? $realtime - core_fell : -1.0;
+    if (source != SOURCE_NONE && core_source != SOURCE_NONE && source != core_source) begin
+      direction = source == SOURCE_LO ? TO_LO : TO_HI;
+      if (figures_on) begin
+        switches_seen[direction]++;
+        take_phase(direction, 1'b0, low_before_high);
+        take_phase(direction, 1'b1, last_high);
+        take_phase(direction, 1'b0, low);
+        if (low < switch_pause_min[direction]) switch_pause_min[direction] = low;
+        if (low > switch_pause_max[direction]) switch_pause_max[direction] = low;
+      end
+      new_clock_phases = 2;
+      new_clock_direction = direction;
+    end else if (new_clock_phases > 0) begin
+      if (figures_on) take_phase(new_clock_direction, 1'b0, low);
+      new_clock_phases--;
+    end
+    if (source != SOURCE_NONE) core_source = source;
+    last_low = low;
+    core_rose = $realtime;
+  end
+
+  always @(negedge s_axis_aclk) begin
+    real high;
+    high = core_rose >= 0.0 ? $realtime - core_rose : -1.0;
+    if (new_clock_phases > 0) begin
+      if (figures_on) take_phase(new_clock_direction, 1'b1, high);
+      new_clock_phases--;
+    end
+    last_high = high;
+    low_before_high = last_low;
+    core_fell = $realtime;
   end
 
   // Every output leaves a register of its own clock domain, so it changes only while that
@@ -1091,6 +1219,11 @@ module acetate_pim_tb;
     windows.push_back(w);
   endfunction
 
+  int pairs_required = 0;
+  int pairs_received = 0;
+  int pairs_lost = 0;
+  int pairs_unwanted = 0;
+
   // A pair must give its record when both copies were taken in one epoch, early enough before
   // the epoch ended, and no window excuses it. It must give none when the copies fall in
   // different epochs, when either copy was discarded or lost, or when a window forbids it.
@@ -1106,6 +1239,8 @@ module acetate_pim_tb;
     must = 0;
     may = 0;
     received = 0;
+    pairs_lost = 0;
+    pairs_unwanted = 0;
     foreach (pairs[p]) begin
       a = packets[pairs[p].first];
       b = packets[pairs[p].second];
@@ -1113,16 +1248,20 @@ module acetate_pim_tb;
       mode = pair_expectation(p);
       if (pairs[p].received) received++;
       if (!together || mode == EXPECT_NONE) begin
-        if (pairs[p].received)
+        if (pairs[p].received) begin
           fail($sformatf("%s: record of pair %0d, which should give none (epochs %0d/%0d, taken %0d/%0d)", what, p,
                          a.epoch, b.epoch, a.counted, b.counted));
+          pairs_unwanted++;
+        end
       end else if (mode == EXPECT_MUST) begin
         end_cycle = epoch_end.exists(a.epoch) ? epoch_end[a.epoch] : 64'h7FFF_FFFF_FFFF_FFFF;
         if (b.done_cycle + RECORD_LATENCY <= end_cycle) begin
           must++;
-          if (!pairs[p].received)
+          if (!pairs[p].received) begin
             fail($sformatf("%s: no record for pair %0d (packets taken at %0.3f and %0.3f ns)", what, p,
                            a.done_time, b.done_time));
+            pairs_lost++;
+          end
         end else begin
           may++;
         end
@@ -1132,6 +1271,8 @@ module acetate_pim_tb;
     end
     note($sformatf("%s: %0d pairs, %0d records, %0d required, %0d optional", what, pairs.size(), received, must,
                    may));
+    pairs_required = must;
+    pairs_received = received;
   endfunction
 
   task automatic stop_pair_traffic();
@@ -1421,6 +1562,7 @@ module acetate_pim_tb;
 
     expected_records = case_records;
     expected_next = 0;
+    receptions.delete();
     first_done_cycle = -1;
     last_done_cycle = -1;
     done_total = 0;
@@ -1466,6 +1608,32 @@ module acetate_pim_tb;
     note($sformatf("case %s: %0d beats, %0d records, %0d packets in %0d core cycles", name, case_beats.size(),
                    expected_next, done_total, last_beat_cycle - first_done_cycle));
   endtask
+
+  // Records of the last case against the reference, by value, so that a lost or repeated record
+  // counts once however it shifts the order.
+  int records_received = 0;
+  int records_lost = 0;
+  int records_duplicated = 0;
+  int records_unexpected = 0;
+
+  function automatic void count_case_records();
+    int wanted[logic [127:0]];
+    int allowed;
+    foreach (expected_records[i]) wanted[expected_records[i]]++;
+    records_received = 0;
+    records_lost = 0;
+    records_duplicated = 0;
+    records_unexpected = 0;
+    foreach (wanted[value])
+      if (!receptions.exists(value)) records_lost += wanted[value];
+      else if (receptions[value] < wanted[value]) records_lost += wanted[value] - receptions[value];
+    foreach (receptions[value]) begin
+      records_received += receptions[value];
+      allowed = wanted.exists(value) ? wanted[value] : 1;
+      if (!wanted.exists(value)) records_unexpected++;
+      if (receptions[value] > allowed) records_duplicated += receptions[value] - allowed;
+    end
+  endfunction
 
   task automatic run_cases();
     string list;
@@ -1567,6 +1735,7 @@ module acetate_pim_tb;
         switch_schedule();
       end
     join_none
+    start_switch_figures();
     switching = 1'b1;
     run_case("workload");
     switching = 1'b0;
@@ -1577,13 +1746,19 @@ module acetate_pim_tb;
     note($sformatf("switchover: %0d clk_sel changes, %0d reversals, shortest pulse %0.3f ns, longest low %0.3f ns",
                    switch_events, reversals, min_pulse, max_low));
     if (switch_events < 40 || reversals < 20) fail("switchover: too few clk_sel changes for the traffic");
+    report_switch_figures("traffic", 20);
+    count_case_records();
+    report_losses("traffic", expected_records.size(), records_received, records_lost, records_duplicated,
+                  records_unexpected);
 
+    start_switch_figures();
     for (int round = 0; round < 96; round++) reset_in_switch(round);
     wait_core_ready();
     host_cycle();
     reg_read(REG_STATUS, status);
     if (status[1] !== clk_sel) fail($sformatf("STATUS.clk_lo_active is %0d with clk_sel %0d", status[1], clk_sel));
     note($sformatf("switchover: shortest pulse %0.3f ns after the resets in a switch", min_pulse));
+    report_switch_figures("resets in a switch", 48);
 
     // whole sample range, and the flush beat that the ingress waits for after a core reset
     reg_write(REG_SAMPLE_LO, 32'h0000_0000);
@@ -1599,11 +1774,25 @@ module acetate_pim_tb;
     rx_mode = RX_PAIRS;
     pair_kind = PAIR_PLAIN;
     pair_lag = 0;
+    start_switch_figures();
     for (int round = 0; round < 48; round++) config_in_switch(round);
     reg_write(REG_CONTROL, 32'h1);
     wait_config_applied();
+    report_switch_figures("configuration in a switch", 20);
     judge_pairs("switchover");
+    report_losses("configuration in a switch", pairs_required, pairs_received, pairs_lost, pairs_duplicated,
+                  pairs_unwanted);
   endtask
+
+  // The reference is the model's record list for the case, or the pairs that must match.
+  function automatic void report_losses(input string part, input int expected, input int received, input int lost,
+                                        input int duplicated, input int unexpected);
+    $display("switchover: %s, match records: %0d expected, %0d received, %0d lost, %0d duplicated, %0d unexpected",
+             part, expected, received, lost, duplicated, unexpected);
+    if (lost != 0 || duplicated != 0 || unexpected != 0)
+      fail($sformatf("switchover: %s: %0d records lost, %0d duplicated, %0d unexpected", part, lost, duplicated,
+                     unexpected));
+  endfunction
 
   // A CONTROL write whose transfer meets the clock pause of a switch, at a phase that steps
   // through the pause. The pairs sent after cfg_pending falls must follow match_en.
@@ -2330,6 +2519,26 @@ module acetate_pim_tb;
     run_case("nat");
     check_selected_clock_is(period_scan, "test mode after clk_sel changes");
   endtask
+
+  // SURVIVING MUTANTS
+  // Two control mutants of the sign-off draw survive every run. Neither changes a behaviour that
+  // the specification defines, so no check is written for them.
+  //
+  // u_snap_crossing.ack set to request_seen, without waiting for finish. The core copies its
+  // counters into the bank at the edge that takes the request and raises snap_done one edge
+  // later, so the mutant only raises ack one core edge early, at the copy edge. The bank holds
+  // until the next request and the hclk side copies it after the synchronized acknowledge, so
+  // every counter register gets the same value. In a core reset the real crossing acknowledges
+  // at once as well. What moves is the end of the handshake, which can end a counter read one
+  // host cycle sooner, as it does in the testmode run, where scan_clk runs both sides. The
+  // interface gives only an upper bound for a snapshot (16 hclk cycles).
+  //
+  // u_clock_mux.lo_take set at the first parked edge of the clk_lo leg, while its gate enable is
+  // still high, instead of one edge later. lo_take reaches only hi_sees_take, which acts only on
+  // hi_offer and hi_give. While the clk_lo gate is on, the clk_hi leg holds no token and has no
+  // offer out, so an early hi_sees_take is ignored, and the next edge sets lo_take in the real
+  // leg too. core_clk and lo_active are unchanged. A difference takes clk_hi stopping while clk_lo
+  // runs, or an rst_n pulse of four clk_lo cycles or fewer, and the specification supports neither.
 
   // MAIN
   initial begin : main
