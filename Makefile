@@ -14,6 +14,7 @@ PYTHON ?= python3
 -include tools/synth.mk
 include tools/flow.mk
 include tools/sim.mk
+include integration.mk
 
 export FLOW_DIR NETLIST FLOW_SDC MODE_SDCS PLATFORM_DIR OPENROAD
 

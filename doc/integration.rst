@@ -2,11 +2,14 @@
 Acetate-PIM integration notes
 =============================
 
-Acetate-PIM is a hard block with an L-shaped outline, a bounding box of about 206 um and a notch of
-about 103 by 103 um in its northeast quarter. The capture block drives the ingress on the west edge,
-the flow-export block sits in the notch and takes the match records on the notch edges, and the
-fabric connects to the south edge. These notes give what the neighbours and the appliance top level
-must provide. Ports and registers are in the Acetate-PIM interface document.
+Acetate-PIM is a hard block with an L-shaped outline. Its bounding box is 191.16 by 190.62 um, and
+a notch of 92.99 by 92.88 um is cut from its northeast quarter (x from 98.17 to 191.16 um, y from
+97.74 to 190.62 um). The capture block drives the ingress on the west edge, the flow-export block
+sits in the notch and takes the match records on the notch edges, and the fabric connects to the
+south edge. These notes give what the neighbours and the appliance top level must provide. Ports
+and registers are in the Acetate-PIM interface document. The die polygon, every pin, the supply
+straps and the scan chains are listed in the tables at the end, which are generated from the routed
+layout.
 
 
 Forwarded clocks
@@ -18,85 +21,120 @@ to the capture block) and ``m_axis_aclk`` (notch, to the flow-export block). The
 clock their interface registers from these outputs, so that they see exactly the core's edges,
 including the pause during a clock switch.
 
-Our port budgets count from the mean clock arrival at our own registers:
+The latency of each forwarded clock was measured on the routed block against the mean clock
+arrival at the 9,532 core registers, each mode at each corner in a timing session of its own
+(``make forwarded-clocks``). Figures are late arrivals from the ``clk_hi`` or ``clk_lo`` input
+port, in ps, with the constraints' derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 16 16 16
+
+   * - Mode
+     - Corner
+     - Register mean
+     - Register spread
+     - ``s_axis_aclk`` rise
+     - ``m_axis_aclk`` rise
+     - Port minus mean (s / m)
+   * - full
+     - SS
+     - 281.5
+     - 265.0 to 304.3
+     - 255.4
+     - 265.4
+     - -26.2 / -16.1
+   * - full
+     - FF
+     - 185.0
+     - 170.4 to 199.0
+     - 172.4
+     - 175.0
+     - -12.6 / -10.1
+   * - reduced
+     - SS
+     - 280.2
+     - 263.7 to 303.0
+     - 254.0
+     - 264.1
+     - -26.2 / -16.2
+   * - reduced
+     - FF
+     - 183.7
+     - 169.1 to 197.8
+     - 171.1
+     - 173.7
+     - -12.6 / -10.1
+
+Both forwarded clocks leave the block slightly ahead of the mean register edge. The top level
+must balance its own tree to these figures, or use the block's timing models, which carry them.
+The figures come from the flow's own extraction. The sign-off extraction reads them 1 to 3 ps
+later, because it models the vias differently.
+
+
+Port timing
+===========
+
+Every budget counts from the mean clock arrival at our own registers, which is the forwarded
+clock's edge plus the port minus mean figure above:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Budget
+   * - Ports
      - full (1.0 ns)
      - reduced (1.6 ns)
      - Share
-   * - ``s_axis`` inputs, ``s_axis_tready`` output
+   * - ``s_axis`` inputs valid after the edge, ``s_axis_tready`` output used after the edge
      - 400 ps
      - 640 ps
      - 40%
-   * - ``m_axis`` outputs, ``m_axis_tready`` input
+   * - ``m_axis`` outputs used after the edge, ``m_axis_tready`` input valid after the edge
      - 500 ps
      - 800 ps
      - 50%
 
-The latency of each forwarded clock against that mean arrival is measured on the routed block:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 16 16 44
-
-   * - Clock
-     - Mode
-     - Corner
-     - Latency against the mean register arrival
-   * - ``s_axis_aclk``
-     - full, reduced
-     - SS, FF
-     - To be measured after clock tree synthesis
-   * - ``m_axis_aclk``
-     - full, reduced
-     - SS, FF
-     - To be measured after clock tree synthesis
+An input must be stable from the budget after one edge until the next edge. An output is driven
+within the period minus the budget, and holds until the next edge. The hold side of every port is
+0 ps from the edge, so a neighbour's clock-to-output delay is all of its hold margin. At FF the
+ingress inputs have 2 to 5 ps of hold slack inside the block, so the capture block must not launch
+its data before its own clock edge. In ``shift`` the tester drives and samples the functional pins
+and the scan pins at 30% of the ``scan_clk`` period.
 
 
-Pins
-====
+Outline, pins and routing
+=========================
 
-The ingress pins occupy the southern half of the west edge (about 103 um) in the capture block's
-bit order, alternating between M4 and M6, so each layer has a pin every 0.373 um:
+The ingress pins occupy the southern arm of the west edge, from 2.0 to 95.4 um, in the capture
+block's bit order (``s_axis_tdata[0]`` at the south end), alternating between M4 and M6. The
+northern half of the west edge has no pins, because the translation macros fill that arm. The
+notch's south edge carries ``m_axis_tdata`` from the inner corner eastward on M5 and M7, and the
+notch's west edge carries ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready`` and
+``m_axis_aclk`` on M4 and M6. The south edge carries the AHB-Lite pins, the clocks, ``clk_sel``,
+``rst_n`` and the scan pins on M5 and M7. The east and north edges have no pins.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 45 45
-
-   * - Order
-     - Pins, from the south end northward
-     - Count
-   * - 1
-     - ``s_axis_tdata[0]`` .. ``s_axis_tdata[511]``
-     - 512
-   * - 2
-     - ``s_axis_tuser[0]`` .. ``s_axis_tuser[35]``
-     - 36
-   * - 3
-     - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``s_axis_aclk``
-     - 4
-
-The northern half of the west edge has no pins, because the translation macros fill that arm.
-
-The notch edges carry the 132 match pins (``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
-``m_axis_tready``, ``m_axis_aclk``), on M4 and M6 along the vertical edge and on M5 and M7 along the
-horizontal one. The match outputs leave from registers placed by the notch edges. The south edge
-carries the AHB-Lite pins, ``clk_hi``, ``clk_lo``, ``clk_sel``, ``rst_n`` and the scan pins on M5
-and M7. Signal routing inside the block uses M1 to M7, so the appliance may route over it only from
-M8 up.
+Signal routing inside the block uses M1 to M7, so the appliance may route over it only on M8 and
+M9. The block's abstract leaves the notch open on every layer. The top level must keep its own
+cells and wires out of the L below M8, and may use the notch for the flow-export block and its
+wiring.
 
 
 Supply
 ======
 
-The block's supply pins are its M7 straps. The appliance's grid must land on them from above. We
-hold the static drop inside the block to 3% per rail, measured with the straps fed along their
-length. The appliance's own grid drop adds to ours, so the top level must leave the block that
-3% out of its share.
+The block's supply pins are its M7 straps, 18 for ``VDD`` and 18 for ``VSS``, 0.544 um wide at a
+10.8 um pitch, running north to south over the full height of each arm. The appliance's grid must
+land on every strap from M8, with vias along their length. We hold the static drop inside the block
+to 3% per rail with the straps fed along their length (0.62% measured by sign-off). The
+appliance's own grid and bump drop add to ours, so the top level must leave the block its 3% out of
+its share. The bump map is not known here, and the drop from the bumps to the straps is the top
+level's to check.
+
+In the workload (mode ``full``, 1.0 GHz), sign-off computes 46.3 mW at 0.7 V, TT, so each rail
+carries about 66 mA on average. Of this, 41.8 mW is the eight SRAM macros, which is an estimate
+because the kit gives the macros only a typical view and a fixed power figure. No peak current was
+computed.
 
 
 Clocks
@@ -110,6 +148,10 @@ Clocks
 - Both ``clk_hi`` and ``clk_lo`` must run while a switch is pending and while ``rst_n`` is low. A
   switch never completes if the clock it goes to has stopped, and the core clock stays low.
 - A ``clk_sel`` change during a switch takes effect after that switch completes.
+- STATUS bit 1 (``clk_lo_active``) shows the clock that runs the core. It follows the mux within
+  three ``hclk`` cycles of the end of a switch, so a switch is complete once the bit equals
+  ``clk_sel``. Software that waits for this before it changes ``clk_sel`` again keeps every pause
+  within 9.8 ns.
 - ``test_mode`` and ``scan_en`` are static at 0 in functional operation.
 
 
@@ -135,3 +177,43 @@ Reset sequencing
   disables translation, and the counter registers read 0 until the next snapshot.
 - The host must clear the translation table by command after power-up and before it enables
   translation.
+
+
+Scan
+====
+
+The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 13 are on the core
+clock and chains 14 and 15 on the host clock. ``scan_clk`` clocks every chain in ``shift``
+(``test_mode`` and ``scan_en`` at 1), at up to 100 MHz. The chains use ASAP7's scan flops, whose
+only output is inverted, so some chains invert from input to output. The lengths, the inverters and
+the polarity of each chain are listed in the tables below.
+
+
+SRAM figures
+============
+
+The eight SRAMs are the kit's fakeram macros, which have a typical timing view only, a fixed power
+figure and no layout. Every figure that rests on them is therefore an estimate: the slack of paths
+to and from the macros, the macros' power, the drop under them, and their hold time at FF. The
+block's GDS holds each macro as an empty cell of its name. The top level must merge the memories'
+layout under these names before DRC, LVS and tape-out.
+
+
+What the top level must provide
+===============================
+
+- The grid from M8 landing on all 36 M7 straps, and the bumps or pads that feed it.
+- ``clk_hi``, ``clk_lo`` and ``hclk`` with both core clocks running whenever ``rst_n`` is low or a
+  switch is pending, and the reset pulses given under Reset sequencing.
+- Neighbour registers clocked from ``s_axis_aclk`` and ``m_axis_aclk``, within the port timing
+  above.
+- No cell or wire of its own inside the L below M8. The notch is free for the flow-export block.
+- ``test_mode`` and ``scan_en`` at 0 in functional operation, and a tester connection to the scan
+  pins.
+- The memories' layout under the fakeram cell names.
+
+
+Generated tables
+================
+
+.. include:: integration_tables.rst

@@ -290,7 +290,9 @@ Registers
        synchronizer, so it follows the core within three ``hclk`` cycles
    * - 1
      - clk_lo_active
-     - The core clock runs on ``clk_lo``. Changes within three ``hclk`` cycles of the switch
+     - The core clock runs on ``clk_lo``. Changes within three ``hclk`` cycles of the switch.
+       Undefined in test mode while ``clk_lo`` has not run since power-up, because the
+       ``clk_lo`` leg of the mux is reset only through its own clock
    * - 2
      - cfg_pending
      - A configuration write, or the hclk reset, has not yet reached the core. Set at the end of
