@@ -15,6 +15,7 @@ PYTHON ?= python3
 include tools/flow.mk
 include tools/sim.mk
 include integration.mk
+include views.mk
 
 export FLOW_DIR NETLIST FLOW_SDC MODE_SDCS PLATFORM_DIR OPENROAD
 

@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+"""Top-level constraints of one mode, assembled from the block's own."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SIGNOFF_PROCS = "/opt/signoff/sdc.tcl"
+ENVIRONMENT_COMMANDS = ("set_driving_cell", "set_load")
+
+
+def statements(text):
+    """Tcl statements with their comments, a statement ending where its braces and brackets close."""
+    lines = text.splitlines()
+    at = 0
+    while at < len(lines):
+        chunk = [lines[at]]
+        depth = _depth(lines[at])
+        while depth > 0 and at + 1 < len(lines):
+            at += 1
+            chunk.append(lines[at])
+            depth += _depth(lines[at])
+        yield "\n".join(chunk)
+        at += 1
+
+
+def _depth(line):
+    if line.lstrip().startswith("#"):
+        return 0
+    return line.count("{") + line.count("[") - line.count("}") - line.count("]")
+
+
+def arrival_block(arrival_file):
+    pins = []
+    for line in Path(arrival_file).read_text().splitlines():
+        words = line.split()
+        if len(words) != 2:
+            raise ValueError(f"{arrival_file}: cannot read '{line}'")
+        if words[1] != "-":
+            pins.append((words[0], re.sub(r"([\[\]])", r"\\\1", words[1])))
+    table = "\n".join(f"        {clock} {{{pin}}}" for clock, pin in pins)
+    return f"""# MEAN CLOCK ARRIVAL
+# Port budgets count from the clock arrival at one register of each clock,
+# the one nearest the mean latency of its clock at both corners in the
+# routed block. A clock that reaches no register counts from its edge.
+# Set ::mean_arrival_pins beforehand to count every budget from the edge.
+if {{![info exists ::mean_arrival_pins]}} {{
+    set ::mean_arrival_pins {{
+{table}
+    }}
+}}
+proc at_mean_arrival {{clock}} {{
+    if {{[dict exists $::mean_arrival_pins $clock]}} {{
+        return [list -clock $clock -reference_pin [get_pins [dict get $::mean_arrival_pins $clock]]]
+    }}
+    return [list -clock $clock]
+}}"""
+
+
+def expand(path, arrival, seen, output):
+    path = Path(path)
+    if path in seen:
+        raise ValueError(f"{path} is sourced twice")
+    seen.add(path)
+    environment_noted = False
+    for statement in statements(path.read_text()):
+        stripped = statement.strip()
+        words = stripped.split()
+        if words[:1] == ["source"]:
+            target = words[1]
+            if target == SIGNOFF_PROCS:
+                output.append("")
+                output.append(arrival)
+            elif target.startswith("$constraints_dir/"):
+                output.append(f"# {target.replace('$constraints_dir/', 'constraints/')}")
+                expand(path.parent / target.split("/", 1)[1], arrival, seen, output)
+            else:
+                raise ValueError(f"{path}: unknown source '{target}'")
+        elif stripped == "set constraints_dir [file dirname [info script]]":
+            continue
+        elif words[:1] and words[0] in ENVIRONMENT_COMMANDS:
+            # The top drives and loads the ports itself. A driving cell left
+            # in would also be counted into every arc of the timing models.
+            if not environment_noted:
+                output.append("# The top's own drivers and loads apply at the ports.")
+                environment_noted = True
+        else:
+            output.append(statement)
+
+
+INTERNAL = re.compile(r"\b(get_pins|get_cells|get_lib_cells|get_nets|set_timing_derate)\b")
+PLAIN_ARRIVAL = "proc at_mean_arrival {clock} {\n    return [list -clock $clock]\n}"
+
+
+def boundary(views_sdc, output):
+    """The statements of a top-level SDC that name nothing inside the block, for its timing model.
+
+    Budgets count from the clock edge. Derates are left out, because the
+    model holds them already."""
+    tainted = set()
+    kept = []
+    dropped = 0
+    for statement in statements(Path(views_sdc).read_text()):
+        stripped = statement.strip()
+        if stripped.startswith("#") or not stripped:
+            kept.append(statement)
+            continue
+        if stripped.startswith("proc at_mean_arrival"):
+            kept.append(PLAIN_ARRIVAL)
+            continue
+        names = set(re.findall(r"\$\{?(\w+)", stripped))
+        if INTERNAL.search(stripped) or names & tainted:
+            words = stripped.split()
+            if words[0] in ("set", "lappend"):
+                tainted.add(words[1])
+            dropped += 1
+            continue
+        kept.append(statement)
+    Path(output).write_text("\n".join(kept) + "\n")
+    print(f"{output}: {dropped} statements that name the block's inside left out")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mode_sdc", help="the mode's constraints, or with --boundary a top-level SDC")
+    parser.add_argument("arrival", nargs="?")
+    parser.add_argument("output")
+    parser.add_argument("--boundary", action="store_true")
+    args = parser.parse_args()
+
+    if args.boundary:
+        return boundary(args.mode_sdc, args.output)
+
+    output = [f"# Generated by scripts/views_sdc.py from {args.mode_sdc} and the routed block; do not edit."]
+    try:
+        expand(args.mode_sdc, arrival_block(args.arrival), set(), output)
+    except (OSError, ValueError) as error:
+        print(error)
+        return 1
+    text = "\n".join(output) + "\n"
+    text = re.sub(r"\n{3,}", "\n\n", text)
+    for command in ENVIRONMENT_COMMANDS:
+        if re.search(rf"^\s*{command}\b", text, re.M):
+            print(f"{command} left in {args.output}")
+            return 1
+    Path(args.output).write_text(text)
+    print(f"{args.output}: {len(text.splitlines())} lines")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
