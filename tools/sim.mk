@@ -45,3 +45,27 @@ scan-shift-self-test: $(NETLIST)
 	$(PYTHON) tests/scan/swap_links.py build/scan/test/stitched.v build/scan/bad/stitched.v
 	$(PYTHON) tests/scan/run_scan.py --work build/scan/bad --netlist build/scan/bad/stitched.v \
 	  --kit-models $(CELL_MODELS) --expect-fail
+
+# TOP-LEVEL TESTBENCH
+# One run of the testbench in four states, with the models of the macros
+# and kit cells, such as make bench BENCH_ARGS=+test=switchover. It passes
+# when the bench's last line is BENCH PASS.
+BENCH_ARGS ?= +test=workload
+BENCH_DIR ?= build/bench
+BENCH_PERIOD_NS ?= 1
+
+.PHONY: bench switchover
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@{ ls models/*.v models/*.sv; \
+	  $(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
+	} > $(BENCH_DIR)/files.f
+	$(SIM) sim --seed $(SIM_SEED) --top $$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') \
+	  -f $(BENCH_DIR)/files.f $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/run.log 2>&1 || true
+	@grep -E '^(switchover|FIGURE)' $(BENCH_DIR)/run.log || true
+	@tail -n 1 $(BENCH_DIR)/run.log | grep -qx 'BENCH PASS' \
+	  || { tail -n 20 $(BENCH_DIR)/run.log; echo "bench: $(BENCH_ARGS) did not pass, see $(BENCH_DIR)/run.log"; exit 1; }
+	@echo "bench: $(BENCH_ARGS) passed"
+
+switchover:
+	$(MAKE) --no-print-directory bench BENCH_ARGS=+test=switchover BENCH_DIR=build/bench/switchover
