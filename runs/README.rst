@@ -106,3 +106,47 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 43,087
      - 7,007
+   * - ``outline_52`` (52% outline, match pins split over both notch edges)
+     - 6f72aef-
+     - GDS and ECO; floorplan check failed (pins 3.1 um from a macro)
+     - 48.2 (flow, extracted)
+     - 0.0
+     - 315.6 (flow, extracted)
+     - 4.6 (flow, extracted)
+     - 0
+     - 0
+     - 43,711
+     -
+   * - ``outline_52`` (every match data pin on the notch's south edge, ECO guard 3 ps)
+     - 6f72aef
+     - GDS, ECO, whole sign-off (SIGNOFF PASS)
+     - 111.0
+     - 0.0
+     - 347.1
+     - 1.3
+     - 0
+     - 0
+     - 43,981
+     - 7,063
+   * - ``outline_52`` (ECO guard 5 ps, whole sign-off with --record)
+     - ab1e1dd
+     - GDS, ECO, whole sign-off (SIGNOFF PASS)
+     - 111.0
+     - 0.0
+     - 347.1
+     - 3.9
+     - 0
+     - 0
+     - 44,007
+     - 7,065
+   * - ``views`` (hand-off views and read-back on the 52% outline)
+     - ab1e1dd
+     - views built and read back
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -13,29 +13,30 @@ a routed GDS, with eight SRAM macros in an L-shaped outline.
 
 ## Status
 
-The whole sign-off run gives **SIGNOFF PASS** on the routed GDS built from commit baa561a
-(`runs/signoff_pass.rst`), and `make signoff` from a clean checkout of commit 7d83cfd gives
-SIGNOFF PASS with our own scripts passing (`runs/make_signoff.rst`). The
-SRAM macros have typical-only views, so the figures that rest on them are estimates. The figures
-below come from those runs; the layout is byte for byte the same in each. The RTL is frozen (see
-below).
+The block is resized to the 52% outline (die 191.16 x 190.62 um, 36,439 um2, notch 92.99 x 92.88
+um in the northeast). The whole sign-off run gives **SIGNOFF PASS** on the routed GDS that
+`make synth layout eco` builds from commit ab1e1dd, with the testbench of commit d4c4b19
+(`runs/outline_52.rst`). The SRAM macros have typical-only views, so the figures that rest on them
+are estimates. The figures below come from that run and from our own scripts on the same layout.
+The RTL is frozen (see below).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup at SS, full rate (1.0 GHz) | 0 ps or more | +57.5 ps | sign-off, `runs/signoff_pass.rst` |
-| Setup at SS, reduced rate (625 MHz) | 0 ps or more | +313.5 ps | sign-off, `runs/signoff_pass.rst` |
-| Hold at FF and SS, every mode | 0 ps or more | +2.7 ps (worst, FF) | sign-off, `runs/signoff_pass.rst` |
-| Core skew, both rate modes | 80 ps | 36.3 ps | `scripts/clock_tree_check.py`, same layout |
-| Insertion delay from clk_hi / clk_lo, mux included | 350 ps | 307.2 / 303.1 ps | `scripts/clock_tree_check.py`, same layout |
-| SLVT share of cells | 25 % | 1.26 % | `scripts/slvt_share.py`, same layout |
-| Starting utilization over the L | 52 % | 51.3 % at the floorplan, 57.5 % routed | `scripts/utilization.py`, same layout |
-| Static IR drop per rail | 3 % | 0.54 % (fed at the M7 pins) | sign-off, `runs/signoff_pass.rst` (estimate: typical-only macro views) |
+| Setup at SS, full rate (1.0 GHz) | 0 ps or more | +111.0 ps | sign-off, `runs/outline_52.rst` |
+| Setup at SS, reduced rate (625 MHz) and shift | 0 ps or more | +347.1 ps | sign-off, `runs/outline_52.rst` |
+| Hold at FF and SS, every mode | 0 ps or more | +3.9 ps (worst, FF, shift) | sign-off, `runs/outline_52.rst` |
+| Core skew, both rate modes | 80 ps | 39.3 ps | `scripts/clock_tree_check.py`, same layout |
+| Insertion delay from clk_hi / clk_lo, mux included | 350 ps | 304.3 / 303.0 ps | `scripts/clock_tree_check.py`, same layout |
+| SLVT share of cells | 25 % | 1.22 % | `scripts/slvt_share.py`, same layout |
+| Starting utilization over the L (cells, taps, macros) | 52 % | 52.0 % at the floorplan, 57.9 % routed | `scripts/utilization.py`, same layout |
+| Die bounding box | 36,550 um2 | 36,439 um2 | sign-off goal, `runs/outline_52.rst` |
+| Static IR drop per rail | 3 % | 0.62 % (fed at the M7 pins) | sign-off, `runs/outline_52.rst` (estimate: typical-only macro views) |
 | Throughput | 3.0 core cycles per packet | 3.0 | testbench workload run |
-| Switchover: shortest core clock pulse | 500 ps | 500 ps, no packet lost or duplicated | testbench switchover run |
+| Switchover: shortest core clock pulse | 500 ps | 500 ps in both directions, no record lost or duplicated | `make switchover` |
 | Translation address to digest-table hit | 7 cycles | 7 (RTL assertion, every bench run) | testbench |
-| Placed cells | about 50,000 | 43,087 (MAX_INNER_OFFSET 144) | sign-off, `runs/signoff_pass.rst`; `runs/trial_synthesis.rst` |
-| DRC, LVS, router violations | none | none | sign-off, `runs/signoff_pass.rst` |
-| Power at 1.0 GHz, workload | | 46.4 mW (41.8 mW macros, estimate) | sign-off, `runs/signoff_pass.rst` |
+| Placed cells | about 50,000 | 44,007 (MAX_INNER_OFFSET 144) | sign-off, `runs/outline_52.rst`; `runs/trial_synthesis.rst` |
+| DRC, LVS, router violations | none | none | sign-off, `runs/outline_52.rst` |
+| Power at 1.0 GHz, workload | | 46.3 mW (41.8 mW macros, estimate) | sign-off, `runs/outline_52.rst` |
 
 ## RTL freeze
 
@@ -45,26 +46,63 @@ reason from a report, a review or a failing test, recorded in its commit and in 
 ## Verification
 
 The reference model (`model/`) writes the vector cases in `tests/cases/`; the testbench
-(`tb/acetate_pim_tb.sv`) has eleven runs, listed in `design.json`, which take about 2 s together in
-two-state simulation. In the sign-off command's function checks (commit abf2b78) the bench passes,
-coverage is 100 % of 698 lines and 255 branches, and the mutants are caught 30 of 30 over all
-modules and 18 of 20 in control logic. Our own checks: the four-state check after reset on the RTL
-and on the synthesized and routed netlists (`tests/xprop/`), the scan shift through all sixteen
-chains of the routed netlist with the functional clocks toggling and parked (`tests/scan/`), and the
-unit benches of the clock mux, the host side, the front end and the back end (`tests/unit/`).
+(`tb/acetate_pim_tb.sv`) has eleven runs, listed in `design.json`, which take about 2.5 s together in
+two-state simulation. In the whole sign-off run of `runs/outline_52.rst` the bench passes, coverage
+is 100 % of 698 lines and 255 branches, and the mutants are caught 30 of 30 over all modules and 18
+of 20 in control logic. Our own checks: the four-state check after reset on the RTL and on the
+synthesized and routed netlists (`tests/xprop/`), the scan shift through all sixteen chains of the
+routed netlist with the functional clocks toggling and parked (`tests/scan/`), and the unit benches
+of the clock mux, the host side, the front end and the back end (`tests/unit/`).
 
-## Open items
+### Clock switchover test
+
+`make switchover` runs the testbench's `+test=switchover` run in four-state simulation. It sends
+the workload while `clk_sel` changes both ways every 45 `clk_hi` cycles or so, with reversals whose
+second edge steps through the phases of the synchronizers and the token handshake, then gives 96
+`rst_n` pulses inside switches and 48 configuration writes that meet a switch's pause. It traces
+each core clock edge to the source clock that made it and measures, for each direction, the
+shortest high and low pulse and the pause, and it counts the match records against the reference
+model by value. It fails on a pulse under 500 ps, a pause over its limit, a wrong `STATUS.clk_lo_active`,
+or any record lost, duplicated or unexpected. The last run (commit d4c4b19) printed:
+
+```
+switchover: traffic, hi->lo: 119 switches, shortest pulse 0.500 ns high, 0.500 ns low, pause 6.737 to 24.137 ns
+switchover: traffic, lo->hi: 118 switches, shortest pulse 0.500 ns high, 0.500 ns low, pause 5.163 to 5.963 ns
+switchover: traffic, match records: 544 expected, 544 received, 0 lost, 0 duplicated, 0 unexpected
+switchover: resets in a switch, hi->lo: 126 switches, shortest pulse 0.500 ns high, 0.500 ns low, pause 6.737 to 12.537 ns
+switchover: resets in a switch, lo->hi: 126 switches, shortest pulse 0.500 ns high, 0.500 ns low, pause 5.163 to 5.963 ns
+switchover: configuration in a switch, match records: 48 expected, 48 received, 0 lost, 0 duplicated, 0 unexpected
+```
+
+`make bench BENCH_ARGS=+test=NAME` runs any other run the same way.
+
+## Open items and weaknesses
 
 - The SRAM macros have typical-only timing and power views and no GDS in the kit, so every figure
   that rests on them (SRAM paths, power, IR drop) is an estimate, and DRC and LVS treat them as
-  black boxes.
+  black boxes. The hand-off GDS holds them as empty cells.
 - IR drop is fed at the block's M7 pin shapes; the appliance's bump map is not known here.
-- Placed cells are 43,087 against the plan's 50,000, the most that MAX_INNER_OFFSET allows
-  (`runs/trial_synthesis.rst`).
-- The forwarded-clock latencies of the integration notes come from this layout and move with it.
+- Placed cells are 44,007 against the specification's 50,000, the most that MAX_INNER_OFFSET
+  allows (`runs/trial_synthesis.rst`).
+- The ingress inputs hold at FF by 3.9 to 7 ps only, because their hold budget is 0 ps from the
+  mean clock arrival (`runs/outline_52.rst`). The capture block's own clock-to-output delay is
+  their real margin.
+- Two control mutants survive: the snapshot crossing's acknowledge one core edge early, and an
+  early `lo_take` in the clock mux. The testbench notes give why neither changes anything that the
+  specification defines at a port or register: the first only ends a counter read up to one host
+  cycle sooner, within the specified bound, and the second shows only with an `rst_n` pulse of four
+  `clk_lo` cycles or fewer or with `clk_hi` stopped, which the specification does not allow.
+- Listed miss: the `testmode` run fails in four-state simulation (`make bench
+  BENCH_ARGS=+test=testmode`), because `STATUS.clk_lo_active` reads X while `clk_lo` has not run
+  since power-up; the `clk_lo` leg of the mux is reset only through its own clock. It passes in
+  sign-off's two-state simulation and at gate level there, and the interface document states that
+  the bit is undefined in that case.
 - A clock-mux bench with synchronizers that resolve a cycle late showed that an `rst_n` pulse far
   shorter than the specified minimum during a switch can turn both gates on; the specification
   therefore requires every `rst_n` pulse to meet its minimum length.
+- The hand-off timing models leave out the path-delay bounds from `clk_sel`, `rst_n` and `hresetn`
+  to the synchronizers inside the block, so the top level must time those three ports flat
+  (`runs/views.rst`).
 
 ## Layout of the repository
 
@@ -96,5 +134,8 @@ as signed off.
 | `make place` | placed, scan-stitched design in `build/flow/` |
 | `make layout` | routed design and GDS in `build/flow/` |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off run and our own scripts |
+| `make views` | hand-off views of the final layout in `build/views/`: GDS, abstract LEF, timing models of each mode at SS and FF, netlist, SPEF, top-level SDC of each mode (`runs/views.rst`) |
+| `make views-check` | reads the views back against each other and the flat block |
+| `make hold-report`, `make forwarded-clocks`, `make integration-tables` | the hold paths, forwarded-clock latencies and generated tables of the integration notes |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
