@@ -150,3 +150,25 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      -
      -
      -
+   * - ``release_1_0`` (make signoff in a fresh clone beside the locked limits)
+     - eed0ad5
+     - synthesis to GDS, ECO, whole sign-off (SIGNOFF PASS, lock checked), own scripts
+     - 111.0
+     - 0.0
+     - 347.1
+     - 3.9
+     - 0
+     - 0
+     - 44,007
+     - 7,065
+   * - ``release_1_0`` (signoff run --release, views and read-back in the same clone)
+     - eed0ad5
+     - release run (SIGNOFF PASS), views built and read back
+     - 111.0
+     - 0.0
+     - 347.1
+     - 3.9
+     - 0
+     - 0
+     - 44,007
+     - 7,065

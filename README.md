@@ -13,12 +13,16 @@ a routed GDS, with eight SRAM macros in an L-shaped outline.
 
 ## Status
 
-The block is resized to the 52% outline (die 191.16 x 190.62 um, 36,439 um2, notch 92.99 x 92.88
-um in the northeast). The whole sign-off run gives **SIGNOFF PASS** on the routed GDS that
-`make synth layout eco` builds from commit ab1e1dd, with the testbench of commit d4c4b19
-(`runs/outline_52.rst`). The SRAM macros have typical-only views, so the figures that rest on them
-are estimates. The figures below come from that run and from our own scripts on the same layout.
-The RTL is frozen (see below).
+**Release 1.0** is commit eed0ad5. From a fresh clone of it beside the specification's locked
+limits, `make signoff` and `signoff run signoff/acetate_pim.toml --release` both give **SIGNOFF
+PASS** (29 checks passed, nothing open, the lock and die-area goal checked), and `make views`
+builds the hand-off views, which `make views-check` reads back without a failure
+(`runs/release_1_0.rst`). The routed layout is byte for byte the one of the whole sign-off run on
+commit ab1e1dd (`runs/outline_52.rst`), from which the figures below come, with our own scripts on
+the same layout. Later commits change only documents and records. The block is resized to the 52%
+outline (die 191.16 x 190.62 um, 36,439 um2, notch 92.99 x 92.88 um in the northeast). The SRAM
+macros have typical-only views, so the figures that rest on them are estimates. The RTL is frozen
+(see below).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -120,6 +124,27 @@ switchover: configuration in a switch, match records: 48 expected, 48 received, 
 | `tools/` | everything that names a tool of the flow; `tools/README.rst` gives versions and which tool runs each step |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
+| `views.mk`, `integration.mk` | make rules of the hand-off views and of the integration notes' figures, included by the `Makefile` |
+
+## Hand-off views
+
+`make views` writes the views of the final layout into `build/views/` once `make layout eco` (or
+`make signoff`) has built it, and runs no stage of the flow itself:
+
+| File | Contents |
+| --- | --- |
+| `acetate_pim.gds`, `acetate_pim.sram.txt` | merged GDS; the note says that the eight SRAMs are empty cells that the top level must replace with the memories' layout |
+| `acetate_pim.lef` | abstract of the L: bounding box as SIZE, every pin on its edge and layer, VDD and VSS on their M7 straps, obstructions up to M7 cut to the L so that the notch is open |
+| `acetate_pim_{full,reduced,shift}_{SS,FF}.lib` | timing model of each mode at each corner, with the forwarded clocks `s_axis_aclk` and `m_axis_aclk`; derates are included |
+| `acetate_pim.v`, `acetate_pim_{SS,FF}.spef` | routed netlist with scan, parasitics of each corner |
+| `acetate_pim_{full,reduced,shift}.sdc` | constraints of each mode for the top level, assembled from `constraints/` with their reasons |
+
+`make views-check` reads them back in fresh sessions: LEF against GDS (outline, notch, pins), ports
+against the netlist, and each model's port slack against the flat block's, within 2 ps optimistic and
+10 ps pessimistic. `make views-check-bad` shows it failing on a moved pin and a shortened arc. The
+integration notes (`doc/integration.rst`) give the outline, pins, supply, forwarded-clock latencies,
+port timing, resets, clock switching and scan for the top level. Nothing under `build/views/` is
+committed.
 
 ## Building
 
