@@ -98,7 +98,7 @@ clock's edge plus the port minus mean figure above:
 An input must be stable from the budget after one edge until the next edge. An output is driven
 within the period minus the budget, and holds until the next edge. The hold side of every port is
 0 ps from the edge, so a neighbour's clock-to-output delay is all of its hold margin. At FF the
-ingress inputs have 2 to 5 ps of hold slack inside the block, so the capture block must not launch
+ingress inputs have 4 to 7 ps of hold slack inside the block, so the capture block must not launch
 its data before its own clock edge. In ``shift`` the tester drives and samples the functional pins
 and the scan pins at 30% of the ``scan_clk`` period.
 

@@ -982,8 +982,9 @@ Pins
      - The translation macros fill that arm.
    * - Notch edges
      - 132
-     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_aclk``.
-       M4 and M6 on the vertical edge, M5 and M7 on the horizontal one.
+     - ``m_axis_tdata`` along the notch's south edge from the inner corner eastward, on M5 and
+       M7. ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready`` and ``m_axis_aclk`` on the
+       notch's west edge, on M4 and M6, because that edge ends 7 um below the translation macros.
    * - South
      - 127
      - AHB-Lite, ``clk_hi``, ``clk_lo``, ``clk_sel``, ``rst_n``, scan. M5 and M7.
