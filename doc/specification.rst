@@ -960,7 +960,7 @@ for the four translation macros and their two 13.5 um channels (93.9 um) and for
 because the sign-off figure counts the bounding box.
 
 Scan, the clock trees, repair and hold buffers are added after the floorplan, so the routed block
-has about 43,700 placed cells and a utilization of about 58% over the L.
+has about 44,000 placed cells and a utilization of about 58% over the L.
 
 Pins
 ----
