@@ -16,6 +16,7 @@ include tools/flow.mk
 include tools/sim.mk
 include integration.mk
 include views.mk
+include eco1.mk
 
 export FLOW_DIR NETLIST FLOW_SDC MODE_SDCS PLATFORM_DIR OPENROAD
 
@@ -90,8 +91,13 @@ eco_checks = rm -f $(FLOW_DIR)/eco_misses.*; \
 	if [ $$(ls $(FLOW_DIR)/eco_misses.* | wc -l) -ne $$(( $(words $(MODE_SDCS)) * $(words $(ECO_CORNERS)) )) ]; then \
 	  echo "eco: a mode or corner was not checked"; exit 1; fi
 
-.PHONY: eco
+.PHONY: eco eco-rounds
 eco: $(FLOW_DIR)/final.odb
+	@$(MAKE) --no-print-directory eco-rounds
+	$(PYTHON) scripts/merge_gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+
+# The rounds alone, on the final files in FLOW_DIR, which they do not build
+eco-rounds:
 	@echo "== eco"
 	@round=0; \
 	while $(eco_checks); grep . $(FLOW_DIR)/eco_misses.*; do \
@@ -102,7 +108,6 @@ eco: $(FLOW_DIR)/final.odb
 	  echo "eco round $$round $$(cat $(FLOW_DIR)/eco_$$round.log.usage)" >> $(FLOW_DIR)/times.txt; \
 	done; \
 	echo "eco: nothing misses after $$round rounds"
-	$(PYTHON) scripts/merge_gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 
 .PHONY: floorplan macros pdn pins scan-swap global-place scan-stitch place cts route finish gds layout FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb

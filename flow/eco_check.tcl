@@ -6,6 +6,9 @@ source flow/settings/eco.tcl
 # nearest that corner's own mean arrival, as sign-off's do. With both
 # corners or no parasitics loaded, the reference register moved and the
 # input hold read 6 ps better than sign-off's.
+if {[info exists ::env(ECO_GUARD)]} {
+  set eco_guard $::env(ECO_GUARD)
+}
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
 read_stage final $corner
