@@ -34,9 +34,11 @@ xprop-self-test: $(NETLIST)
 # with two chain links swapped, which must fail.
 .PHONY: scan-shift scan-shift-self-test
 
+SCAN_WORK ?= build/scan/run
+
 scan-shift:
 	@test -n "$(SCAN_NETLIST)" || { echo "scan-shift: SCAN_NETLIST is not set"; exit 1; }
-	$(PYTHON) tests/scan/run_scan.py --work build/scan/run --netlist $(SCAN_NETLIST) --kit-models $(CELL_MODELS)
+	$(PYTHON) tests/scan/run_scan.py --work $(SCAN_WORK) --netlist $(SCAN_NETLIST) --kit-models $(CELL_MODELS)
 
 scan-shift-self-test: $(NETLIST)
 	$(PYTHON) tests/scan/make_test_netlist.py $(NETLIST) build/scan/test/stitched.v
@@ -49,18 +51,20 @@ scan-shift-self-test: $(NETLIST)
 # TOP-LEVEL TESTBENCH
 # One run of the testbench in four states, with the models of the macros
 # and kit cells, such as make bench BENCH_ARGS=+test=switchover. It passes
-# when the bench's last line is BENCH PASS.
+# when the bench's last line is BENCH PASS. BENCH_DESIGN names the design
+# file whose RTL and bench it runs.
 BENCH_ARGS ?= +test=workload
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 1
+BENCH_DESIGN ?= design.json
 
-.PHONY: bench switchover
+.PHONY: bench bench-gate switchover
 bench:
 	@mkdir -p $(BENCH_DIR)
 	@{ ls models/*.v models/*.sv; \
-	  $(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
+	  $(PYTHON) -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
 	} > $(BENCH_DIR)/files.f
-	$(SIM) sim --seed $(SIM_SEED) --top $$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') \
+	$(SIM) sim --seed $(SIM_SEED) --top $$($(PYTHON) -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["bench"]["top"])') \
 	  -f $(BENCH_DIR)/files.f $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/run.log 2>&1 || true
 	@grep -E '^(switchover|FIGURE)' $(BENCH_DIR)/run.log || true
 	@tail -n 1 $(BENCH_DIR)/run.log | grep -qx 'BENCH PASS' \
@@ -69,3 +73,13 @@ bench:
 
 switchover:
 	$(MAKE) --no-print-directory bench BENCH_ARGS=+test=switchover BENCH_DIR=build/bench/switchover
+
+# The same on a gate-level netlist, such as the routed one, with the kit's
+# cell models: make bench-gate BENCH_NETLIST=build/flow/final.v
+# BENCH_ARGS=+test=testmode.
+BENCH_NETLIST ?= build/flow/final.v
+BENCH_TB ?= tb/acetate_pim_tb.sv
+
+bench-gate:
+	$(PYTHON) tests/gate/run_bench.py --netlist $(BENCH_NETLIST) --tb $(BENCH_TB) --work $(BENCH_DIR) \
+	  --kit-models $(CELL_MODELS) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS)
