@@ -16,7 +16,6 @@ include tools/flow.mk
 include tools/sim.mk
 include integration.mk
 include views.mk
-include eco1.mk
 
 export FLOW_DIR NETLIST FLOW_SDC MODE_SDCS PLATFORM_DIR OPENROAD
 
@@ -46,6 +45,11 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 endef
 
 # STAGES
+# A FLOW_DIR that holds a layout built elsewhere, such as ECO 1's, is read
+# with FLOW_STAGES=0: its final files then have no rule, so the reports and
+# checks below read them as they stand and never run the flow there.
+FLOW_STAGES ?= 1
+ifeq ($(FLOW_STAGES),1)
 $(eval $(call stage,1_floorplan,$(NETLIST) $(FLOW_SDC) flow/settings/floorplan.tcl))
 $(eval $(call stage,2_macros,$(FLOW_DIR)/1_floorplan.odb flow/settings/macros.tcl))
 $(eval $(call stage,3_pdn,$(FLOW_DIR)/2_macros.odb flow/settings/pdn.tcl))
@@ -70,6 +74,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py scripts/layout
 	  || { cat $(FLOW_DIR)/gds.log; rm -f $@.new; exit 1; }; \
 	mv $@.new $@; cat $(FLOW_DIR)/gds.log; \
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/times.txt
+endif
 
 # ECO
 # Each mode is checked alone at each corner on the final layout, as
@@ -201,6 +206,24 @@ hold-report: $(FLOW_DIR)/final.odb
 	  done; \
 	done
 
+# Worst setup and hold slack, total negative slack and worst endpoint of
+# each mode at each corner, one session each, on the final layout.
+.PHONY: slack-report
+slack-report: $(FLOW_DIR)/final.odb
+	@rm -f $(FLOW_DIR)/slack.txt
+	@for entry in $(MODE_SDCS); do \
+	  for corner in $(ECO_CORNERS); do \
+	    mode=$${entry%%:*}; \
+	    SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_SDC=$${entry#*:} \
+	      $(call run_pnr,flow/report_slack.tcl,$(FLOW_DIR)/slack_$${mode}_$$corner.log); \
+	    $(call check_pnr_log,$(FLOW_DIR)/slack_$${mode}_$$corner.log); \
+	    cat $(FLOW_DIR)/slack.$$mode.$$corner >> $(FLOW_DIR)/slack.txt; \
+	  done; \
+	done
+	@test $$(wc -l < $(FLOW_DIR)/slack.txt) -eq $$(( $(words $(MODE_SDCS)) * $(words $(ECO_CORNERS)) )) \
+	  || { echo "slack-report: a mode or corner is missing"; exit 1; }
+	@cat $(FLOW_DIR)/slack.txt
+
 # The clock tree check must fail on the placed tree with a skew limit
 # below the measured skew.
 .PHONY: check-clock-bad
@@ -288,3 +311,5 @@ signoff:
 	$(MAKE) --no-print-directory final-report
 	status=0; signoff run signoff/acetate_pim.toml || status=$$?; \
 	$(MAKE) --no-print-directory scripts-signoff || status=1; exit $$status
+
+include eco1.mk
