@@ -19,8 +19,10 @@ xprop: xprop-rtl xprop-gate
 xprop-rtl:
 	$(PYTHON) tests/xprop/run_xprop.py --work build/xprop/rtl
 
+XPROP_WORK ?= build/xprop/gate
+
 xprop-gate: $(NETLIST)
-	$(PYTHON) tests/xprop/run_xprop.py --work build/xprop/gate --netlist $(NETLIST) --kit-models $(CELL_MODELS)
+	$(PYTHON) tests/xprop/run_xprop.py --work $(XPROP_WORK) --netlist $(NETLIST) --kit-models $(CELL_MODELS)
 
 # Passes when the check fails on both documented mutants
 xprop-self-test: $(NETLIST)
@@ -52,11 +54,14 @@ scan-shift-self-test: $(NETLIST)
 # One run of the testbench in four states, with the models of the macros
 # and kit cells, such as make bench BENCH_ARGS=+test=switchover. It passes
 # when the bench's last line is BENCH PASS. BENCH_DESIGN names the design
-# file whose RTL and bench it runs.
+# file whose RTL and bench it runs. With BENCH_ZERO_START=1 every register
+# starts at 0 rather than X, as in a two-state simulation.
 BENCH_ARGS ?= +test=workload
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 1
 BENCH_DESIGN ?= design.json
+BENCH_ZERO_START ?= 0
+BENCH_START := $(if $(filter 1,$(BENCH_ZERO_START)),--x-initial 0)
 
 .PHONY: bench bench-gate switchover
 bench:
@@ -64,7 +69,7 @@ bench:
 	@{ ls models/*.v models/*.sv; \
 	  $(PYTHON) -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
 	} > $(BENCH_DIR)/files.f
-	$(SIM) sim --seed $(SIM_SEED) --top $$($(PYTHON) -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["bench"]["top"])') \
+	$(SIM) sim --seed $(SIM_SEED) $(BENCH_START) --top $$($(PYTHON) -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["bench"]["top"])') \
 	  -f $(BENCH_DIR)/files.f $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/run.log 2>&1 || true
 	@grep -E '^(switchover|FIGURE)' $(BENCH_DIR)/run.log || true
 	@tail -n 1 $(BENCH_DIR)/run.log | grep -qx 'BENCH PASS' \
