@@ -25,7 +25,7 @@ ECO1_SYNTH_VARS := SYNTH_DIR=$(ECO1_SYNTH) SYNTH_RTL="$(ECO1_RTL)"
 # adding hold buffers for it.
 ECO1_GUARD := 2
 
-.PHONY: eco1 eco1-src eco1-synth eco1-layout eco1-report eco1-equiv eco1-scripts eco1-bench-unpatched
+.PHONY: eco1 eco1-src eco1-synth eco1-layout eco1-report eco1-scripts eco1-bench-unpatched eco1-chains-bad eco1-signoff-ci
 
 # PATCHED SOURCES
 # The copy is rewritten file by file, and only where its content changes, so
@@ -79,3 +79,60 @@ eco1-layout: $(ECO1_FLOW)/15_eco1.odb
 eco1:
 	@$(MAKE) --no-print-directory eco
 	@$(MAKE) --no-print-directory eco1-layout
+
+ECO1_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_FLOW) FLOW_STAGES=0
+
+# REPORTS
+# Skew, insertion, SLVT share and utilization (the final report), the worst
+# hold endpoints, and worst setup and hold of every mode at both corners.
+eco1-report: eco1-layout
+	@$(ECO1_MAKE) final-report hold-report slack-report
+
+# THE PATCHED BENCH ON THE UNPATCHED RTL
+# The testmode run of the patched bench must fail on release 1.0's RTL. In
+# four states it reads STATUS.clk_lo_active as X; with every register
+# starting at 0 it reaches the second check, with clk_lo running and
+# selected, and reads 1 there.
+ECO1_UNPATCHED := $(ECO1_DIR)/unpatched
+
+eco1-bench-unpatched: eco1-src
+	@mkdir -p $(ECO1_UNPATCHED)
+	@$(PYTHON) -c 'import json; d = json.load(open("design.json")); d["bench"]["files"] = ["$(ECO1_TB)"]; \
+	  json.dump(d, open("$(ECO1_UNPATCHED)/design.json", "w"), indent=2)'
+	@for start in 0 1; do \
+	  ! $(MAKE) --no-print-directory bench BENCH_DESIGN=$(ECO1_UNPATCHED)/design.json BENCH_ARGS=+test=testmode \
+	    BENCH_ZERO_START=$$start BENCH_DIR=$(ECO1_UNPATCHED)/start_$$start > /dev/null 2>&1 \
+	    || { echo "eco1: the patched bench passes on the unpatched RTL (zero start $$start)"; exit 1; }; \
+	  grep -E 'errors$$|STATUS.clk_lo_active' $(ECO1_UNPATCHED)/start_$$start/run.log | head -n 3; \
+	done
+	@grep -q 'clk_lo running and clk_sel at 1: STATUS.clk_lo_active reads 1, expected 0' \
+	  $(ECO1_UNPATCHED)/start_1/run.log || { echo "eco1: the second check did not fail on the unpatched RTL"; exit 1; }
+	@echo "eco1: the patched testmode run fails on the unpatched RTL, as it must"
+
+# OUR SCRIPTS ON THE ECO'S LAYOUT
+# Skew, insertion, SLVT share and utilization; the scan shift through every
+# chain, whose lengths must equal release 1.0's; the four-state check after
+# reset; and the patched testmode run in four states on the routed netlist.
+ECO1_CHAINS_BEFORE := build/scan/run/chains.txt
+
+$(ECO1_CHAINS_BEFORE):
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
+
+eco1-scripts: eco1-layout $(ECO1_CHAINS_BEFORE)
+	$(ECO1_MAKE) final-report
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO1_FLOW)/final.v SCAN_WORK=$(ECO1_DIR)/scan
+	$(PYTHON) tests/scan/compare_lengths.py $(ECO1_CHAINS_BEFORE) $(ECO1_DIR)/scan/chains.txt
+	$(MAKE) --no-print-directory xprop-gate NETLIST=$(ECO1_FLOW)/final.v XPROP_WORK=$(ECO1_DIR)/xprop
+	$(MAKE) --no-print-directory bench-gate BENCH_NETLIST=$(ECO1_FLOW)/final.v BENCH_TB=$(ECO1_TB) \
+	  BENCH_ARGS=+test=testmode BENCH_DIR=$(ECO1_DIR)/bench-gate-testmode
+
+# The chain comparison must fail on a table with one chain a flop longer.
+eco1-chains-bad: $(ECO1_CHAINS_BEFORE)
+	@mkdir -p $(ECO1_DIR)
+	@awk '!/^#/ && !done { $$2 = $$2 + 1; done = 1 } { print }' $(ECO1_CHAINS_BEFORE) > $(ECO1_DIR)/chains_bad.txt
+	! $(PYTHON) tests/scan/compare_lengths.py $(ECO1_CHAINS_BEFORE) $(ECO1_DIR)/chains_bad.txt
+
+# The sign-off command's function checks of the ECO, which need only the
+# patched sources.
+eco1-signoff-ci: eco1-src
+	signoff run signoff/acetate_pim_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-eco1-ci

@@ -1,9 +1,11 @@
 # HAND-OFF VIEWS
 # The views are written from a final routed layout that already stands in
-# VIEWS_SOURCE: final.odb, final.def, final.v and final.gds, as the layout
-# and eco targets leave them. No stage of the flow runs from here, so a
-# missing or stale layout is rebuilt first by those targets, never by this.
-VIEWS_SOURCE ?= $(FLOW_DIR)
+# VIEWS_SOURCE: final.odb, final.def, final.v and final.gds, as the eco1
+# target leaves them for release 1.1 (ECO 1's layout, the default) and the
+# layout and eco targets for release 1.0 (VIEWS_SOURCE=build/flow). No
+# stage of the flow runs from here, so a missing or stale layout is rebuilt
+# first by those targets, never by this.
+VIEWS_SOURCE ?= $(BUILD)/eco1/flow
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check
 VIEWS_LAYOUT := $(addprefix $(VIEWS_SOURCE)/,final.odb final.def final.v final.gds)

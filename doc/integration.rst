@@ -151,7 +151,9 @@ Clocks
 - STATUS bit 1 (``clk_lo_active``) shows the clock that runs the core. It follows the mux within
   three ``hclk`` cycles of the end of a switch, so a switch is complete once the bit equals
   ``clk_sel``. Software that waits for this before it changes ``clk_sel`` again keeps every pause
-  within 9.8 ns.
+  within 9.8 ns. With ``test_mode`` at 1 the bit reads 0, since the core then runs on
+  ``scan_clk`` (release 1.1; release 1.0 could read 1, or an undefined value before ``clk_lo``
+  first ran).
 - ``test_mode`` and ``scan_en`` are static at 0 in functional operation.
 
 

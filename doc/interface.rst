@@ -291,8 +291,9 @@ Registers
    * - 1
      - clk_lo_active
      - The core clock runs on ``clk_lo``. Changes within three ``hclk`` cycles of the switch.
-       Undefined in test mode while ``clk_lo`` has not run since power-up, because the
-       ``clk_lo`` leg of the mux is reset only through its own clock
+       Reads 0 whenever ``test_mode`` is 1, where the core runs on ``scan_clk`` (release 1.1,
+       ECO 1; in release 1.0 it read 1 in test mode with ``clk_lo`` running and ``clk_sel`` at
+       1, and was undefined there while ``clk_lo`` had not run since power-up)
    * - 2
      - cfg_pending
      - A configuration write, or the hclk reset, has not yet reached the core. Set at the end of

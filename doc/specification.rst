@@ -610,6 +610,13 @@ below allow 40 ns. Both source clocks must run while a switch is pending. The fo
 see exactly its edges. No generated clock is defined at the mux output. Each rate mode selects its
 clock by case analysis on the mux's gating cells.
 
+The ``clk_lo`` gate enable reaches the host as STATUS.clk_lo_active through a two-flop ``hclk``
+synchronizer. From release 1.1 (ECO 1) it passes an AND with ``~test_mode`` ahead of that
+synchronizer, so the bit reads 0 whenever ``test_mode`` is 1, where the core runs on ``scan_clk``.
+``test_mode`` is static, so the mask adds no crossing and cannot glitch. In release 1.0 the bit
+was the gate enable alone: in test mode it read 1 with ``clk_lo`` running and ``clk_sel`` at 1,
+and was undefined while ``clk_lo`` had not run since power-up.
+
 The insertion budget from ``clk_hi`` or ``clk_lo`` to the register clock pins is 350 ps, of which we
 plan 55 ps for the port driver and trunk, 75 ps for the mux (ICGx4 and AO222x2) and 220 ps for the
 tree. One tree is built from the AO222 output and serves both rate modes. The mux and tree cells

@@ -14,6 +14,8 @@ STEPS = [
     ("model self-test", ["make", "model-check"]),
     ("unit benches", ["make", "unit"]),
     ("sign-off lock, design, bench, coverage, mutants", ["make", "signoff-ci"]),
+    ("ECO 1: the patched testmode run fails on the unpatched RTL", ["make", "eco1-bench-unpatched"]),
+    ("ECO 1 sign-off lock, design, bench, coverage, mutants", ["make", "eco1-signoff-ci"]),
     ("four-state check on the RTL", ["make", "xprop-rtl"]),
     ("flow through global placement and scan stitching", ["make", "ci-place"]),
     ("four-state check on the synthesized netlist", ["make", "xprop-gate"]),
