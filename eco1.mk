@@ -25,7 +25,7 @@ ECO1_SYNTH_VARS := SYNTH_DIR=$(ECO1_SYNTH) SYNTH_RTL="$(ECO1_RTL)"
 # adding hold buffers for it.
 ECO1_GUARD := 2
 
-.PHONY: eco1 eco1-src eco1-synth eco1-layout eco1-report eco1-scripts eco1-bench-unpatched eco1-chains-bad eco1-signoff-ci
+.PHONY: eco1 eco1-src eco1-synth eco1-layout eco1-report eco1-bench eco1-mask-mutants eco1-scripts eco1-bench-unpatched eco1-chains-bad eco1-signoff-ci
 
 # PATCHED SOURCES
 # The copy is rewritten file by file, and only where its content changes, so
@@ -66,10 +66,11 @@ $(ECO1_FLOW)/15_eco1.stamp: $(ECO1_DIR)/cone.txt FORCE
 # The stage writes the final files of the ECO beside its database.
 $(ECO1_FLOW)/15_eco1.odb: $(ECO1_FLOW)/15_eco1.stamp
 	@echo "== eco1"
-	@rm -f $(ECO1_FLOW)/14_eco.* $(ECO1_FLOW)/eco_[0-9]*.log*
+	@rm -f $(ECO1_FLOW)/14_eco.* $(ECO1_FLOW)/eco_[0-9]*.log* $(ECO1_FLOW)/times.txt
 	@FLOW_DIR=$(ECO1_FLOW) ECO1_START=$(ECO1_START) ECO1_CONE=$(ECO1_DIR)/cone.txt \
 	  $(call run_pnr,flow/eco1.tcl,$(ECO1_FLOW)/15_eco1.log)
 	@$(call check_pnr_log,$(ECO1_FLOW)/15_eco1.log)
+	@echo "15_eco1 $$(cat $(ECO1_FLOW)/15_eco1.log.usage)" >> $(ECO1_FLOW)/times.txt
 	@grep '^eco1:' $(ECO1_FLOW)/15_eco1.log
 	@ECO_GUARD=$(ECO1_GUARD) $(MAKE) --no-print-directory eco-rounds FLOW_DIR=$(ECO1_FLOW)
 	$(PYTHON) scripts/merge_gds.py $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.gds
@@ -87,6 +88,19 @@ ECO1_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_FLOW) FLOW_STAGES=0
 # hold endpoints, and worst setup and hold of every mode at both corners.
 eco1-report: eco1-layout
 	@$(ECO1_MAKE) final-report hold-report slack-report
+
+# Every run of the patched bench on the patched RTL, in four states
+eco1-bench: eco1-src
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))' \
+	| while read -r arguments; do \
+	  $(MAKE) --no-print-directory bench BENCH_DESIGN=eco/design.json BENCH_ARGS="$$arguments" \
+	    BENCH_DIR=$(ECO1_DIR)/bench/$$(echo "$$arguments" | tr -c 'A-Za-z0-9\n' _) || exit 1; \
+	done
+
+# Mutants of the mask, each through the patched bench in four states; the
+# sign-off command's random draw may pick none of the new logic.
+eco1-mask-mutants: eco1-src
+	$(PYTHON) tests/eco1/mask_mutants.py --work $(ECO1_DIR)/mask_mutants
 
 # THE PATCHED BENCH ON THE UNPATCHED RTL
 # The testmode run of the patched bench must fail on release 1.0's RTL. In

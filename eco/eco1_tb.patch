@@ -1,6 +1,16 @@
 --- a/tb/acetate_pim_tb.sv
 +++ b/tb/acetate_pim_tb.sv
-@@ -2496,15 +2496,28 @@
+@@ -1521,6 +1521,9 @@
+     hreset_fresh = 1'b1;
+     rst_n = 1'b1;
+     wait_core_ready();
++    // STATUS.clk_lo_active shows the clock that runs the core: clk_lo when it is selected, and
++    // never in test mode, where scan_clk runs it.
++    wait_status(1, clk_sel & ~test_mode, 20, "clk_lo_active after power-up");
+     checks_on = 1'b1;
+     monitor_on = 1'b1;
+   endtask
+@@ -2496,15 +2499,28 @@
    // With test_mode high and scan_en low, scan_clk clocks the core and the host registers through
    // the two joins, so the block must work as in operation with scan_clk as both clocks, whatever
    // the functional clocks do. The host side is then driven from scan_clk edges.
@@ -29,7 +39,7 @@
      fork
        begin
          #(100.0 * period_lo);
-@@ -2520,6 +2533,13 @@
+@@ -2520,6 +2536,13 @@
      check_selected_clock_is(period_scan, "test mode after clk_sel changes");
    endtask
  

@@ -14,6 +14,8 @@ STEPS = [
     ("model self-test", ["make", "model-check"]),
     ("unit benches", ["make", "unit"]),
     ("sign-off lock, design, bench, coverage, mutants", ["make", "signoff-ci"]),
+    ("ECO 1: every bench run in four states on the patched RTL", ["make", "eco1-bench"]),
+    ("ECO 1: every mutant of the mask fails a bench run", ["make", "eco1-mask-mutants"]),
     ("ECO 1: the patched testmode run fails on the unpatched RTL", ["make", "eco1-bench-unpatched"]),
     ("ECO 1 sign-off lock, design, bench, coverage, mutants", ["make", "eco1-signoff-ci"]),
     ("four-state check on the RTL", ["make", "xprop-rtl"]),
