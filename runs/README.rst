@@ -172,3 +172,14 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 44,007
      - 7,065
+   * - ``eco1_status`` (ECO 1 on release 1.0's routed database, whole sign-off with --record)
+     - 5922093
+     - cone copied, placed, routed, timed; whole sign-off (SIGNOFF PASS, frozen 6 of 6), own scripts
+     - 111.0
+     - 0.0
+     - 347.1
+     - 3.8
+     - 0
+     - 0
+     - 44,008
+     - 7,065

@@ -13,3 +13,17 @@ acetate_pim,setup_slack_ns,0.111011
 acetate_pim,synth_cells,34510
 acetate_pim,timed_endpoints,65340
 acetate_pim,wire_length_um,403703
+acetate_pim_eco1,bench_core_cycles_per_packet,3
+acetate_pim_eco1,cell_area_um2,7064.93
+acetate_pim_eco1,core_area_um2,35618.9
+acetate_pim_eco1,die_area_um2,36438.9
+acetate_pim_eco1,excepted_endpoints,2628
+acetate_pim_eco1,exceptions,30
+acetate_pim_eco1,hold_slack_ns,0.003769
+acetate_pim_eco1,max_delays_ns,16.6
+acetate_pim_eco1,period_ns,1
+acetate_pim_eco1,power_mw,46.2708
+acetate_pim_eco1,setup_slack_ns,0.11101
+acetate_pim_eco1,synth_cells,34349
+acetate_pim_eco1,timed_endpoints,65339
+acetate_pim_eco1,wire_length_um,403741
