@@ -13,50 +13,69 @@ a routed GDS, with eight SRAM macros in an L-shaped outline.
 
 ## Status
 
-**Release 1.0** is commit eed0ad5. From a fresh clone of it beside the specification's locked
-limits, `make signoff` and `signoff run signoff/acetate_pim.toml --release` both give **SIGNOFF
-PASS** (29 checks passed, nothing open, the lock and die-area goal checked), and `make views`
-builds the hand-off views, which `make views-check` reads back without a failure
-(`runs/release_1_0.rst`). The routed layout is byte for byte the one of the whole sign-off run on
-commit ab1e1dd (`runs/outline_52.rst`), from which the figures below come, with our own scripts on
-the same layout. Later commits change only documents and records. The block is resized to the 52%
-outline (die 191.16 x 190.62 um, 36,439 um2, notch 92.99 x 92.88 um in the northeast). The SRAM
-macros have typical-only views, so the figures that rest on them are estimates. The RTL is frozen
-(see below).
+**Release 1.1** is release 1.0 with ECO 1: `STATUS.clk_lo_active` reads 0 whenever `test_mode` is 1,
+where the core runs on `scan_clk`. ECO 1 is one AND gate in front of the bit's `hclk` synchronizer,
+copied into release 1.0's routed database with every other cell in place (`runs/eco1_status.rst`).
+Sign-off's frozen check against release 1.0's routed layout reads 1 cell added, 0 moved, 0 removed
+and 3 nets rerouted, with ports, clock tree, placement, pins, pin order and outline unchanged. The
+whole sign-off run of ECO 1 (`signoff/acetate_pim_eco1.toml`, commit 5922093) gives **SIGNOFF PASS**
+(29 checks passed), and so do our own scripts on its layout. The release run from a fresh clone is
+recorded in `runs/release_1_1.rst` once it has been made.
 
-| Target | Limit | Measured | Source |
+**Release 1.0** is commit eed0ad5 (tag `v1.0`). From a fresh clone of it beside the specification's
+locked limits, `make signoff` and `signoff run signoff/acetate_pim.toml --release` both gave
+**SIGNOFF PASS** (`runs/release_1_0.rst`). Its RTL and testbench are locked; ECO 1 changes them only
+through the patches in `eco/`, which make applies to a copy under the build folder.
+
+The block is resized to the 52% outline (die 191.16 x 190.62 um, 36,439 um2, notch 92.99 x 92.88
+um in the northeast). The SRAM macros have typical-only views, so the figures that rest on them are
+estimates. The table gives release 1.1's figures, from the whole sign-off run of ECO 1 at commit
+5922093 and our scripts on the same layout; release 1.0's are in `runs/outline_52.rst` and differ
+only where noted.
+
+| Target | Limit | Measured (release 1.1) | Source |
 | --- | --- | --- | --- |
-| Setup at SS, full rate (1.0 GHz) | 0 ps or more | +111.0 ps | sign-off, `runs/outline_52.rst` |
-| Setup at SS, reduced rate (625 MHz) and shift | 0 ps or more | +347.1 ps | sign-off, `runs/outline_52.rst` |
-| Hold at FF and SS, every mode | 0 ps or more | +3.9 ps (worst, FF, shift) | sign-off, `runs/outline_52.rst` |
+| Setup at SS, full rate (1.0 GHz) | 0 ps or more | +111.0 ps | sign-off, `runs/eco1_status.rst` |
+| Setup at SS, reduced rate (625 MHz) and shift | 0 ps or more | +347.1 ps | sign-off, `runs/eco1_status.rst` |
+| Hold at FF and SS, every mode | 0 ps or more | +3.8 ps (worst, FF, shift; 3.9 in release 1.0) | sign-off, `runs/eco1_status.rst` |
 | Core skew, both rate modes | 80 ps | 39.3 ps | `scripts/clock_tree_check.py`, same layout |
 | Insertion delay from clk_hi / clk_lo, mux included | 350 ps | 304.3 / 303.0 ps | `scripts/clock_tree_check.py`, same layout |
 | SLVT share of cells | 25 % | 1.22 % | `scripts/slvt_share.py`, same layout |
 | Starting utilization over the L (cells, taps, macros) | 52 % | 52.0 % at the floorplan, 57.9 % routed | `scripts/utilization.py`, same layout |
-| Die bounding box | 36,550 um2 | 36,439 um2 | sign-off goal, `runs/outline_52.rst` |
-| Static IR drop per rail | 3 % | 0.62 % (fed at the M7 pins) | sign-off, `runs/outline_52.rst` (estimate: typical-only macro views) |
+| Die bounding box | 36,550 um2 | 36,439 um2 | sign-off goal, `runs/eco1_status.rst` |
+| Static IR drop per rail | 3 % | 0.62 % (fed at the M7 pins) | sign-off (estimate: typical-only macro views) |
 | Throughput | 3.0 core cycles per packet | 3.0 | testbench workload run |
-| Switchover: shortest core clock pulse | 500 ps | 500 ps in both directions, no record lost or duplicated | `make switchover` |
+| Switchover: shortest core clock pulse | 500 ps | 500 ps in both directions, 544 of 544 and 48 of 48 records, none lost or duplicated | switchover run of `make eco1-bench` (patched RTL, four states); release 1.0: `make switchover` |
 | Translation address to digest-table hit | 7 cycles | 7 (RTL assertion, every bench run) | testbench |
-| Placed cells | about 50,000 | 44,007 (MAX_INNER_OFFSET 144) | sign-off, `runs/outline_52.rst`; `runs/trial_synthesis.rst` |
-| DRC, LVS, router violations | none | none | sign-off, `runs/outline_52.rst` |
-| Power at 1.0 GHz, workload | | 46.3 mW (41.8 mW macros, estimate) | sign-off, `runs/outline_52.rst` |
+| Placed cells | about 50,000 | 44,008 (44,007 in release 1.0; MAX_INNER_OFFSET 144) | sign-off; `runs/trial_synthesis.rst` |
+| DRC, LVS, router violations | none | none | sign-off |
+| Power at 1.0 GHz, workload | | 46.3 mW (41.8 mW macros, estimate) | sign-off |
+| ECO 1: cells added, moved, removed; nets rerouted | at most 10; 0; 0; at most 3 | 1; 0; 0; 3 | sign-off frozen check and goals |
 
-## RTL freeze
+## RTL freeze and ECOs
 
-The RTL is frozen at commit 7aef98d (MAX_INNER_OFFSET 144). From here on, every RTL change needs a
-reason from a report, a review or a failing test, recorded in its commit and in `runs/`.
+The RTL is frozen at commit 7aef98d (MAX_INNER_OFFSET 144), and `rtl/` and `tb/acetate_pim_tb.sv`
+are those of release 1.0, which the specification's lock holds. A change after the release is a
+functional ECO: patches for `patch -p1` in `eco/`, applied by make to a copy under the build folder,
+then synthesized and copied into the released routed database by a scripted stage (`eco1.mk`,
+`flow/eco1.tcl`). ECO 1's patches and its record are `eco/eco1_rtl.patch`, `eco/eco1_tb.patch` and
+`runs/eco1_status.rst`.
 
 ## Verification
 
 The reference model (`model/`) writes the vector cases in `tests/cases/`; the testbench
-(`tb/acetate_pim_tb.sv`) has eleven runs, listed in `design.json`, which take about 2.5 s together in
-two-state simulation. In the whole sign-off run of `runs/outline_52.rst` the bench passes, coverage
-is 100 % of 698 lines and 255 branches, and the mutants are caught 30 of 30 over all modules and 18
-of 20 in control logic. Our own checks: the four-state check after reset on the RTL and on the
-synthesized and routed netlists (`tests/xprop/`), the scan shift through all sixteen chains of the
-routed netlist with the functional clocks toggling and parked (`tests/scan/`), and the unit benches
-of the clock mux, the host side, the front end and the back end (`tests/unit/`).
+(`tb/acetate_pim_tb.sv`, patched by `eco/eco1_tb.patch` for release 1.1) has eleven runs, listed in
+`design.json` and `eco/design.json`, which take about 2.5 s together in two-state simulation. In the
+whole sign-off run of ECO 1 the bench passes, coverage is 100 % of 698 lines and 255 branches, and
+the mutants are caught 30 of 30 over all modules and 18 of 20 in control logic, as in release 1.0.
+Our own checks: the four-state check after reset on the RTL and on the synthesized and routed
+netlists (`tests/xprop/`), the scan shift through all sixteen chains of the routed netlist with the
+functional clocks toggling and parked (`tests/scan/`), and the unit benches of the clock mux, the
+host side, the front end and the back end (`tests/unit/`). For ECO 1 also: every bench run in four
+states on the patched RTL (`make eco1-bench`), the `testmode` run in four states on the ECO's routed
+netlist, the chain lengths compared with release 1.0's, six mutants of the mask, each caught
+(`make eco1-mask-mutants`), and the patched bench's failure on release 1.0's RTL
+(`make eco1-bench-unpatched`).
 
 ### Clock switchover test
 
@@ -96,11 +115,14 @@ switchover: configuration in a switch, match records: 48 expected, 48 received, 
   specification defines at a port or register: the first only ends a counter read up to one host
   cycle sooner, within the specified bound, and the second shows only with an `rst_n` pulse of four
   `clk_lo` cycles or fewer or with `clk_hi` stopped, which the specification does not allow.
-- Listed miss: the `testmode` run fails in four-state simulation (`make bench
-  BENCH_ARGS=+test=testmode`), because `STATUS.clk_lo_active` reads X while `clk_lo` has not run
-  since power-up; the `clk_lo` leg of the mux is reset only through its own clock. It passes in
-  sign-off's two-state simulation and at gate level there, and the interface document states that
-  the bit is undefined in that case.
+- Release 1.0 only (closed by ECO 1 in release 1.1): its `testmode` run fails in four-state
+  simulation (`make bench BENCH_ARGS=+test=testmode`), because `STATUS.clk_lo_active` reads X while
+  `clk_lo` has not run since power-up. Release 1.1's `testmode` run passes in four states on the
+  patched RTL and on the routed netlist.
+- Sign-off's equivalence checks, and our own, compare with `scan_en` and `test_mode` at 0, so ECO
+  1's mask is shown in test mode by simulation only, not proved.
+- ECO 1's repair rounds use a guard of 2 ps rather than the release's 5 ps, so that a 0.3 ps move
+  of the port reference register adds no hold buffers (`runs/eco1_status.rst`).
 - A clock-mux bench with synchronizers that resolve a cycle late showed that an `rst_n` pulse far
   shorter than the specified minimum during a switch can turn both gates on; the specification
   therefore requires every `rst_n` pulse to meet its minimum length.
@@ -124,12 +146,14 @@ switchover: configuration in a switch, match records: 48 expected, 48 received, 
 | `tools/` | everything that names a tool of the flow; `tools/README.rst` gives versions and which tool runs each step |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
-| `views.mk`, `integration.mk` | make rules of the hand-off views and of the integration notes' figures, included by the `Makefile` |
+| `eco/` | patches of ECO 1 (RTL and testbench) and the design file of the patched sources |
+| `views.mk`, `integration.mk`, `eco1.mk` | make rules of the hand-off views, of the integration notes' figures and of ECO 1, included by the `Makefile` |
 
 ## Hand-off views
 
-`make views` writes the views of the final layout into `build/views/` once `make layout eco` (or
-`make signoff`) has built it, and runs no stage of the flow itself:
+`make views` writes the views of release 1.1, from ECO 1's final layout, into `build/views/` once
+`make eco1` (or `make signoff`) has built it, and runs no stage of the flow itself; with
+`VIEWS_SOURCE=build/flow` it writes release 1.0's:
 
 | File | Contents |
 | --- | --- |
@@ -158,8 +182,11 @@ as signed off.
 | `make synth` | netlist in `build/synth/` |
 | `make place` | placed, scan-stitched design in `build/flow/` |
 | `make layout` | routed design and GDS in `build/flow/` |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off run and our own scripts |
-| `make views` | hand-off views of the final layout in `build/views/`: GDS, abstract LEF, timing models of each mode at SS and FF, netlist, SPEF, top-level SDC of each mode (`runs/views.rst`) |
+| `make signoff` | both releases from a clean checkout: release 1.0 to GDS, its whole sign-off run and our scripts, then ECO 1, its whole sign-off run and our scripts on its layout |
+| `make layout eco` | release 1.0's routed layout in `build/flow/` |
+| `make eco1` | release 1.1: release 1.0's layout, then ECO 1 on it in `build/eco1/flow/` |
+| `make eco1-scripts`, `make eco1-report` | our scripts and the timing reports on ECO 1's layout |
+| `make views` | hand-off views of release 1.1 in `build/views/`: GDS, abstract LEF, timing models of each mode at SS and FF, netlist, SPEF, top-level SDC of each mode (`runs/views.rst`) |
 | `make views-check` | reads the views back against each other and the flat block |
 | `make hold-report`, `make forwarded-clocks`, `make integration-tables` | the hold paths, forwarded-clock latencies and generated tables of the integration notes |
 
