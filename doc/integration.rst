@@ -11,6 +11,13 @@ and registers are in the Acetate-PIM interface document. The die polygon, every 
 straps and the scan chains are listed in the tables at the end, which are generated from the routed
 layout.
 
+These notes hold for release 1.1, which is release 1.0 with ECO 1 (STATUS.clk_lo_active reads 0 in
+test mode). The ECO added one gate and kept the ports, clock tree, placement, pins and outline of
+release 1.0's routed layout. The generated tables read from ECO 1's routed DEF equal those below,
+and the forwarded-clock figures measured on ECO 1's layout differ from the ones below by 0.1 ps at
+most (``make integration-tables`` and ``make forwarded-clocks`` with ``FLOW_DIR=build/eco1/flow
+FLOW_STAGES=0``).
+
 
 Forwarded clocks
 ================
