@@ -11,6 +11,8 @@ a routed GDS, with eight SRAM macros in an L-shaped outline.
 
 ![Routed layout](doc/layout.png)
 
+Routed layout of release 1.1 (ECO 1's layout; `make layout-picture FLOW_DIR=build/eco1/flow FLOW_STAGES=0`).
+
 ## Status
 
 **Release 1.1** is release 1.0 with ECO 1: `STATUS.clk_lo_active` reads 0 whenever `test_mode` is 1,
