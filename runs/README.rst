@@ -183,3 +183,25 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 44,008
      - 7,065
+   * - ``release_1_1`` (make signoff in a fresh clone beside the locked limits: both releases)
+     - 6e77610
+     - release 1.0 and ECO 1 to GDS, both whole sign-off runs (SIGNOFF PASS, lock and record checked), own scripts
+     - 111.0
+     - 0.0
+     - 347.1
+     - 3.8
+     - 0
+     - 0
+     - 44,008
+     - 7,065
+   * - ``release_1_1`` (signoff run --release of ECO 1, views and read-back in the same clone)
+     - 6e77610
+     - release run (SIGNOFF PASS), views built and read back
+     - 111.0
+     - 0.0
+     - 347.1
+     - 3.8
+     - 0
+     - 0
+     - 44,008
+     - 7,065

@@ -15,14 +15,18 @@ Routed layout of release 1.1 (ECO 1's layout; `make layout-picture FLOW_DIR=buil
 
 ## Status
 
-**Release 1.1** is release 1.0 with ECO 1: `STATUS.clk_lo_active` reads 0 whenever `test_mode` is 1,
-where the core runs on `scan_clk`. ECO 1 is one AND gate in front of the bit's `hclk` synchronizer,
-copied into release 1.0's routed database with every other cell in place (`runs/eco1_status.rst`).
-Sign-off's frozen check against release 1.0's routed layout reads 1 cell added, 0 moved, 0 removed
-and 3 nets rerouted, with ports, clock tree, placement, pins, pin order and outline unchanged. The
-whole sign-off run of ECO 1 (`signoff/acetate_pim_eco1.toml`, commit 5922093) gives **SIGNOFF PASS**
-(29 checks passed), and so do our own scripts on its layout. The release run from a fresh clone is
-recorded in `runs/release_1_1.rst` once it has been made.
+**Release 1.1** is commit 6e77610 (tag `v1.1`): release 1.0 with ECO 1, after which
+`STATUS.clk_lo_active` reads 0 whenever `test_mode` is 1, where the core runs on `scan_clk`. ECO 1 is
+one AND gate in front of the bit's `hclk` synchronizer, copied into release 1.0's routed database
+with every other cell in place (`runs/eco1_status.rst`). Sign-off's frozen check against release
+1.0's routed layout reads 1 cell added, 0 moved, 0 removed and 3 nets rerouted, with ports, clock
+tree, placement, pins, pin order and outline unchanged. From a fresh clone of 6e77610 beside the
+specification's locked limits, `make signoff` gives **SIGNOFF PASS** for both releases
+(`acetate_pim`: 29 passed; `acetate_pim_eco1`: 30 passed, lock, frozen, goals and record included)
+with our scripts passing on both layouts, `signoff run signoff/acetate_pim_eco1.toml --release`
+gives **SIGNOFF PASS** (30 passed, nothing open), and `make views` and `make views-check` build
+and read back the views of ECO 1's layout (`runs/release_1_1.rst`). CI (`.ci/run`, 16 steps) passed
+in 7 min 23 s. Later commits change only documents, run records and the picture.
 
 **Release 1.0** is commit eed0ad5 (tag `v1.0`). From a fresh clone of it beside the specification's
 locked limits, `make signoff` and `signoff run signoff/acetate_pim.toml --release` both gave
