@@ -241,6 +241,10 @@ survived every run: in functional mode the bit then always reads 1, and no run r
 
 The stuck-at-1 mutant would have survived against release 1.0's bench too.
 
+``make eco1-bench-unpatched`` fails on a bad input as well: its step that must fail, the patched
+``testmode`` run with registers starting at 0, passes on the patched RTL, so the negated step
+exits 1 there (run by hand with ``BENCH_DESIGN=eco/design.json``).
+
 What failed or went unchecked
 -----------------------------
 

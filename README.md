@@ -125,6 +125,9 @@ switchover: configuration in a switch, match records: 48 expected, 48 received, 
   simulation (`make bench BENCH_ARGS=+test=testmode`), because `STATUS.clk_lo_active` reads X while
   `clk_lo` has not run since power-up. Release 1.1's `testmode` run passes in four states on the
   patched RTL and on the routed netlist.
+- Release 1.0 only: its bench would pass a `STATUS.clk_lo_active` held at 1 in functional mode,
+  since no run read the bit with `clk_sel` at 0. Release 1.1's bench checks the bit after every
+  power-up and catches that mutant (`runs/eco1_status.rst`).
 - Sign-off's equivalence checks, and our own, compare with `scan_en` and `test_mode` at 0, so ECO
   1's mask is shown in test mode by simulation only, not proved.
 - ECO 1's repair rounds use a guard of 2 ps rather than the release's 5 ps, so that a 0.3 ps move
