@@ -253,7 +253,10 @@ What failed or went unchecked
 - Sign-off's ``equiv`` and ``rtl`` compare the netlist with ``scan_en`` and ``test_mode`` at 0,
   and so does our own equivalence script. The mask's behaviour in test mode is therefore shown by
   simulation only (the ``testmode`` run in sign-off's bench and gate-level simulation, and in four
-  states on the patched RTL and on the routed netlist), not proved.
+  states on the patched RTL and on the routed netlist), not proved. We tried our equivalence script
+  with ``test_mode`` at 1 and ``scan_en`` at 0 on ECO 1's routed netlist against the patched RTL
+  (a scratch option, not kept): after 12 min the checker gave no answer (exit 2, "no relation
+  between the registers was found", 8,828 reference registers unknown), which is no proof.
 - The hand-off views of release 1.1 are built from ECO 1's layout; they were read back by
   ``make views-check`` and not read into a top-level flow.
 - Release 1.0's open items (SRAM estimates, IR drop fed at the M7 pins, 44,008 cells against
