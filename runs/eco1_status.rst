@@ -89,7 +89,11 @@ Frozen check and targets
 
 ``signoff/acetate_pim_eco1.toml`` includes the locked limits and keeps ``ports``,
 ``clock_tree``, ``placement``, ``pins``, ``pin_order`` and ``outline`` against release 1.0's
-routed DEF. Sign-off's figures and the configuration's goals:
+routed database, given as the DEF that the flow writes from it (``build/flow/final.def``). The
+first try named the database itself (``final.odb``); sign-off's OpenROAD refused it ("incompatible
+database schema revision 0.139 > 0.129"), since the flow's layout tool writes a newer schema. For
+the same reason the configuration names the ECO's DEF and GDS and no database. Sign-off's figures
+and the configuration's goals:
 
 .. list-table::
    :header-rows: 1
