@@ -20,9 +20,13 @@ xprop-rtl:
 	$(PYTHON) tests/xprop/run_xprop.py --work build/xprop/rtl
 
 XPROP_WORK ?= build/xprop/gate
+# The clk_hi period in ns from which the scan and four-state benches scale
+# every clock; empty for the first grade's 1.0 ns.
+TB_PERIOD_NS ?=
+TB_PERIOD := $(if $(TB_PERIOD_NS),--period-ns $(TB_PERIOD_NS))
 
 xprop-gate: $(NETLIST)
-	$(PYTHON) tests/xprop/run_xprop.py --work $(XPROP_WORK) --netlist $(NETLIST) --kit-models $(CELL_MODELS)
+	$(PYTHON) tests/xprop/run_xprop.py --work $(XPROP_WORK) --netlist $(NETLIST) --kit-models $(CELL_MODELS) $(TB_PERIOD)
 
 # Passes when the check fails on both documented mutants
 xprop-self-test: $(NETLIST)
@@ -40,7 +44,7 @@ SCAN_WORK ?= build/scan/run
 
 scan-shift:
 	@test -n "$(SCAN_NETLIST)" || { echo "scan-shift: SCAN_NETLIST is not set"; exit 1; }
-	$(PYTHON) tests/scan/run_scan.py --work $(SCAN_WORK) --netlist $(SCAN_NETLIST) --kit-models $(CELL_MODELS)
+	$(PYTHON) tests/scan/run_scan.py --work $(SCAN_WORK) --netlist $(SCAN_NETLIST) --kit-models $(CELL_MODELS) $(TB_PERIOD)
 
 scan-shift-self-test: $(NETLIST)
 	$(PYTHON) tests/scan/make_test_netlist.py $(NETLIST) build/scan/test/stitched.v

@@ -3,11 +3,13 @@ SYNTH_DIR ?= build/synth
 MAX_INNER_OFFSET ?= 144
 SYNTH_SDC ?= constraints/full.sdc
 SYNTH_CLOCK_GATING ?= 0
+# Vt flavour of the registers: R, or L for the 1.2 GHz grade
+SYNTH_FLOP_VT ?= R
 SYNTH_OFFSETS ?= 96 128 144
 PYTHON ?= python3
 
 SYNTH_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS := tools/synth.tcl design.json $(SYNTH_RTL) $(wildcard constraints/*.sdc)
+SYNTH_INPUTS := tools/synth.tcl design.json $(SYNTH_RTL) $(sort $(wildcard constraints/*.sdc $(dir $(SYNTH_SDC))*.sdc))
 
 # The offset is part of the netlist, so a change of it alone rebuilds.
 $(SYNTH_DIR)/offset.txt: FORCE
@@ -16,7 +18,8 @@ $(SYNTH_DIR)/offset.txt: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The RTL is copied first, so that the equivalence proof reads exactly the
-# text that was synthesized. A constraint that synthesis could not apply only
+# text that was synthesized. DESIGN_HOME lets a constraints file read the
+# others of the project, as the 1.2 GHz grade's read the first grade's. A constraint that synthesis could not apply only
 # warns there, so the build fails on it here.
 # synthesize OUT, OFFSET
 define synthesize
@@ -24,7 +27,8 @@ define synthesize
 	mkdir -p $(1)/rtl
 	cp $(SYNTH_RTL) $(1)/rtl/
 	printf '%s\n' $(addprefix $(1)/rtl/,$(notdir $(SYNTH_RTL))) > $(1)/files.txt
-	gatesyn tools/synth.tcl out=$(1) offset=$(2) sdc=$(SYNTH_SDC) gating=$(SYNTH_CLOCK_GATING) \
+	DESIGN_HOME=$(CURDIR) gatesyn tools/synth.tcl out=$(1) offset=$(2) sdc=$(SYNTH_SDC) gating=$(SYNTH_CLOCK_GATING) \
+	  flops=$(SYNTH_FLOP_VT) \
 	  files=$(1)/files.txt > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	! grep -E '\[SDC-[0-9]+\]' $(1)/synth.log
 	grep -E 'FLOW-04[02]|PROOF-001' $(1)/synth.log || true
@@ -35,7 +39,7 @@ endef
 # when the content of its inputs or its settings change.
 $(SYNTH_DIR)/inputs.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(MAX_INNER_OFFSET) $(SYNTH_SDC) $(SYNTH_CLOCK_GATING)"; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ echo "$(MAX_INNER_OFFSET) $(SYNTH_SDC) $(SYNTH_CLOCK_GATING) $(SYNTH_FLOP_VT)"; sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/acetate_pim.v: $(SYNTH_DIR)/inputs.stamp $(SYNTH_DIR)/offset.txt

@@ -13,8 +13,8 @@ set platform /opt/orfs/flow/platforms/asap7
 if {[info exists env(FLOW_HOME)]} { set platform $env(FLOW_HOME)/platforms/asap7 }
 
 # LIBRARIES
-# RVT comes first: it sets the units (ps, fF) and is the only flavour allowed
-# for registers and clock gates. LVT and SLVT serve the logic.
+# RVT comes first: it sets the units (ps, fF). Clock gates are RVT, registers
+# the flavour that flops= names, and LVT and SLVT serve the logic.
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT SLVT} {
     read_liberty [list \
@@ -36,10 +36,18 @@ read_lef [list $platform/lef/asap7_tech_1x_201209.lef \
 # CELL CHOICE
 # Scan flops are swapped in after the floorplan, from plain QN flops only.
 # DFFHQx4 and DFFLQx4 have a Q output that no scan flop offers. No register
-# may have an asynchronous set or clear, and none may use a latch.
+# may have an asynchronous set or clear, and none may use a latch. Registers
+# take one flavour, flops= (R unless given; the 1.2 GHz grade takes L), and
+# clock gates RVT.
+set flop_vt R
+if {[info exists option(flops)]} { set flop_vt $option(flops) }
+if {$flop_vt ni {R L SL}} { error "synth.tcl: flops= must be R, L or SL, got '$flop_vt'" }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set_dont_use {SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
-set_dont_use {*DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
+foreach vt {R L SL} {
+    if {$vt ne $flop_vt} { set_dont_use [list *DFF*_ASAP7_75t_$vt] }
+}
+set_dont_use {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
 set_dont_use {ICG*DC_ASAP7*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
