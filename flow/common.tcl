@@ -1,4 +1,19 @@
-source flow/settings/common.tcl
+# SETTINGS
+# Each stage reads the settings files it names. Where FLOW_SETTINGS names a
+# folder, a file of the same name there is read after each, and its values
+# stand: a grade keeps its own settings there, and a run without it reads
+# the first grade's settings alone.
+proc settings {args} {
+  foreach name $args {
+    uplevel #0 [list source flow/settings/$name.tcl]
+    if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""
+        && [file exists $::env(FLOW_SETTINGS)/$name.tcl]} {
+      uplevel #0 [list source $::env(FLOW_SETTINGS)/$name.tcl]
+    }
+  }
+}
+
+settings common
 
 set flow_dir $::env(FLOW_DIR)
 

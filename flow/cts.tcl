@@ -1,6 +1,6 @@
 source flow/common.tcl
-source flow/settings/cts.tcl
-source flow/settings/macros.tcl
+settings cts
+settings macros
 
 read_stage 8_place {slow fast}
 source $platform_dir/setRC.tcl

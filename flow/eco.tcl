@@ -1,7 +1,7 @@
 source flow/common.tcl
-source flow/settings/finish.tcl
-source flow/settings/route.tcl
-source flow/settings/eco.tcl
+settings finish
+settings route
+settings eco
 
 read_stage final {slow fast}
 read_timing_with_tree

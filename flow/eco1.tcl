@@ -1,7 +1,7 @@
 source flow/common.tcl
-source flow/settings/finish.tcl
-source flow/settings/route.tcl
-source flow/settings/eco1.tcl
+settings finish
+settings route
+settings eco1
 
 # ECO 1 ON RELEASE 1.0
 # Copies the fan-in cone of each changed register from the netlist of the

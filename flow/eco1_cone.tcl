@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/eco1.tcl
+settings eco1
 
 # FAN-IN CONE OF THE CHANGED REGISTERS
 # Reads the netlist of the patched RTL and writes, for each changed

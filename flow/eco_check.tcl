@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/eco.tcl
+settings eco
 
 # One mode at one corner a session, with the extracted parasitics read
 # before the constraints. The port budgets then count from the register

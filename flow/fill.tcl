@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/finish.tcl
+settings finish
 
 read_stage 11_detailed_route
 fill_rows $filler_cells

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/finish.tcl
+settings finish
 
 read_stage 12_fill {slow fast}
 read_timing_with_tree

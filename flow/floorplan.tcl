@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/floorplan.tcl
+settings floorplan
 
 read_libraries
 read_verilog $::env(NETLIST)

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/route.tcl
+settings route
 
 read_stage 9_cts {slow fast}
 read_timing_with_tree

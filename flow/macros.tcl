@@ -1,6 +1,6 @@
 source flow/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/macros.tcl
+settings floorplan
+settings macros
 
 read_stage 1_floorplan
 set block [ord::get_db_block]

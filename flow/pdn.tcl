@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/pdn.tcl
+settings pdn
 
 read_stage 2_macros
 

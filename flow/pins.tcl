@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/pins.tcl
+settings pins
 
 read_stage 3_pdn
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/place.tcl
+settings place
 
 read_stage 7_scan_stitch
 read_timing

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/cts.tcl
+settings cts
 
 # One mode a session, at the slow corner, with the clocks propagated
 set mode $::env(REPORT_MODE)

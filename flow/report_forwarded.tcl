@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/cts.tcl
+settings cts
 
 # One mode at one corner a session. With both corners in one session the
 # timer mixes them in a generated clock's latency, so each corner is read

@@ -21,8 +21,10 @@ foreach {check delay} {setup max hold min} {
   if {$path_end eq ""} {
     error "$mode $corner: no $check path"
   }
+  # total_negative_slack already gives the user's unit (ps); a path's slack
+  # comes in seconds.
   lappend fields $check [format %.2f [sta::time_sta_ui [$path_end slack]]] \
-    [format %.2f [sta::time_sta_ui [total_negative_slack -$delay]]] [get_full_name [$path_end pin]]
+    [format %.2f [total_negative_slack -$delay]] [get_full_name [$path_end pin]]
 }
 set output [open $flow_dir/slack.$mode.$corner w]
 puts $output [join $fields " "]

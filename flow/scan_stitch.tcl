@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/scan.tcl
+settings scan
 
 read_stage 6_global_place
 read_timing

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/scan.tcl
+settings scan
 
 read_stage 4_pins
 set block [ord::get_db_block]

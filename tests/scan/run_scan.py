@@ -60,6 +60,8 @@ def main():
     parser.add_argument("--expect-fail", action="store_true",
                         help="a bad netlist: passes only when the shift simulation itself fails")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--period-ns", type=float,
+                        help="clk_hi period in ns, from which the bench scales every clock (1.0 unless given)")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -84,7 +86,8 @@ def main():
     files = cell_models.prepare(args.kit_models, work / "cells", wanted) + macros + [netlist, HERE / "scan_tb.sv"]
     file_list = work / "files.f"
     file_list.write_text("".join("%s\n" % path for path in files))
-    command = simulator_command("SIM_GATE_COMMAND", "scan_tb", file_list, ["+chains=%s" % (work / "chains.txt")])
+    command = simulator_command("SIM_GATE_COMMAND", "scan_tb", file_list, ["+chains=%s" % (work / "chains.txt")]
+                                + (["+period_ns=%g" % args.period_ns] if args.period_ns else []))
 
     log = work / "sim.log"
     start = time.monotonic()

@@ -10,10 +10,17 @@ module scan_tb;
   // CLOCKS
   // The functional clocks run at their own rates while the chains shift, then
   // stay parked high for the second phase.
-  localparam real PERIOD_SCAN = 10.0;
-  localparam real PERIOD_HI = 1.0;
-  localparam real PERIOD_LO = 1.6;
-  localparam real PERIOD_H = 4.0;
+  // Periods in ns: the first grade's, scaled by +period_ns (the clk_hi period,
+  // 1.0 unless given), as the top-level testbench derives its clocks.
+  function automatic real scaled(input real base);
+    real value;
+    if (!$value$plusargs("period_ns=%f", value)) value = 1.0;
+    return base * value;
+  endfunction
+  real PERIOD_SCAN = scaled(10.0);
+  real PERIOD_HI = scaled(1.0);
+  real PERIOD_LO = scaled(1.6);
+  real PERIOD_H = scaled(4.0);
 
   bit parked = 1'b0;
   logic scan_clk = 1'b0;

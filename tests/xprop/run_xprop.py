@@ -94,6 +94,8 @@ def main():
     parser.add_argument("--beats", default=str(ROOT / "tests/cases/encaps.beats"))
     parser.add_argument("--packets", type=int, default=20)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--period-ns", type=float,
+                        help="clk_hi period in ns, from which the bench scales every clock (1.0 unless given)")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -114,7 +116,8 @@ def main():
     file_list.write_text("".join("%s\n" % path for path in files))
 
     command = simulator_command(variable, "xprop_tb", file_list,
-                                ["+beats=%s" % Path(args.beats).resolve(), "+packets=%d" % args.packets])
+                                ["+beats=%s" % Path(args.beats).resolve(), "+packets=%d" % args.packets]
+                                + (["+period_ns=%g" % args.period_ns] if args.period_ns else []))
     log = work / "sim.log"
     start = time.monotonic()
     try:

@@ -24,10 +24,17 @@ module xprop_tb;
   localparam logic [11:0] REG_RECORDS = 12'h094;
 
   // CLOCKS
-  localparam real PERIOD_HI = 1.0;
-  localparam real PERIOD_LO = 1.6;
-  localparam real PERIOD_H = 4.0;
-  localparam real PERIOD_SCAN = 10.0;
+  // Periods in ns: the first grade's, scaled by +period_ns (the clk_hi period,
+  // 1.0 unless given), as the top-level testbench derives its clocks.
+  function automatic real scaled(input real base);
+    real value;
+    if (!$value$plusargs("period_ns=%f", value)) value = 1.0;
+    return base * value;
+  endfunction
+  real PERIOD_HI = scaled(1.0);
+  real PERIOD_LO = scaled(1.6);
+  real PERIOD_H = scaled(4.0);
+  real PERIOD_SCAN = scaled(10.0);
   localparam real STREAM_SKEW = 0.1;
   localparam real HOST_SKEW = 0.4;
 
