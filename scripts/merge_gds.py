@@ -85,6 +85,10 @@ def main():
     Path(args.gds_file).parent.mkdir(parents=True, exist_ok=True)
     writer = db.SaveLayoutOptions()
     writer.format = "GDS2"
+    # The library and each cell carry a modification and access time, which
+    # would make two streams of one DEF differ in those fields alone; they
+    # are written as zeros, so the same DEF gives the same bytes.
+    writer.gds2_write_timestamps = False
     writer.select_cell(top.cell_index())
     layout.write(args.gds_file, writer)
     print(f"{len(used)} cells, {len(used & drawn)} drawn, "
