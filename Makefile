@@ -10,6 +10,9 @@ FLOW_SDC ?= constraints/flow.sdc
 MODE_SDCS ?= full:constraints/full.sdc reduced:constraints/reduced.sdc shift:constraints/shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
+# A folder of settings files read after the first grade's, file by file
+# (flow/common.tcl); empty for releases 1.0 and 1.1.
+FLOW_SETTINGS ?=
 
 -include tools/synth.mk
 include tools/flow.mk
@@ -17,19 +20,20 @@ include tools/sim.mk
 include integration.mk
 include views.mk
 
-export FLOW_DIR NETLIST FLOW_SDC MODE_SDCS PLATFORM_DIR OPENROAD
+export FLOW_DIR NETLIST FLOW_SDC MODE_SDCS PLATFORM_DIR OPENROAD FLOW_SETTINGS
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their
 # dates: each stamp holds the sums of its inputs and is rewritten only when
 # they differ.
 stamp = mkdir -p $(@D); \
-	{ echo "$(NETLIST) $(FLOW_SDC) $(MODE_SDCS) $(PLATFORM_DIR)"; sha256sum $(1); } > $@.new; \
+	{ echo "$(NETLIST) $(FLOW_SDC) $(MODE_SDCS) $(PLATFORM_DIR) $(FLOW_SETTINGS)"; sha256sum $(1); } > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_COMMON := flow/common.tcl flow/settings/common.tcl tools/flow.mk
-# The flow's constraints source the mode files, so a timed stage takes them all.
-TIMING_INPUTS := $(FLOW_SDC) $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/common.tcl flow/settings/common.tcl tools/flow.mk $(wildcard $(FLOW_SETTINGS)/*.tcl)
+# The flow's constraints source the mode files, so a timed stage takes them
+# all, those of its own folder too.
+TIMING_INPUTS := $(sort $(FLOW_SDC) $(wildcard constraints/*.sdc $(dir $(FLOW_SDC))*.sdc))
 
 # stage NAME, INPUTS, EXTRA CHECK
 define stage
@@ -320,3 +324,4 @@ signoff:
 	exit $$status
 
 include eco1.mk
+include fast.mk
