@@ -187,6 +187,7 @@ while {[llength $nets] > 0} {
 }
 
 set branches {}
+set port_branches {}
 set index 0
 foreach clock_pin $macro_clocks {
   lassign [centre_of [$clock_pin getBBox]] x y
@@ -211,6 +212,7 @@ foreach bterm $forwarded {
   set buffer [branch_buffer clkbuf_[$bterm getName] $net $x $y]
   [$buffer findITerm Y] connect [$bterm getNet]
   lappend branches $buffer [get_ports [$bterm getName]]
+  lappend port_branches $buffer [get_ports [$bterm getName]]
 }
 detailed_placement
 
@@ -254,6 +256,58 @@ foreach {buffer pin} $branches {
   }
   puts [format "branch %s: %s from %s, late arrival %.1f ps" [$buffer getName] [get_full_name $pin] \
     [[[$buffer findITerm A] getNet] getName] [late_arrival $pin $core_clock]]
+}
+
+# PORT BRANCH ALIGNMENT
+# Where the settings give port_branch_tolerance (ps), a forwarded clock that
+# ends earlier than the registers' mean arrival by more than that moves to
+# the ungated net within port_branch_reach (um) of its pin whose own arrival,
+# plus the delay that the port's buffer and wire add now, comes nearest the
+# mean. An early forwarded clock costs the neighbour setup time, since the
+# port budgets count from the registers' mean.
+proc net_arrival {net clock} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [late_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $clock]
+    }
+  }
+  return ""
+}
+
+if {[info exists port_branch_tolerance]} {
+  foreach {buffer pin} $port_branches {
+    set late [late_arrival $pin $core_clock]
+    if {$late >= $register_mean - $port_branch_tolerance} {
+      continue
+    }
+    set current [[$buffer findITerm A] getNet]
+    set added [expr {$late - [net_arrival $current $core_clock]}]
+    lassign [centre_of [[$buffer findITerm A] getBBox]] x y
+    set best $current
+    set best_error [expr {abs($late - $register_mean)}]
+    foreach net $branch_nets {
+      lassign [nearest_net [list $net] $x $y] near distance
+      if {$near eq "" || $distance > $port_branch_reach} {
+        continue
+      }
+      set arrival [net_arrival $net $core_clock]
+      if {$arrival eq ""} {
+        continue
+      }
+      set error [expr {abs($arrival + $added - $register_mean)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne $current} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $best
+      estimate_parasitics -placement
+    }
+    puts [format "port branch %s: %s from %s, late arrival %.1f ps (was %.1f ps from %s)" [$buffer getName] \
+      [get_full_name $pin] [$best getName] [late_arrival $pin $core_clock] $late [$current getName]]
+  }
 }
 
 # CONSTRAINTS BEHIND THE TREE
