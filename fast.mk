@@ -117,3 +117,29 @@ fast-signoff-ci: eco1-src
 
 fast-signoff-early: fast-ci-place
 	signoff run signoff/acetate_pim_fast.toml --early $(FAST_FLOW)/7_scan_stitch.def --out $(BUILD)/signoff-fast-early
+
+# VIEWS
+# The hand-off views of the grade's final layout, in a folder of their own,
+# from the grade's mode constraints; release 1.1's stay in build/views.
+FAST_VIEWS_VARS := VIEWS_SOURCE=$(FAST_FLOW) VIEWS_DIR=$(FAST_DIR)/views MODE_SDCS="$(FAST_MODE_SDCS)" \
+	FLOW_SETTINGS=flow/settings/fast
+
+.PHONY: fast-views fast-views-check fast-views-check-bad
+fast-views:
+	@$(MAKE) --no-print-directory $(FAST_VIEWS_VARS) views
+
+fast-views-check:
+	@$(MAKE) --no-print-directory $(FAST_VIEWS_VARS) views-check
+
+fast-views-check-bad:
+	@$(MAKE) --no-print-directory $(FAST_VIEWS_VARS) views-check-bad
+
+# INTEGRATION FIGURES
+# Forwarded-clock latencies of the grade's layout, and its outline, pins,
+# straps and chains in a table of its own, to compare with release 1.1's.
+.PHONY: fast-forwarded-clocks fast-integration-tables
+fast-forwarded-clocks:
+	@$(FAST_MAKE) FLOW_STAGES=0 forwarded-clocks
+
+fast-integration-tables:
+	@$(FAST_MAKE) FLOW_STAGES=0 integration-tables INTEGRATION_TABLES=$(FAST_DIR)/integration_tables.rst

@@ -4,7 +4,8 @@
 # target leaves them for release 1.1 (ECO 1's layout, the default) and the
 # layout and eco targets for release 1.0 (VIEWS_SOURCE=build/flow). No
 # stage of the flow runs from here, so a missing or stale layout is rebuilt
-# first by those targets, never by this.
+# first by those targets, never by this. The 1.2 GHz grade's views are
+# written by make fast-views into a folder of their own.
 VIEWS_SOURCE ?= $(BUILD)/eco1/flow
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check
@@ -95,13 +96,13 @@ $(VIEWS_SPEFS) &: $(VIEWS_DIR)/layout.stamp flow/views_spef.tcl $(VIEWS_COMMON)
 # CONSTRAINTS AND TIMING MODELS
 # views_mode MODE SDC
 define views_mode
-$(VIEWS_DIR)/$(1).arrival: $(VIEWS_SPEFS) $(2) $(wildcard constraints/*.sdc) flow/views_arrival.tcl $(VIEWS_COMMON)
+$(VIEWS_DIR)/$(1).arrival: $(VIEWS_SPEFS) $(2) $(sort $(wildcard constraints/*.sdc $(dir $(2))*.sdc)) flow/views_arrival.tcl $(VIEWS_COMMON)
 	@echo "== views: $(1) clock arrival"
 	@rm -f $$@
 	@VIEWS_MODE=$(1) VIEWS_MODE_SDC=$(2) $$(call views_pnr,flow/views_arrival.tcl,$(VIEWS_DIR)/arrival_$(1).log)
 	@$$(call views_outputs,$$@,$(VIEWS_DIR)/arrival_$(1).log)
 
-$(VIEWS_DIR)/acetate_pim_$(1).sdc: $(VIEWS_DIR)/$(1).arrival $(2) $(wildcard constraints/*.sdc) scripts/views_sdc.py
+$(VIEWS_DIR)/acetate_pim_$(1).sdc: $(VIEWS_DIR)/$(1).arrival $(2) $(sort $(wildcard constraints/*.sdc $(dir $(2))*.sdc)) scripts/views_sdc.py
 	@echo "== views: $(1) constraints"
 	@$$(call views_python,$(VIEWS_DIR)/sdc_$(1).log,scripts/views_sdc.py $(2) $(VIEWS_DIR)/$(1).arrival $$@)
 	@$$(call views_outputs,$$@,$(VIEWS_DIR)/sdc_$(1).log)

@@ -58,27 +58,42 @@ proc at_mean_arrival {{clock}} {{
 }}"""
 
 
-def expand(path, arrival, seen, output):
+# Statements that name the folders a constraints file sources from: the
+# first grade's files name their own folder, the 1.2 GHz grade's files their
+# own (grade_dir) and its parent (constraints_dir).
+FOLDER_STATEMENTS = {
+    "set constraints_dir [file dirname [info script]]": ("constraints_dir", lambda path, dirs: path.parent),
+    "set grade_dir [file dirname [file normalize [info script]]]": ("grade_dir", lambda path, dirs: path.parent),
+    "set constraints_dir [file dirname $grade_dir]": ("constraints_dir", lambda path, dirs: dirs["grade_dir"].parent),
+}
+
+
+def expand(path, arrival, seen, output, dirs=None):
     path = Path(path)
     if path in seen:
         raise ValueError(f"{path} is sourced twice")
     seen.add(path)
+    if dirs is None:
+        dirs = {"constraints_dir": path.parent}
     environment_noted = False
     for statement in statements(path.read_text()):
         stripped = statement.strip()
         words = stripped.split()
         if words[:1] == ["source"]:
             target = words[1]
+            folder = re.match(r"\$(\w+)/(.+)$", target)
             if target == SIGNOFF_PROCS:
                 output.append("")
                 output.append(arrival)
-            elif target.startswith("$constraints_dir/"):
-                output.append(f"# {target.replace('$constraints_dir/', 'constraints/')}")
-                expand(path.parent / target.split("/", 1)[1], arrival, seen, output)
+            elif folder and folder.group(1) in dirs:
+                source = dirs[folder.group(1)] / folder.group(2)
+                output.append(f"# {source}")
+                expand(source, arrival, seen, output, dirs)
             else:
                 raise ValueError(f"{path}: unknown source '{target}'")
-        elif stripped == "set constraints_dir [file dirname [info script]]":
-            continue
+        elif stripped in FOLDER_STATEMENTS:
+            name, folder = FOLDER_STATEMENTS[stripped]
+            dirs[name] = folder(path, dirs)
         elif words[:1] and words[0] in ENVIRONMENT_COMMANDS:
             # The top drives and loads the ports itself. A driving cell left
             # in would also be counted into every arc of the timing models.
