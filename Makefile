@@ -306,11 +306,13 @@ scripts-signoff: $(FLOW_DIR)/final.report
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory xprop-gate NETLIST=$(FLOW_DIR)/final.v
 
-# Both releases from a clean checkout, outside CI. Release 1.0: every
-# stage to GDS and its hold ECO, the whole sign-off run and our own
+# All three configurations from a clean checkout, outside CI. Release 1.0:
+# every stage to GDS and its hold ECO, the whole sign-off run and our own
 # scripts. Release 1.1: ECO 1 on release 1.0's routed database, its whole
-# sign-off run and our scripts on its layout. Each part runs even when an
-# earlier one fails, and the target fails if any did.
+# sign-off run and our scripts on its layout. Release 2.0: the 1.2 GHz
+# grade's synthesis, layout and ECO rounds, its whole sign-off run and our
+# scripts on its layout. Each part runs even when an earlier one fails, and
+# the target fails if any did.
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout
@@ -321,6 +323,9 @@ signoff:
 	$(MAKE) --no-print-directory eco1-layout || status=1; \
 	signoff run signoff/acetate_pim_eco1.toml || status=1; \
 	$(MAKE) --no-print-directory eco1-scripts || status=1; \
+	$(MAKE) --no-print-directory fast-layout || status=1; \
+	signoff run signoff/acetate_pim_fast.toml || status=1; \
+	$(MAKE) --no-print-directory fast-scripts || status=1; \
 	exit $$status
 
 include eco1.mk

@@ -143,3 +143,13 @@ fast-forwarded-clocks:
 
 fast-integration-tables:
 	@$(FAST_MAKE) FLOW_STAGES=0 integration-tables INTEGRATION_TABLES=$(FAST_DIR)/integration_tables.rst
+
+# The class sorting must read the two paths of the test case, and fail on
+# a wrong count and on a path whose slack line is cut.
+.PHONY: path-classes-bad
+path-classes-bad:
+	@mkdir -p $(FAST_DIR)
+	$(PYTHON) scripts/path_classes.py tests/cases/paths_two.rpt --expect 2 > /dev/null
+	! $(PYTHON) scripts/path_classes.py tests/cases/paths_two.rpt --expect 3
+	grep -v 'slack (VIOLATED)' tests/cases/paths_two.rpt > $(FAST_DIR)/paths_cut.rpt
+	! $(PYTHON) scripts/path_classes.py $(FAST_DIR)/paths_cut.rpt

@@ -27,3 +27,17 @@ acetate_pim_eco1,setup_slack_ns,0.11101
 acetate_pim_eco1,synth_cells,34349
 acetate_pim_eco1,timed_endpoints,65339
 acetate_pim_eco1,wire_length_um,403741
+acetate_pim_fast,bench_core_cycles_per_packet,3
+acetate_pim_fast,cell_area_um2,7457.19
+acetate_pim_fast,core_area_um2,35618.9
+acetate_pim_fast,die_area_um2,36438.9
+acetate_pim_fast,excepted_endpoints,2628
+acetate_pim_fast,exceptions,30
+acetate_pim_fast,hold_slack_ns,0.005745
+acetate_pim_fast,max_delays_ns,13.8332
+acetate_pim_fast,period_ns,0.8333
+acetate_pim_fast,power_mw,55.6885
+acetate_pim_fast,setup_slack_ns,0.079431
+acetate_pim_fast,synth_cells,34531
+acetate_pim_fast,timed_endpoints,65339
+acetate_pim_fast,wire_length_um,410436

@@ -28,6 +28,14 @@ STEPS = [
      ["make", "scan-shift", "SCAN_NETLIST=build/flow/7_scan_stitch.v"]),
     ("equivalence of the stitched netlist with the RTL", ["make", "equiv-ci"]),
     ("sign-off early on the placed design", ["make", "signoff-early"]),
+    ("1.2 GHz grade: sign-off lock, design, bench", ["make", "fast-signoff-ci"]),
+    ("1.2 GHz grade: flow through global placement and scan stitching", ["make", "fast-ci-place"]),
+    ("1.2 GHz grade: floorplan and scan targets", ["make", "fast-check-floorplan"]),
+    ("1.2 GHz grade: floorplan check fails on a bad floorplan", ["make", "fast-check-floorplan-bad"]),
+    ("1.2 GHz grade: flow stops on a constraint that matches nothing", ["make", "fast-check-flow-gates"]),
+    ("1.2 GHz grade: equivalence of the stitched netlist with the RTL", ["make", "fast-equiv-ci"]),
+    ("1.2 GHz grade: sign-off early on the placed design", ["make", "fast-signoff-early"]),
+    ("path classes: the sorting fails on a wrong count and a cut path", ["make", "path-classes-bad"]),
 ]
 
 
