@@ -173,3 +173,46 @@ Second review
      - Key bytes beyond the UDP payload length are set to zero before the digest.
      - The shortudp case (``+test=cases +cases=shortudp,malformed,misframed``): payloads of 0 to 7
        bytes with different trailing bytes at each tap.
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan of the 1.2 GHz grade (release 2.0) was reviewed in the same way. The three findings are
+minor; each fix is in the grade's locked limits or constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - An AHB-Lite budget of 50% of ``hclk`` (1.667 ns at 300 MHz) lets a 1.4 ns path from
+       ``haddr`` to a register pass sign-off, which then fails beside a fabric that keeps its own
+       2.0 ns at 300 MHz.
+     - minor
+     - The grade's limits and constraints keep the fabric's fixed 2.0 ns on the ``h*`` ports
+       (``constraints/ahb.sdc``, read by the grade's mode files), which holds at 250 and 300 MHz.
+     - Sign-off's port check of the grade (``signoff run signoff/acetate_pim_fast.toml``: the
+       ``constrained`` and ``sdc`` checks, SIGNOFF PASS; ``runs/fast_layout.rst``).
+   * - G2
+     - A switchover target of 417 ps cannot be met: ``clk_hi`` itself is high for 416.7 ps at
+       0.8333 ns.
+     - minor
+     - The target is half the ``clk_hi`` period (416.7 ps), which the locked bench checks.
+     - Switchover run at ``+period_ns=0.8333`` (``make fast-switchover``): shortest pulse 0.417 ns
+       high and low in both directions, no record lost or duplicated (``runs/fast_layout.rst``).
+   * - G3
+     - An SDC period written as 1/1.2 ns (833.33 ps) is longer than the locked 0.8333 ns, so
+       sign-off's clock check can fail on it.
+     - minor
+     - The grade's constraints give 833.3 ps (``constraints/fast/periods.sdc``).
+     - Sign-off's timing checks of the grade (``slack``, ``sdc``: period_ns 0.8333 for
+       ``clk_hi``, 1.3333, 3.3333 and 8.3333 for the others; ``runs/fast_layout.rst``).
+
+The review also named a risk without a failing case: a wire-bound aligner stage would gain less
+from the Vt mix than a logic-bound one. The baseline found no failing endpoint in the aligner and
+no class that spends more than 2.5% of its delay on wire (``runs/fast_baseline.rst``).

@@ -232,6 +232,81 @@ What the top level must provide
 - The memories' layout under the fakeram cell names.
 
 
+The 1.2 GHz grade (release 2.0)
+===============================
+
+Release 2.0 is the same function on a layout of its own, with every clock 1.2 times as fast. For
+the top level it differs from release 1.1 in these points only; everything above holds for it
+too, with the periods below.
+
+- **Clocks.** ``clk_hi`` 0.8333 ns (1.2 GHz), ``clk_lo`` 1.3333 ns (750 MHz), ``hclk`` 3.3333 ns
+  (300 MHz), ``scan_clk`` 8.3333 ns (120 MHz, up to which the chains shift). No core clock pulse is
+  shorter than half the ``clk_hi`` period (416.7 ps). The switchover run at ``+period_ns=0.8333``
+  (``make fast-switchover``, commit 411d7dd) gave 0.417 ns as the shortest high and low pulse in
+  both directions, 120 switches each way under traffic, pauses of 5.5 to 10.0 ns (``clk_hi`` to
+  ``clk_lo``) and 4.3 to 5.9 ns (back), and 544 of 544 match records under traffic and 48 of 48
+  with configuration writes, none lost or duplicated. The reset lengths are counted in cycles and
+  so scale with the clocks: ``rst_n`` low for 64 ``clk_lo`` cycles (85.3 ns) and ``hresetn`` for 16
+  ``hclk`` cycles.
+- **Port timing.** Ingress inputs and ``s_axis_tready``: 333 ps full, 533 ps reduced (40%). Match
+  outputs and ``m_axis_tready``: 417 ps full, 667 ps reduced (50%). AHB-Lite: the fabric's fixed
+  2.0 ns at 300 MHz. In ``shift`` the tester's budget is 30% of ``scan_clk`` (2.5 ns). The hold
+  side of every port stays 0 ps from the edge.
+- **Forwarded clocks.** Measured on the grade's routed layout as above (``make
+  fast-forwarded-clocks``), late arrivals in ps from the source clock's port:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 10 10 16 16 16 16
+
+     * - Mode
+       - Corner
+       - Register mean
+       - Register spread
+       - ``s_axis_aclk`` rise
+       - ``m_axis_aclk`` rise
+       - Port minus mean (s / m)
+     * - full
+       - SS
+       - 282.0
+       - 267.5 to 297.4
+       - 278.1
+       - 291.4
+       - -3.9 / +9.3
+     * - full
+       - FF
+       - 183.9
+       - 172.9 to 191.7
+       - 178.4
+       - 187.1
+       - -5.5 / +3.1
+     * - reduced
+       - SS
+       - 278.8
+       - 264.3 to 294.2
+       - 274.9
+       - 288.1
+       - -3.9 / +9.3
+     * - reduced
+       - FF
+       - 181.1
+       - 170.0 to 188.9
+       - 175.6
+       - 184.2
+       - -5.5 / +3.1
+
+  The grade's first layout forwarded ``m_axis_aclk`` 90 ps ahead of the register mean at SS; the
+  clock tree stage now moves such a branch to a deeper net of the tree (``runs/fast_layout.rst``).
+- **Outline, pins and supply.** The same L, macro places, pin sides, layers and pin order. The
+  pins of the west edge and the notch sit where release 1.1 has them; those of the south edge
+  shifted by up to about 0.7 um along the edge, as the pin stage placed them for the grade's
+  netlist (``make fast-integration-tables`` writes the grade's tables to
+  ``build/fast/integration_tables.rst``; they list the same pins in the same order). The M7 straps
+  are the same. In the workload at 1.2 GHz, sign-off computes 55.7 mW (50.0 mW of it the macros, at
+  3.6 and 2.16 mW each, an estimate), about 80 mA a rail, and 0.59% of static drop per rail.
+- **Timing views.** The grade's views are a set of their own (``make fast-views`` into
+  ``build/fast/views``) at the grade's periods; release 1.1's views are unchanged.
+
 Generated tables
 ================
 

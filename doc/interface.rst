@@ -11,6 +11,13 @@ The function behind these ports (parser, key, digests, tables and record fields)
 Acetate-PIM specification. This document gives what a testbench sees and every outcome where two
 requests can meet.
 
+Two grades share these ports, registers and function. Release 1.x runs ``clk_hi`` at 1.0 GHz,
+``clk_lo`` at 625 MHz, ``hclk`` at 250 MHz and ``scan_clk`` at 100 MHz. The 1.2 GHz grade (release
+2.0) runs each 1.2 times as fast: 1.2 GHz (0.8333 ns), 750 MHz (1.3333 ns), 300 MHz (3.3333 ns)
+and 120 MHz (8.3333 ns). At one packet per three core cycles the ingress then takes 400 Mpps at
+full rate and 250 Mpps at reduced rate (333 and 208 Mpps in release 1.x); the workload run gives 3.0 core
+cycles per packet at either period. The AHB-Lite timing stays the fabric's fixed 2.0 ns in both grades.
+
 
 Ports
 =====
@@ -28,12 +35,12 @@ Ports
      - in
      - 1
      -
-     - Core PLL, 1.0 GHz
+     - Core PLL, 1.0 GHz (1.2 GHz in the 1.2 GHz grade)
    * - ``clk_lo``
      - in
      - 1
      -
-     - Port PLL, 625 MHz, asynchronous to ``clk_hi``
+     - Port PLL, 625 MHz (750 MHz in the 1.2 GHz grade), asynchronous to ``clk_hi``
    * - ``clk_sel``
      - in
      - 1
@@ -103,7 +110,7 @@ Ports
      - in
      - 1
      -
-     - Fabric clock, 250 MHz
+     - Fabric clock, 250 MHz (300 MHz in the 1.2 GHz grade)
    * - ``hresetn``
      - in
      - 1
@@ -124,7 +131,7 @@ Ports
      - in
      - 1
      -
-     - Tester clock, 100 MHz, shift only
+     - Tester clock, 100 MHz (120 MHz in the 1.2 GHz grade), shift only
    * - ``scan_en``, ``test_mode``
      - in
      - 1

@@ -12,7 +12,8 @@ written by another tap leaves the block as a 128-bit match record.
 The block is one flat level in ASAP7 with eight SRAM macros, about 44,000 placed cells and an
 L-shaped outline. It runs at 1.0 GHz (``clk_hi``, mode ``full``) or 625 MHz (``clk_lo``, mode
 ``reduced``) at SS, 0.63 V, 100 C, and has a third mode ``shift`` for scan. Throughput is one packet
-per three core cycles in both rate modes (333 and 208 Mpps).
+per three core cycles in both rate modes (333 and 208 Mpps). A second grade (release 2.0) runs
+every clock 1.2 times as fast on the same outline (section "Speed grade at 1.2 GHz").
 
 The ports and registers are specified in the Acetate-PIM interface document. Clock, reset and
 placement requirements for the neighbours are in the Acetate-PIM integration notes.
@@ -926,6 +927,163 @@ ahead of edge 4 because the ``D_back`` stage with the compare did not fit. Befor
 placed timing at SS must be within 5% of the period, with scan flops, clock gates, derates and
 uncertainty in.
 
+
+Speed grade at 1.2 GHz
+======================
+
+Release 2.0 is a second grade of the same block: the function of release 1.1 (the locked sources
+with ECO 1) on a layout of its own, with every clock 1.2 times as fast. The RTL and testbench are
+unchanged; the grade is closed by implementation only (synthesis, the Vt mix, placement, the clock
+tree, routing and ECO). Its constraints are ``constraints/fast`` and its settings
+``flow/settings/fast``; release 1.0 and 1.1 read neither.
+
+.. list-table:: Clocks of the two grades
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - Release 1.x
+     - 1.2 GHz grade
+     - Rate at 3 cycles a packet
+   * - ``clk_hi`` (full)
+     - 1.0 ns
+     - 0.8333 ns
+     - 400 Mpps
+   * - ``clk_lo`` (reduced)
+     - 1.6 ns
+     - 1.3333 ns
+     - 250 Mpps
+   * - ``hclk``
+     - 4.0 ns
+     - 3.3333 ns
+     -
+   * - ``scan_clk``
+     - 10.0 ns
+     - 8.3333 ns
+     -
+
+The constraints give ``clk_hi`` as 0.8333 ns, the locked period, and not 1/1.2 ns (833.33 ps),
+which is longer and would fail sign-off's check that the stated period is applied. The testbench
+derives every clock from ``+period_ns``, so the grade's bench runs at ``+period_ns=0.8333`` and
+states all four clocks at the faster rate.
+
+.. list-table:: Timing budget of the 1.2 GHz grade
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - full
+     - reduced
+     - shift
+   * - Core period
+     - 0.8333 ns
+     - 1.3333 ns
+     - 8.3333 ns (``scan_clk``)
+   * - Setup uncertainty (3%)
+     - 25 ps
+     - 40 ps
+     - 250 ps
+   * - Hold uncertainty
+     - 10 ps
+     - 10 ps
+     - 10 ps
+   * - ``s_axis`` input and ``s_axis_tready`` output delay (40%)
+     - 333 ps
+     - 533 ps
+     -
+   * - ``m_axis`` output and ``m_axis_tready`` input delay (50%)
+     - 417 ps
+     - 667 ps
+     -
+   * - AHB-Lite input and output delay
+     - 2.0 ns
+     - 2.0 ns
+     -
+   * - Scan port delay
+     -
+     -
+     - 30% of ``scan_clk`` (2.5 ns)
+
+The AHB-Lite budget stays the fabric's fixed 2.0 ns, which holds with ``hclk`` at 250 or 300 MHz.
+The clock mux crossings are bounded by the faster leg's period (833.3 ps) and the ``clk_lo``
+status by 1,333.3 ps; the host crossings and resets by one core or host period, as in the first
+grade. Skew (80 ps), insertion (350 ps, mux included, one tree for both rate modes), the
+seven-cycle chain, SLVT at most 25% of cells, starting utilization 52% on the same L, and IR drop
+within 3% per rail stay as in the first grade. The macro powers for IR drop scale with the clock to
+3.6 mW per 256x128 and 2.16 mW per 256x64 macro. Switchover must give no core clock pulse under
+half the ``clk_hi`` period (416.7 ps), both ways under sustained traffic, with no packet lost or
+duplicated.
+
+Stage budget at 0.8333 ns
+-------------------------
+
+The same items as the first grade's stage budget, at the grade's period and uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Item (ps)
+     - RVT flops
+     - LVT flops
+     - from SRAM
+   * - Period
+     - 833
+     - 833
+     - 833
+   * - Setup uncertainty
+     - -25
+     - -25
+     - -25
+   * - Skew (the whole limit)
+     - -80
+     - -80
+     - -80
+   * - 5% derate on about 100 ps of unshared clock path, each side
+     - -10
+     - -10
+     - -10
+   * - Clock to output (SDFHx1 at 20 ps clock slew and 6 fF; SRAM 218 ps + 10%)
+     - -118
+     - -90
+     - -240 (estimate)
+   * - Setup of the capturing scan flop
+     - -60
+     - -46
+     - -60
+   * - Left for derated logic and wire
+     - 540
+     - 582
+     - 418
+   * - Nominal logic and wire (divided by 1.05)
+     - **515**
+     - **555**
+     - **398** (estimate)
+
+At 1.0 GHz the worst stage of release 1.1 had 111 ps of slack, so it used about 560 ps of nominal
+logic and wire: more than the RVT column allows at this period and about what the LVT column does.
+Timed under this grade's constraints without a new layout, release 1.1's layout missed by 62 ps on
+121 endpoints, all logic- and register-bound (``runs/fast_baseline.rst``).
+
+Vt plan
+-------
+
+- **Registers: LVT.** Synthesis maps every register to LVT (``SYNTH_FLOP_VT=L``), so the scan flops
+  are SDFHx*_L and the clock mux's falling-edge flops DFFLQN*_L. At SS the LVT scan flop's
+  clock-to-output is about a fifth shorter than the RVT one's, which every stage spends, and one
+  flavour keeps the tree's sinks alike. Repair may resize a scan flop within LVT; RVT, SLVT and
+  falling-edge scan flops stay out.
+- **Clock-tree cells: SLVT**, as in the first grade (root, tree buffers, the joins and the gates that
+  feed them, the port and branch buffers), for the insertion budget.
+- **Logic: RVT, LVT and SLVT.** Synthesis may use all three; repair may also take SLVT logic
+  (``flow/settings/fast/common.tcl``). At SS an LVT inverter is about 20% faster than an RVT one and
+  an SLVT one about 32%. The share of SLVT cells is checked by our script and by sign-off against
+  25%; the grade's layout has 5.8% (``runs/fast_layout.rst``).
+- Clock gates stay RVT from synthesis (the hand-instantiated ICGs), but the mux's gates, which
+  take their SLVT twins in the clock tree stage.
+
+The floorplan, macro placement, pin sides and pin order are release 1.0's: no class of failing
+paths in the baseline was wire-bound or tied to a macro's place.
 
 Floorplan
 =========

@@ -205,3 +205,36 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 44,008
      - 7,065
+   * - ``fast_baseline`` (release 1.1's routed layout timed under the 1.2 GHz grade's constraints)
+     - f017f10
+     - timing only, no new layout
+     - -62.0
+     - -3.0
+     - 226.3
+     - 4.7
+     -
+     -
+     - 44,008
+     - 7,065
+   * - ``fast_layout`` run 1 (grade: LVT registers, SLVT repair; whole sign-off, its recorded rows later replaced by run 2's)
+     - f017f10
+     - synthesis to GDS, one ECO round, whole sign-off (SIGNOFF PASS); m_axis_aclk 90 ps early
+     - 90.4
+     - 0.0
+     - 271.5
+     - 4.9
+     - 0
+     - 0
+     - 47,666 (our count)
+     - 7,450
+   * - ``fast_layout`` run 2 (grade: forwarded clock on a deeper net; whole sign-off with --record)
+     - 8f6ff8c
+     - clock tree to GDS, one ECO round, whole sign-off (SIGNOFF PASS, 28 passed)
+     - 79.4
+     - 0.0
+     - 260.5
+     - 5.7
+     - 0
+     - 0
+     - 47,723
+     - 7,457
