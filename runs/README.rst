@@ -238,3 +238,25 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 47,723
      - 7,457
+   * - ``release_2_0`` (make signoff in a fresh clone beside the locked limits: all three configurations)
+     - 3a10f1f
+     - releases 1.0, 1.1 and the grade to GDS, three whole sign-off runs (SIGNOFF PASS, lock and record checked), own scripts
+     - 79.4
+     - 0.0
+     - 260.5
+     - 5.7
+     - 0
+     - 0
+     - 47,723
+     - 7,457
+   * - ``release_2_0`` (signoff run --release of the grade, views and read-back in the same clone)
+     - 3a10f1f
+     - release run (SIGNOFF PASS), views built and read back
+     - 79.4
+     - 0.0
+     - 260.5
+     - 5.7
+     - 0
+     - 0
+     - 47,723
+     - 7,457

@@ -11,12 +11,12 @@ Synthesis
 
 ``make fast-synth`` (commit f017f10): the patched sources at ``constraints/fast/full.sdc`` with LVT
 registers. 34,539 cells, 10,365 registers, 13,733 um2; 21,067 RVT, 12,242 LVT and 1,222 SLVT cells
-(3.5%). Synthesis's own estimate missed 833 ps by 27 ps (``FLOW-040``), on a path from the core
+(3.5%). Synthesis's own estimate missed 833 ps by 27 ps, on a path from the core
 reset synchronizer to ``m_axis_tlast``; release 1.0's netlist was estimated 38 ps short of 1.0 ns.
 The first try stopped at its constraint check: synthesis may read only below the constraints
-file's folder, so the grade's files could not read the first grade's budget files (``SDC-002``);
-``DESIGN_HOME`` now names the project, and the netlists of releases 1.0 and 1.1 are unchanged
-(MD5 equal before and after).
+file's folder, so the grade's files could not read the first grade's budget files; the synthesis
+rules (``tools/``) now let a constraints file read the project's folder, and the netlists of
+releases 1.0 and 1.1 are unchanged (MD5 equal before and after).
 
 Run 1: LVT registers and SLVT repair (commit f017f10)
 -----------------------------------------------------

@@ -9,54 +9,69 @@ recent packets. A hit from another tap leaves the block as a 128-bit match recor
 The block takes one packet every three core cycles and is implemented in ASAP7 from SystemVerilog to
 a routed GDS, with eight SRAM macros in an L-shaped outline.
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 2.0](doc/layout_fast.png)
 
-Routed layout of release 1.1 (ECO 1's layout; `make layout-picture FLOW_DIR=build/eco1/flow FLOW_STAGES=0`).
+Routed layout of release 2.0, the 1.2 GHz grade (`make layout-picture FLOW_DIR=build/fast/flow
+FLOW_STAGES=0`, commit 8f6ff8c). Release 1.1's is `doc/layout.png`.
 
 ## Status
+
+**Release 2.0** is the 1.2 GHz grade of release 1.1's function: the same locked RTL and testbench
+with ECO 1's patches, on a layout of its own, with every clock 1.2 times as fast (`clk_hi` 0.8333
+ns, `clk_lo` 1.3333 ns, `hclk` 3.3333 ns, `scan_clk` 8.3333 ns) under its own locked limits
+(`signoff/acetate_pim_fast.toml`). It was closed by implementation only: synthesis at the grade's
+constraints with LVT registers, SLVT logic where repair needs it, and the same floorplan, macros,
+pin sides and pin order (`runs/fast_baseline.rst`, `runs/fast_layout.rst`). Its commit is 3a10f1f (tag `v2.0`). From a fresh clone
+of 3a10f1f beside the specification's locked limits, `make signoff` gave **SIGNOFF PASS** for all
+three configurations (`acetate_pim` 29 passed, `acetate_pim_eco1` 30 passed, `acetate_pim_fast` 29
+passed; lock, goals and record included) with our scripts passing on all three layouts, `signoff
+run signoff/acetate_pim_fast.toml --release` gave **SIGNOFF PASS** (29 passed, nothing open), and
+`make fast-views` and `make fast-views-check` built and read back the grade's views
+(`runs/release_2_0.rst`). CI (`.ci/run`, 24 steps) passed in 11 min 22 s. Later commits change only
+documents, run records and the README.
 
 **Release 1.1** is commit 6e77610 (tag `v1.1`): release 1.0 with ECO 1, after which
 `STATUS.clk_lo_active` reads 0 whenever `test_mode` is 1, where the core runs on `scan_clk`. ECO 1 is
 one AND gate in front of the bit's `hclk` synchronizer, copied into release 1.0's routed database
-with every other cell in place (`runs/eco1_status.rst`). Sign-off's frozen check against release
-1.0's routed layout reads 1 cell added, 0 moved, 0 removed and 3 nets rerouted, with ports, clock
-tree, placement, pins, pin order and outline unchanged. From a fresh clone of 6e77610 beside the
-specification's locked limits, `make signoff` gives **SIGNOFF PASS** for both releases
-(`acetate_pim`: 29 passed; `acetate_pim_eco1`: 30 passed, lock, frozen, goals and record included)
-with our scripts passing on both layouts, `signoff run signoff/acetate_pim_eco1.toml --release`
-gives **SIGNOFF PASS** (30 passed, nothing open), and `make views` and `make views-check` build
-and read back the views of ECO 1's layout (`runs/release_1_1.rst`). CI (`.ci/run`, 16 steps) passed
-in 7 min 23 s. Later commits change only documents, run records and the picture.
+with every other cell in place (`runs/eco1_status.rst`). From a fresh clone of 6e77610, `make
+signoff` gave **SIGNOFF PASS** for both releases and `signoff run signoff/acetate_pim_eco1.toml
+--release` **SIGNOFF PASS** (`runs/release_1_1.rst`).
 
-**Release 1.0** is commit eed0ad5 (tag `v1.0`). From a fresh clone of it beside the specification's
-locked limits, `make signoff` and `signoff run signoff/acetate_pim.toml --release` both gave
-**SIGNOFF PASS** (`runs/release_1_0.rst`). Its RTL and testbench are locked; ECO 1 changes them only
-through the patches in `eco/`, which make applies to a copy under the build folder.
+**Release 1.0** is commit eed0ad5 (tag `v1.0`); `make signoff` and its release run gave **SIGNOFF
+PASS** (`runs/release_1_0.rst`). Its RTL and testbench are locked; ECO 1 changes them only through
+the patches in `eco/`, which make applies to a copy under the build folder.
 
-The block is resized to the 52% outline (die 191.16 x 190.62 um, 36,439 um2, notch 92.99 x 92.88
-um in the northeast). The SRAM macros have typical-only views, so the figures that rest on them are
-estimates. The table gives release 1.1's figures, from the whole sign-off run of ECO 1 at commit
-5922093 and our scripts on the same layout; release 1.0's are in `runs/outline_52.rst` and differ
-only where noted.
+The grade's changes to the flow leave releases 1.0 and 1.1 as they were: their final DEFs kept
+their MD5 (954353fd... and 2b3b704e...) before and after (`runs/fast_layout.rst`). The merged GDS
+is now written without time stamps, so two builds of one DEF give the same bytes
+(`runs/release_2_0.rst`); the GDS of releases 1.0 and 1.1 therefore differ from their tagged
+builds in those fields alone.
 
-| Target | Limit | Measured (release 1.1) | Source |
-| --- | --- | --- | --- |
-| Setup at SS, full rate (1.0 GHz) | 0 ps or more | +111.0 ps | sign-off, `runs/eco1_status.rst` |
-| Setup at SS, reduced rate (625 MHz) and shift | 0 ps or more | +347.1 ps | sign-off, `runs/eco1_status.rst` |
-| Hold at FF and SS, every mode | 0 ps or more | +3.8 ps (worst, FF, shift; 3.9 in release 1.0) | sign-off, `runs/eco1_status.rst` |
-| Core skew, both rate modes | 80 ps | 39.3 ps | `scripts/clock_tree_check.py`, same layout |
-| Insertion delay from clk_hi / clk_lo, mux included | 350 ps | 304.3 / 303.0 ps | `scripts/clock_tree_check.py`, same layout |
-| SLVT share of cells | 25 % | 1.22 % | `scripts/slvt_share.py`, same layout |
-| Starting utilization over the L (cells, taps, macros) | 52 % | 52.0 % at the floorplan, 57.9 % routed | `scripts/utilization.py`, same layout |
-| Die bounding box | 36,550 um2 | 36,439 um2 | sign-off goal, `runs/eco1_status.rst` |
-| Static IR drop per rail | 3 % | 0.62 % (fed at the M7 pins) | sign-off (estimate: typical-only macro views) |
-| Throughput | 3.0 core cycles per packet | 3.0 | testbench workload run |
-| Switchover: shortest core clock pulse | 500 ps | 500 ps in both directions, 544 of 544 and 48 of 48 records, none lost or duplicated | switchover run of `make eco1-bench` (patched RTL, four states); release 1.0: `make switchover` |
-| Translation address to digest-table hit | 7 cycles | 7 (RTL assertion, every bench run) | testbench |
-| Placed cells | about 50,000 | 44,008 (44,007 in release 1.0; MAX_INNER_OFFSET 144) | sign-off; `runs/trial_synthesis.rst` |
-| DRC, LVS, router violations | none | none | sign-off |
-| Power at 1.0 GHz, workload | | 46.3 mW (41.8 mW macros, estimate) | sign-off |
-| ECO 1: cells added, moved, removed; nets rerouted | at most 10; 0; 0; at most 3 | 1; 0; 0; 3 | sign-off frozen check and goals |
+Both grades share the die (191.16 x 190.62 um, 36,439 um2, notch 92.99 x 92.88 um in the
+northeast). The SRAM macros have typical-only views, so the figures that rest on them are
+estimates. Release 2.0's figures come from the grade's whole sign-off run with `--record` at
+commit 8f6ff8c (`runs/fast_layout.rst`) and our scripts on the same layout; release 1.1's from the
+whole sign-off run of ECO 1 at commit 5922093 (`runs/eco1_status.rst`).
+
+| Target | Limit (1.x / 2.0) | Release 1.1 (1.0 GHz) | Release 2.0 (1.2 GHz) | Source |
+| --- | --- | --- | --- | --- |
+| Setup at SS, full rate | 0 ps or more | +111.0 ps | +79.4 ps | sign-off |
+| Setup at SS, reduced rate and shift | 0 ps or more | +347.1 ps | +260.5 ps | sign-off |
+| Hold at FF and SS, every mode | 0 ps or more | +3.8 ps (FF, shift) | +5.7 ps (FF) | sign-off |
+| Core skew, both rate modes | 80 ps | 39.3 ps | 29.9 ps | `scripts/clock_tree_check.py` |
+| Insertion from clk_hi / clk_lo, mux included | 350 ps | 304.3 / 303.0 ps | 297.4 / 294.2 ps | `scripts/clock_tree_check.py` |
+| SLVT share of cells | 25 % | 1.22 % | 5.76 % | `scripts/slvt_share.py` |
+| Utilization over the L | 52 % at the start | 52.0 % start, 57.9 % routed | 52.0 % start, 59.4 % routed | `scripts/utilization.py` |
+| Die bounding box | 36,550 um2 | 36,439 um2 | 36,439 um2 | sign-off goal |
+| Static IR drop per rail | 3 % | 0.62 % | 0.59 % | sign-off (estimate; fed at the M7 pins) |
+| Throughput | 3.0 core cycles per packet | 3.0 (333 Mpps) | 3.0 (400 Mpps) | sign-off's bench, workload run |
+| Switchover: shortest core clock pulse | 500 / 416.7 ps | 500 ps both ways | 417 ps both ways, 544 of 544 and 48 of 48 records | switchover run (`make fast-switchover` for 2.0) |
+| Forwarded clocks minus register mean, SS | | -26.2 / -16.1 ps | -3.9 / +9.3 ps | `make forwarded-clocks`, `make fast-forwarded-clocks` |
+| Translation address to digest-table hit | 7 cycles | 7 | 7 | RTL assertion, every bench run |
+| Placed cells | about 50,000 | 44,008 | 47,723 | sign-off |
+| DRC, LVS, router violations | none | none | none | sign-off |
+| Power, workload in `full` | | 46.3 mW (41.8 mW macros) | 55.7 mW (50.0 mW macros) | sign-off (estimate) |
+| Mutants, all / control | 85 % / 70 % | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | sign-off |
 
 ## RTL freeze and ECOs
 
@@ -81,7 +96,10 @@ host side, the front end and the back end (`tests/unit/`). For ECO 1 also: every
 states on the patched RTL (`make eco1-bench`), the `testmode` run in four states on the ECO's routed
 netlist, the chain lengths compared with release 1.0's, six mutants of the mask, each caught
 (`make eco1-mask-mutants`), and the patched bench's failure on release 1.0's RTL
-(`make eco1-bench-unpatched`).
+(`make eco1-bench-unpatched`). For release 2.0 (`make fast-scripts`): the scan shift through all
+sixteen chains and the four-state check after reset on the grade's routed netlist with every clock
+at the grade's period, the switchover run at `+period_ns=0.8333`, and sign-off's bench, coverage and
+mutants at that period.
 
 ### Clock switchover test
 
@@ -106,6 +124,26 @@ switchover: configuration in a switch, match records: 48 expected, 48 received, 
 `make bench BENCH_ARGS=+test=NAME` runs any other run the same way.
 
 ## Open items and weaknesses
+
+Release 2.0, the 1.2 GHz grade:
+
+- Hold at FF is +5.7 ps at worst, on a scan path between two match entries, and the ingress
+  inputs, whose hold budget is 0 ps, stay a few ps above 0 as in release 1.x (5 to 7 ps in the
+  flow's reports). The grade's LVT registers have shorter clock-to-output delays than release
+  1.x's RVT ones, which its hold buffers make up.
+- Setup at SS keeps +79.4 ps; the closest paths are the translation lookup's and the normalizer's
+  into the digest, which the baseline showed to be logic- and register-bound
+  (`runs/fast_baseline.rst`).
+- The south edge's pins sit up to about 0.7 um along the edge from release 1.1's, with the same
+  order, sides and layers; the west and notch pins are where release 1.1 has them.
+- The switchover figures come from RTL simulation, where each pulse is exactly half the period;
+  the routed clock mux's pulse widths are held by sign-off's pulse-width check (at least +341 ps
+  of slack at SS).
+- The grade shares release 1.1's items below (SRAM estimates, IR drop at the M7 pins, the two
+  surviving control mutants, the test-mode mask shown by simulation only, the timing models'
+  missing path-delay bounds) and its placed cells, 47,723, are below the specification's 50,000.
+
+Releases 1.0 and 1.1:
 
 - The SRAM macros have typical-only timing and power views and no GDS in the kit, so every figure
   that rests on them (SRAM paths, power, IR drop) is an estimate, and DRC and LVS treat them as
@@ -156,13 +194,15 @@ switchover: configuration in a switch, match records: 48 expected, 48 received, 
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `eco/` | patches of ECO 1 (RTL and testbench) and the design file of the patched sources |
-| `views.mk`, `integration.mk`, `eco1.mk` | make rules of the hand-off views, of the integration notes' figures and of ECO 1, included by the `Makefile` |
+| `fast/`, `constraints/fast/`, `flow/settings/fast/` | the 1.2 GHz grade's design file (patched sources, its four clocks), constraints and layout settings |
+| `views.mk`, `integration.mk`, `eco1.mk`, `fast.mk` | make rules of the hand-off views, of the integration notes' figures, of ECO 1 and of the 1.2 GHz grade, included by the `Makefile` |
 
 ## Hand-off views
 
 `make views` writes the views of release 1.1, from ECO 1's final layout, into `build/views/` once
 `make eco1` (or `make signoff`) has built it, and runs no stage of the flow itself; with
-`VIEWS_SOURCE=build/flow` it writes release 1.0's:
+`VIEWS_SOURCE=build/flow` it writes release 1.0's. `make fast-views` writes release 2.0's, at the
+grade's periods and from its constraints, into `build/fast/views/` in the same form:
 
 | File | Contents |
 | --- | --- |
@@ -191,7 +231,11 @@ as signed off.
 | `make synth` | netlist in `build/synth/` |
 | `make place` | placed, scan-stitched design in `build/flow/` |
 | `make layout` | routed design and GDS in `build/flow/` |
-| `make signoff` | both releases from a clean checkout: release 1.0 to GDS, its whole sign-off run and our scripts, then ECO 1, its whole sign-off run and our scripts on its layout |
+| `make signoff` | all three releases from a clean checkout: release 1.0 to GDS, its whole sign-off run and our scripts; ECO 1, its whole sign-off run and our scripts on its layout; the 1.2 GHz grade to GDS, its whole sign-off run and our scripts on its layout |
+| `make fast-layout` | release 2.0: the grade's synthesis and layout to GDS with its ECO rounds, in `build/fast/flow/` |
+| `make fast-baseline` | release 1.1's layout timed under the grade's constraints, with the failing paths sorted into classes |
+| `make fast-scripts`, `make fast-report` | our scripts and the timing reports on the grade's layout |
+| `make fast-views`, `make fast-views-check` | the grade's hand-off views in `build/fast/views/`, read back |
 | `make layout eco` | release 1.0's routed layout in `build/flow/` |
 | `make eco1` | release 1.1: release 1.0's layout, then ECO 1 on it in `build/eco1/flow/` |
 | `make eco1-scripts`, `make eco1-report` | our scripts and the timing reports on ECO 1's layout |
