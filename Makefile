@@ -10,8 +10,8 @@ FLOW_SDC ?= constraints/flow.sdc
 MODE_SDCS ?= full:constraints/full.sdc reduced:constraints/reduced.sdc shift:constraints/shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
-# A folder of settings files read after the first grade's, file by file
-# (flow/common.tcl); empty for releases 1.0 and 1.1.
+# Folders of settings files read after the first grade's, file by file and
+# in this order (flow/common.tcl); empty for releases 1.0 and 1.1.
 FLOW_SETTINGS ?=
 
 -include tools/synth.mk
@@ -30,7 +30,7 @@ stamp = mkdir -p $(@D); \
 	{ echo "$(NETLIST) $(FLOW_SDC) $(MODE_SDCS) $(PLATFORM_DIR) $(FLOW_SETTINGS)"; sha256sum $(1); } > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_COMMON := flow/common.tcl flow/settings/common.tcl tools/flow.mk $(wildcard $(FLOW_SETTINGS)/*.tcl)
+FLOW_COMMON := flow/common.tcl flow/settings/common.tcl tools/flow.mk $(wildcard $(addsuffix /*.tcl,$(FLOW_SETTINGS)))
 # The flow's constraints source the mode files, so a timed stage takes them
 # all, those of its own folder too.
 TIMING_INPUTS := $(sort $(FLOW_SDC) $(wildcard constraints/*.sdc $(dir $(FLOW_SDC))*.sdc))
@@ -45,8 +45,19 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	@$$(call run_pnr,flow/$(1:$(firstword $(subst _, ,$(1)))_%=%).tcl,$(FLOW_DIR)/$(1).log); \
 	$$(call check_pnr_log,$(FLOW_DIR)/$(1).log); \
 	$(3) \
+	$$(call stage_check,$(1)) \
 	echo "$(1) $$$$(cat $(FLOW_DIR)/$(1).log.usage)" >> $(FLOW_DIR)/times.txt
 endef
+
+# A check that a layout runs on the database of every stage, after the
+# stage's own checks (spare.mk); none by default.
+stage_check =
+
+# The stage that placement repair starts from: scan stitching, or the spare
+# cells' stage where SPARES is 1 (spare.mk).
+SPARES ?=
+PLACE_FROM := $(if $(filter 1,$(SPARES)),7_spares,7_scan_stitch)
+export PLACE_FROM
 
 # STAGES
 # A FLOW_DIR that holds a layout built elsewhere, such as ECO 1's, is read
@@ -61,7 +72,10 @@ $(eval $(call stage,4_pins,$(FLOW_DIR)/3_pdn.odb $(FLOW_SDC) flow/settings/pins.
 $(eval $(call stage,5_scan_swap,$(FLOW_DIR)/4_pins.odb flow/settings/scan.tcl))
 $(eval $(call stage,6_global_place,$(FLOW_DIR)/5_scan_swap.odb $(FLOW_SDC) flow/settings/place.tcl))
 $(eval $(call stage,7_scan_stitch,$(FLOW_DIR)/6_global_place.odb $(FLOW_SDC) flow/settings/scan.tcl))
-$(eval $(call stage,8_place,$(FLOW_DIR)/7_scan_stitch.odb $(FLOW_SDC) flow/settings/place.tcl))
+ifeq ($(SPARES),1)
+$(eval $(call stage,7_spares,$(FLOW_DIR)/7_scan_stitch.odb $(FLOW_DIR)/spare_plan.tcl flow/settings/spares.tcl))
+endif
+$(eval $(call stage,8_place,$(FLOW_DIR)/$(PLACE_FROM).odb $(FLOW_SDC) flow/settings/place.tcl))
 $(eval $(call stage,9_cts,$(FLOW_DIR)/8_place.odb $(TIMING_INPUTS) flow/settings/cts.tcl flow/settings/macros.tcl))
 $(eval $(call stage,10_global_route,$(FLOW_DIR)/9_cts.odb $(TIMING_INPUTS) flow/settings/route.tcl,$$(call check_overflow,$(FLOW_DIR)/10_global_route.log);))
 $(eval $(call stage,11_detailed_route,$(FLOW_DIR)/10_global_route.odb $(TIMING_INPUTS) flow/settings/route.tcl))
@@ -306,13 +320,15 @@ scripts-signoff: $(FLOW_DIR)/final.report
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory xprop-gate NETLIST=$(FLOW_DIR)/final.v
 
-# All three configurations from a clean checkout, outside CI. Release 1.0:
+# All five configurations from a clean checkout, outside CI. Release 1.0:
 # every stage to GDS and its hold ECO, the whole sign-off run and our own
 # scripts. Release 1.1: ECO 1 on release 1.0's routed database, its whole
 # sign-off run and our scripts on its layout. Release 2.0: the 1.2 GHz
 # grade's synthesis, layout and ECO rounds, its whole sign-off run and our
-# scripts on its layout. Each part runs even when an earlier one fails, and
-# the target fails if any did.
+# scripts on its layout. Release 2.1: the pin list checked against release
+# 1.1's final DEF, the layout with spare cells, the whole sign-off run of
+# both bins on it and our scripts in each bin. Each part runs even when an
+# earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout
@@ -326,7 +342,13 @@ signoff:
 	$(MAKE) --no-print-directory fast-layout || status=1; \
 	signoff run signoff/acetate_pim_fast.toml || status=1; \
 	$(MAKE) --no-print-directory fast-scripts || status=1; \
+	$(MAKE) --no-print-directory spare-pin-list-check || status=1; \
+	$(MAKE) --no-print-directory spare-layout || status=1; \
+	signoff run signoff/acetate_pim_spare.toml || status=1; \
+	signoff run signoff/acetate_pim_spare_1000.toml || status=1; \
+	$(MAKE) --no-print-directory spare-scripts || status=1; \
 	exit $$status
 
 include eco1.mk
 include fast.mk
+include spare.mk

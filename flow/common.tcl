@@ -1,14 +1,20 @@
 # SETTINGS
-# Each stage reads the settings files it names. Where FLOW_SETTINGS names a
-# folder, a file of the same name there is read after each, and its values
-# stand: a grade keeps its own settings there, and a run without it reads
-# the first grade's settings alone.
+# Each stage reads the settings files it names. Where FLOW_SETTINGS names
+# folders, a file of the same name in each is read after it, in the order
+# given, and the last value stands: a grade keeps its own settings there,
+# a layout built on a grade adds a folder after the grade's, and a run
+# without any reads the first grade's settings alone.
 proc settings {args} {
+  set folders {}
+  if {[info exists ::env(FLOW_SETTINGS)]} {
+    set folders $::env(FLOW_SETTINGS)
+  }
   foreach name $args {
     uplevel #0 [list source flow/settings/$name.tcl]
-    if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""
-        && [file exists $::env(FLOW_SETTINGS)/$name.tcl]} {
-      uplevel #0 [list source $::env(FLOW_SETTINGS)/$name.tcl]
+    foreach folder $folders {
+      if {[file exists $folder/$name.tcl]} {
+        uplevel #0 [list source $folder/$name.tcl]
+      }
     }
   }
 }

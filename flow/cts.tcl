@@ -133,6 +133,22 @@ clock_tree_synthesis -root_buf $tree_root_cell -buf_list $tree_cells -max_skew $
 set_dont_use $dont_use
 report_cts
 
+# SPARE FLOPS
+# Where the layout holds spare cells (spare_prefix), its spare flops are
+# leaves of the tree now, and nothing after the build may resize or move
+# them. Before it they could not be dont_touch, since the builder moves
+# their clock pins to its leaves.
+if {[info exists spare_prefix]} {
+  set spare_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch 1
+      incr spare_flops
+    }
+  }
+  puts "spare flops set dont_touch: $spare_flops"
+}
+
 # BRANCHES FOR MACROS AND PORTS
 # Each SRAM clock pin and forwarded clock port gets a buffer of its own,
 # placed at the pin and driven from the ungated net of the tree, above the

@@ -6,6 +6,43 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
+# PIN LIST
+# Where the settings give a pin list, each port takes exactly the layer,
+# shape and status that the list gives it, and the placement below does
+# not run: a layout that must show another release's abstract reads that
+# release's pins. The stage ends there.
+if {[info exists pin_list]} {
+  foreach entry $pin_list {
+    lassign $entry name layer_name x0 y0 x1 y1 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin list: no port $name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "pin list: no layer $layer_name for $name"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    # The database calls a fixed pin FIRM; the DEF writes it FIXED.
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getFirstPinPlacementStatus] ni {FIRM PLACED FIXED}} {
+      error "port [$bterm getName] is not in the pin list"
+    }
+  }
+  puts "pin list: [llength $pin_list] pins placed"
+  write_stage 4_pins
+  exit
+}
+
 # DIE OUTLINE
 set xs {}
 set ys {}

@@ -1,7 +1,9 @@
 source flow/common.tcl
 settings place
 
-read_stage 7_scan_stitch
+# Placement repair starts from scan stitching, or from the stage that a
+# layout adds after it (PLACE_FROM).
+read_stage $::env(PLACE_FROM)
 read_timing
 set block [ord::get_db_block]
 

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells among the placed cells of a DEF, against the specification's limit."""
+"""Share of SLVT cells among the placed cells of a DEF, against the specification's limit.
+
+Spare cells (names beginning with spare_) are no functional logic: they are
+counted beside the share, never in it, so that they cannot dilute it."""
 
 import argparse
 import fnmatch
@@ -11,6 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import layout_db  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
+SPARE_PREFIX = "spare_"
 FLAVOURS = {"_ASAP7_75t_R": "RVT", "_ASAP7_75t_L": "LVT", "_ASAP7_75t_SL": "SLVT", "_ASAP7_75t_SRAM": "SRAM"}
 
 
@@ -37,9 +41,13 @@ def main():
         print(f"FAIL no cells in {args.def_file}")
         return 1
     counts = Counter()
+    spares = Counter()
     unknown = set()
     for component in layout.components.values():
         if component.master.startswith("fakeram"):
+            continue
+        if component.name.startswith(SPARE_PREFIX):
+            spares[flavour(component.master) or component.master] += 1
             continue
         if any(fnmatch.fnmatchcase(component.master, pattern) for pattern in physical):
             counts["physical"] += 1
@@ -58,6 +66,11 @@ def main():
     for name in ("RVT", "LVT", "SLVT", "SRAM"):
         print(f"{name:5} {counts[name]:7d} {100.0 * counts[name] / cells:6.2f} %")
     print(f"cells {cells}, fill and taps left out: {counts['physical']}")
+    print(f"spare cells left out: {sum(spares.values())}"
+          + "".join(f", {name} {count}" for name, count in sorted(spares.items())))
+    if spares:
+        with_spares = cells + sum(spares.values())
+        print(f"FIGURE slvt_share_with_spares_pct {100.0 * (counts['SLVT'] + spares['SLVT']) / with_spares:.2f}")
     print(f"FIGURE slvt_share_pct {share:.2f}")
     passed = share <= limit
     print(f"{'PASS' if passed else 'FAIL'} SLVT share {share:.2f} %, limit {limit:g} %")
