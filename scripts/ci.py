@@ -36,6 +36,15 @@ STEPS = [
     ("1.2 GHz grade: equivalence of the stitched netlist with the RTL", ["make", "fast-equiv-ci"]),
     ("1.2 GHz grade: sign-off early on the placed design", ["make", "fast-signoff-early"]),
     ("path classes: the sorting fails on a wrong count and a cut path", ["make", "path-classes-bad"]),
+    ("ECO-ready base: sign-off lock, design, bench of both bins", ["make", "spare-signoff-ci"]),
+    ("ECO-ready base: flow through global placement, scan stitching and spare creation",
+     ["make", "spare-ci-place"]),
+    ("ECO-ready base: floorplan, scan and spare targets", ["make", "spare-check-floorplan"]),
+    ("ECO-ready base: floorplan check fails on a bad floorplan", ["make", "spare-check-floorplan-bad"]),
+    ("ECO-ready base: spare check fails with one cluster removed", ["make", "spare-check-spares-bad"]),
+    ("ECO-ready base: flow stops on a constraint that matches nothing", ["make", "spare-check-flow-gates"]),
+    ("ECO-ready base: equivalence of the netlist with spares with the RTL", ["make", "spare-equiv-ci"]),
+    ("ECO-ready base: sign-off early on the placed design", ["make", "spare-signoff-early"]),
 ]
 
 

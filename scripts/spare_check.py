@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+"""Hold a DEF's spare cells to their plan.
+
+Every planned spare must stand in the DEF with its planned master, place,
+orientation and a fixed status, and no other instance may carry the spare
+prefix. Each gate input and each flop's data, scan-in and scan-enable pin
+must be on its cluster's tie-low net, and each flop's clock pin on a clock
+net. The clusters are counted by region against the plan, and the routed
+(Manhattan) reach from every free site of the floorplan's rows (outside
+macros and their halos, as the plan counts them; the halos are taken away
+before routing, so the checked DEF's own rows would count them too) to
+the nearest cell of each type must be within the settings' reach.
+"""
+
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import layout_db  # noqa: E402
+import spares  # noqa: E402
+
+PREFIX = "spare_"
+
+
+def read_plan(path):
+    """Clusters of a plan file: {name: (kind, region, [(label, type, master, x, y, orientation)])}."""
+    text = Path(path).read_text()
+    clusters = {}
+    for name, kind, region, body in re.findall(r"^\s*\{(c\d+) (\w+) (\w+) \{(.*)\}\}\s*$", text, re.M):
+        cells = []
+        for label, kind_, master, x, y, orientation in re.findall(
+                r"\{(\S+) (\S+) (\S+) (-?\d+) (-?\d+) (\S+)\}", body):
+            cells.append((label, kind_, master, int(x), int(y), orientation))
+        clusters[name] = (kind, region, cells)
+    if not clusters:
+        raise ValueError(f"{path}: no clusters")
+    return clusters
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--floor", required=True, help="floorplan DEF that the plan was made from")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--platform", required=True)
+    args = parser.parse_args()
+
+    settings = layout_db.read_settings([args.settings])
+    limit = float(settings["spare_reach"])
+    plan = read_plan(args.plan)
+    masters = layout_db.read_lef(layout_db.kit_lefs(args.platform))
+    layout = layout_db.read_def(args.def_file)
+    rows = spares.Rows(args.floor, layout_db.read_def(args.floor), masters)
+    units = rows.units
+    failures = 0
+
+    def fail(text):
+        nonlocal failures
+        failures += 1
+        if failures <= 30:
+            print(f"FAIL {text}")
+
+    # MASTERS AND PLACES
+    planned = {}
+    for name, (_kind, _region, cells) in plan.items():
+        for label, kind, master, x, y, orientation in cells:
+            planned[f"{PREFIX}{name}_{label}"] = (name, kind, master, x, y, orientation)
+    found = {name: component for name, component in layout.components.items() if name.startswith(PREFIX)}
+    for name in sorted(set(found) - set(planned)):
+        fail(f"{name} is not in the plan")
+    present = Counter()
+    for name, (cluster, _kind, master, x, y, orientation) in sorted(planned.items()):
+        component = found.get(name)
+        if component is None:
+            fail(f"{name} is missing")
+            continue
+        present[cluster] += 1
+        if component.master != master:
+            fail(f"{name} is {component.master}, planned {master}")
+        if (round(component.x * units), round(component.y * units)) != (x, y) or component.orientation != orientation:
+            fail(f"{name} stands at ({component.x:.3f}, {component.y:.3f}) {component.orientation}, "
+                 f"planned ({x / units:.3f}, {y / units:.3f}) {orientation}")
+        if component.status != "FIXED":
+            fail(f"{name} is {component.status or 'unplaced'}, not FIXED")
+    print(f"spares: {len(found)} found, {len(planned)} planned")
+
+    # CONNECTIONS
+    net_of = {}
+    for net in layout.nets.values():
+        for instance, pin in net.connections:
+            net_of[(instance, pin)] = net.name
+    clock_nets = Counter()
+    for name, (cluster, kind, master, _x, _y, _o) in planned.items():
+        if name not in found:
+            continue
+        tie = f"{PREFIX}{cluster}_lo"
+        for pin, direction in masters[master].directions.items():
+            net = net_of.get((name, pin))
+            if direction != "INPUT":
+                continue
+            if pin == "CLK":
+                if net is None or net.startswith(PREFIX):
+                    fail(f"{name}/{pin} is on {net or 'no net'}, not a clock net")
+                else:
+                    clock_nets[net] += 1
+            elif net != tie:
+                fail(f"{name}/{pin} is on {net or 'no net'}, not {tie}")
+        if kind.startswith("TIELO") and net_of.get((name, "L")) != tie:
+            fail(f"{name}/L does not drive {tie}")
+    for net, count in sorted(clock_nets.items()):
+        print(f"spare flops on {net}: {count}")
+
+    # COUNT BY REGION
+    planned_regions = Counter(region for _kind, region, _cells in plan.values())
+    whole = {name for name, (_k, _r, cells) in plan.items() if present[name] == len(cells)}
+    found_regions = Counter(plan[name][1] for name in whole)
+    for region in sorted(planned_regions):
+        text = f"region {region}: {found_regions[region]} clusters, planned {planned_regions[region]}"
+        if found_regions[region] != planned_regions[region]:
+            fail(text)
+        else:
+            print(text)
+
+    # REACH
+    site_x, site_y = rows.free_sites()
+    types = sorted({kind for _cluster, kind, _m, _x, _y, _o in planned.values()})
+    for kind in types:
+        cells = []
+        for name, component in found.items():
+            if name in planned and planned[name][1] == kind:
+                width = masters[component.master].width
+                cells.append((component.x + width / 2, component.y + rows.row_height / units / 2))
+        distance, where, _ = spares.reach(site_x, site_y, cells)
+        text = f"reach {kind}: {distance:.3f} um (limit {limit:.3f}), {len(cells)} cells"
+        if where is not None:
+            text += f", worst at ({where[0]:.2f}, {where[1]:.2f})"
+        if distance > limit:
+            fail(text)
+        else:
+            print(text)
+
+    if failures:
+        print(f"spare check: {failures} failures")
+        return 1
+    print("spare check: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
