@@ -41,10 +41,13 @@ xprop-self-test: $(NETLIST)
 .PHONY: scan-shift scan-shift-self-test
 
 SCAN_WORK ?= build/scan/run
+# More options of the scan bench, such as --spare-prefix for a layout with spare flops
+SCAN_ARGS ?=
 
 scan-shift:
 	@test -n "$(SCAN_NETLIST)" || { echo "scan-shift: SCAN_NETLIST is not set"; exit 1; }
-	$(PYTHON) tests/scan/run_scan.py --work $(SCAN_WORK) --netlist $(SCAN_NETLIST) --kit-models $(CELL_MODELS) $(TB_PERIOD)
+	$(PYTHON) tests/scan/run_scan.py --work $(SCAN_WORK) --netlist $(SCAN_NETLIST) --kit-models $(CELL_MODELS) $(TB_PERIOD) \
+	  $(SCAN_ARGS)
 
 scan-shift-self-test: $(NETLIST)
 	$(PYTHON) tests/scan/make_test_netlist.py $(NETLIST) build/scan/test/stitched.v
