@@ -99,7 +99,7 @@ spare-1000-files:
 spare-scripts:
 	@$(SPARE_MAKE) FLOW_STAGES=0 final-report
 	@$(SPARE_MAKE) spare-check SPARE_DEF=$(SPARE_FLOW)/final.def
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SPARE_FLOW)/final.v SCAN_WORK=$(SPARE_DIR)/scan \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SPARE_FLOW)/final.v SCAN_WORK=$(SPARE_DIR)/scan SCAN_ARGS="--spare-prefix spare_" \
 	  TB_PERIOD_NS=$(FAST_PERIOD_NS)
 	$(MAKE) --no-print-directory xprop-gate NETLIST=$(SPARE_FLOW)/final.v XPROP_WORK=$(SPARE_DIR)/xprop \
 	  TB_PERIOD_NS=$(FAST_PERIOD_NS)
@@ -108,7 +108,7 @@ spare-scripts:
 
 spare-scripts-1000: spare-1000-files
 	@$(SPARE_1000_MAKE) final-report
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SPARE_1000)/final.v SCAN_WORK=$(SPARE_1000)/scan
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SPARE_1000)/final.v SCAN_WORK=$(SPARE_1000)/scan SCAN_ARGS="--spare-prefix spare_"
 	$(MAKE) --no-print-directory xprop-gate NETLIST=$(SPARE_1000)/final.v XPROP_WORK=$(SPARE_1000)/xprop
 
 spare-slvt-bad:

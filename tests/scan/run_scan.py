@@ -17,7 +17,7 @@ from run_xprop import simulator_command  # noqa: E402
 MACROS = ["models/fakeram_256x128.v", "models/fakeram_256x64.v"]
 
 
-def trace(path, work):
+def trace(path, work, spare_prefix=None):
     design = gates.Netlist(Path(path).read_text(), "acetate_pim")
     chains = gates.trace_chains(design)
     faults = []
@@ -39,7 +39,13 @@ def trace(path, work):
     if negative:
         faults.append("%d falling-edge scan flops, which the bench does not model: %s"
                       % (len(negative), " ".join(negative[:5])))
-    loose = [inst.name for inst in scan_flops if inst.name not in chained]
+    spares = [inst.name for inst in scan_flops if spare_prefix and inst.name.startswith(spare_prefix)]
+    chained_spares = [name for name in spares if name in chained]
+    if chained_spares:
+        faults.append("%d spare flops on a chain: %s" % (len(chained_spares), " ".join(chained_spares[:5])))
+    if spare_prefix:
+        print("%d spare flops (%s*) outside the chains" % (len(spares) - len(chained_spares), spare_prefix))
+    loose = [inst.name for inst in scan_flops if inst.name not in chained and inst.name not in spares]
     if loose:
         faults.append("%d scan flops on no chain: %s" % (len(loose), " ".join(loose[:5])))
     on_chains = [flop for chain in chains for flop in chain.flops]
@@ -60,6 +66,9 @@ def main():
     parser.add_argument("--expect-fail", action="store_true",
                         help="a bad netlist: passes only when the shift simulation itself fails")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--spare-prefix",
+                        help="scan flops whose names begin with this are spare cells: they must be on no "
+                             "chain, and are counted apart; any other flop on no chain is a fault")
     parser.add_argument("--period-ns", type=float,
                         help="clk_hi period in ns, from which the bench scales every clock (1.0 unless given)")
     args = parser.parse_args()
@@ -72,7 +81,7 @@ def main():
 
     start = time.monotonic()
     try:
-        faults, cells = trace(netlist, work)
+        faults, cells = trace(netlist, work, args.spare_prefix)
     except gates.NetlistError as error:
         print("netlist not read: %s" % error)
         print("FAIL")
