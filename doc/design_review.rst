@@ -216,3 +216,61 @@ minor; each fix is in the grade's locked limits or constraints.
 The review also named a risk without a failing case: a wire-bound aligner stage would gain less
 from the Vt mix than a logic-bound one. The baseline found no failing endpoint in the aligner and
 no class that spends more than 2.5% of its delay on wire (``runs/fast_baseline.rst``).
+
+Review of the ECO-ready base
+----------------------------
+
+The plan of the ECO-ready base (release 2.1: spare cells in the base layers, one die for both
+speed bins) was reviewed in the same way, with the sign-off command's notes on ECOs. Three faults
+held; the plan was fixed before the layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare flops placed before the tree and clocked "from the nearest leaf" have no leaf to
+       join. With their clock pins open the flow holds about 120 unclocked registers and its
+       unconstrained-endpoint check fails; with the pins on the root and the flops dont_touch,
+       the tree builder stops, since it must move those pins to its leaves.
+     - high
+     - At creation each spare flop's clock pin joins the ungated root net of the clock that most
+       of its cluster's 16 nearest registers have (the core clock mux's output, or the host
+       clock mux's in the host region). Gates, ties and tie nets are dont_touch from creation;
+       the flops become dont_touch right after the tree is built (``flow/cts.tcl``). Every spare
+       is fixed at creation, and the spare check confirms after each stage that each keeps its
+       master, place, orientation and ties.
+     - CI's flow through spare creation (``make spare-ci-place``), whose stage runs the
+       unconstrained-endpoint check with the spares in place; the tree stage's log
+       (``spare flops set dont_touch: 168``, 164 flops on the core tree and 4 on the host tree,
+       9,696 core sinks against release 2.0's 9,532); the spare check after every stage from
+       the spare stage to the final DEF (``runs/spare_base.rst``).
+   * - S2
+     - A square 20 um grid gives 20 um of routed distance at a square's centre, not 15 um, and
+       the macro channels get a cluster only by chance, so the translation compare in
+       mid-channel is 15 to 35 um from a spare.
+     - high
+     - A staggered grid (cluster rows 54 placement rows apart, clusters 550 sites apart in a
+       row, alternate rows offset by half), one cluster every 30 um along each macro channel,
+       and a fill cluster wherever a site is still more than 15 um of Manhattan distance from a
+       cell of some type (die edges, macro sides, the strip between the north macros and the
+       notch). Reach is measured from every free site to the nearest cell of each type.
+     - The spare check (``scripts/spare_check.py``) after every stage: count by region against
+       the plan and the reach of each of the 14 types, worst 14.877 um on the placed and routed
+       layout; and its failure with cluster c040 removed (``make spare-check-spares-bad``: the
+       north arm counts 16 of 17 clusters, and the reach of every type rises to about 23.5 um).
+   * - S3
+     - Counted with the spares in, about 1,000 LVT spares dilute the SLVT share: 12,700 SLVT
+       cells read 25.4% without them and 24.9% with them.
+     - minor
+     - The SLVT share is measured over the functional cells, the spares reported beside it
+       (``scripts/slvt_share.py`` leaves out every instance whose name begins with
+       ``spare_``).
+     - Our SLVT script on release 2.1's final layout (4.94% over the functional cells, 4.78% with
+       the spares); and its failure with the limit set between the two figures
+       (``make spare-slvt-bad``), which the share with the spares would have passed.

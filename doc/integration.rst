@@ -298,14 +298,87 @@ too, with the periods below.
   The grade's first layout forwarded ``m_axis_aclk`` 90 ps ahead of the register mean at SS; the
   clock tree stage now moves such a branch to a deeper net of the tree (``runs/fast_layout.rst``).
 - **Outline, pins and supply.** The same L, macro places, pin sides, layers and pin order. The
-  pins of the west edge and the notch sit where release 1.1 has them; those of the south edge
-  shifted by up to about 0.7 um along the edge, as the pin stage placed them for the grade's
-  netlist (``make fast-integration-tables`` writes the grade's tables to
+  pins of the west edge and the notch sit where release 1.1 has them; 124 of the south edge's sit
+  0.19 to 1.47 um west of release 1.1's, with the same order and layers: the pin stage centres the
+  south groups on a trial placement of the netlist, whose register centre lay 0.7 um further west
+  for the grade's netlist, and snaps each pin to a free track (release 2.1 puts them back) (``make fast-integration-tables`` writes the grade's tables to
   ``build/fast/integration_tables.rst``; they list the same pins in the same order). The M7 straps
   are the same. In the workload at 1.2 GHz, sign-off computes 55.7 mW (50.0 mW of it the macros, at
   3.6 and 2.16 mW each, an estimate), about 80 mA a rail, and 0.59% of static drop per rail.
 - **Timing views.** The grade's views are a set of their own (``make fast-views`` into
   ``build/fast/views``) at the grade's periods; release 1.1's views are unchanged.
+
+The ECO-ready base (release 2.1): one die for both speed bins
+==============================================================
+
+Release 2.1 is release 2.0's function on a layout of the same floorplan that holds 84 clusters of
+spare cells (1,512 cells) for a later metal-only fix, and it is one die for both speed bins: the
+same netlist, DEF and GDS are signed off at 1.2 GHz and at 1.0 GHz. For the top level:
+
+- **Abstract.** Every pin has release 1.1's layer and shape exactly (the pin stage reads a list
+  generated from release 1.1's final DEF), so the top keeps the abstract that it holds for both
+  bins; both sign-off configurations hold a ``[frozen]`` table that keeps ports, pins, pin order
+  and outline against release 1.1's final DEF, and our comparison of the hand-off LEF's pins with
+  release 1.1's finds every one equal (``make spare-lef-pins``). The outline, macro places, M7
+  straps and the scan ports are release 1.1's. The obstructions of the LEF follow the new layout.
+- **Clocks and port timing of each bin.** The 1.2 GHz bin takes the grade's clocks and budgets
+  (the section above); the 1.0 GHz bin takes release 1.1's (``clk_hi`` 1.0 ns, ``clk_lo`` 1.6 ns,
+  ``hclk`` 4.0 ns, ``scan_clk`` 10.0 ns; ingress 400 and 640 ps, match outputs 500 and 800 ps,
+  AHB-Lite 2.0 ns). The hold side of every port is 0 ps from the edge in both.
+- **Forwarded clocks.** The tree and its latencies are the same in both bins, since the layout is
+  one; timed under each bin's constraints (``make spare-forwarded-clocks``, commit 2436b5a's
+  layout), late arrivals in ps from the source clock's port, 9,696 core registers (9,532
+  functional flops and 164 spare flops):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 10 10 16 16 16 16
+
+     * - Mode
+       - Corner
+       - Register mean
+       - Register spread
+       - ``s_axis_aclk`` rise
+       - ``m_axis_aclk`` rise
+       - Port minus mean (s / m)
+     * - full
+       - SS
+       - 282.6
+       - 274.5 to 299.1
+       - 296.0
+       - 285.9
+       - +13.4 / +3.3
+     * - full
+       - FF
+       - 183.2
+       - 174.6 to 189.5
+       - 188.1
+       - 182.8
+       - +5.0 / -0.3
+     * - reduced
+       - SS
+       - 278.7
+       - 270.6 to 295.3
+       - 292.1
+       - 282.0
+       - +13.4 / +3.3
+     * - reduced
+       - FF
+       - 180.5
+       - 171.9 to 186.8
+       - 185.4
+       - 180.1
+       - +5.0 / -0.3
+
+  The 1.0 GHz bin's figures, read under release 1.x's constraints, are the same to 0.1 ps. Both
+  forwarded clocks now leave at or after the mean register edge; ``s_axis_aclk`` 13.4 ps after it
+  at SS, which costs the capture block that much of its hold margin and gives it as much setup.
+- **Spare cells.** Instances and nets named ``spare_*`` are spare cells: gates and ties with inputs
+  on their cluster's tie-low net and outputs open, and 168 scan flops on the clock trees but on no
+  scan chain. They have no function until a metal-only fix connects them, and the top level must
+  leave them as they are.
+- **Power.** Sign-off computes the power of the workload in ``full`` for each bin at its own
+  period; the figures are in the release record.
 
 Generated tables
 ================

@@ -1085,6 +1085,175 @@ Vt plan
 The floorplan, macro placement, pin sides and pin order are release 1.0's: no class of failing
 paths in the baseline was wire-bound or tied to a macro's place.
 
+ECO-ready base (release 2.1)
+============================
+
+Release 2.1 is release 2.0's function (the locked sources with ECO 1's patches) on a new layout of
+the same floorplan (outline, macros and their orientations, pin sides and pin order) that holds
+spare cells in its base layers, so that a fix found after the base layers are made can be done in
+metal and via layers only. It is also one die for both speed bins: the same netlist, DEF and GDS
+are signed off under the 1.2 GHz grade's limits and under release 1.x's 1.0 GHz limits. Nothing
+else changes: the layout uses the grade's synthesis netlist, constraints, Vt plan and flow stages,
+with one stage added (``flow/spares.tcl``) and the settings folder ``flow/settings/spare`` read
+after the grade's. Releases 1.0, 1.1 and 2.0 read none of it and build to the same final DEFs.
+
+Spare cells
+-----------
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cells
+     - Count
+     - Why
+   * - ``INVx1``, ``NOR2x1``, ``XOR2x1``
+     - 2 each
+     - one of each listed function, and a second of the three that the grade's netlist uses most
+       among them (inverters 7,636, XOR2 1,155, NOR2 710 cells in the grade's synthesis netlist)
+   * - ``BUFx2``, ``NAND2x1``, ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+       ``XNOR2x1``
+     - 1 each
+     - the gates from which a small fix is built: inversion, buffering, the two-input functions,
+       the and-or compounds, and the parity gates of the key compare and digest logic
+   * - ``SDFHx1`` (scan flop)
+     - 2
+     - state for a fix (a pipeline register, a sticky bit)
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the cluster's constants: the tie-low holds every spare input; the tie-high gives a fix its
+       logic 1
+
+Every cell is at the smallest drive that the flow allows (the don't-use list bars the xp and x1p
+cells) and in the grade's logic flavour, LVT, so a spare on a critical path is as fast as the logic
+around it. A cluster is 18 cells and 2.318 um2, packed around its centre in three rows. The mix
+is derived by the plan (``scripts/spare_plan.py``) from the grade's netlist and the list in
+``flow/settings/spares.tcl``.
+
+- **Inputs and outputs.** Every gate input and every spare flop's D, SI and SE pin is on the net of
+  its cluster's own tie-low cell; outputs are open. A fix moves input pins from the tie net to a
+  new net. The spare flops are on no scan chain.
+- **Clocks of the spare flops.** At creation each spare flop's clock pin joins the ungated root net
+  of the clock that most of the 16 registers nearest its cluster have: the core clock after the
+  clock mux (164 flops) or ``hclk`` after the host clock mux (4 flops, in the host region south).
+  The tree builder hangs them on its leaves and balances them with the registers, so using one
+  needs no change to the tree.
+- **dont_touch and place.** Spare gates, ties and tie nets are dont_touch from creation; the flops
+  become dont_touch right after the clock tree is built, since the builder must move their clock
+  pins first. Every spare is fixed where the plan puts it, so no repair, legalization or ECO round
+  resizes, moves or removes one; the spare check confirms it after every stage.
+- **Names.** Every spare instance and net begins with ``spare_``
+  (``spare_c001_nand2_0``, ``spare_c001_lo``), so a later ECO's ``[frozen] except`` and our checks
+  find them by name.
+- **Layers that a later fix may change.** A fix on release 2.1 changes metal and via layers only
+  (M1 to M7 wires and their vias, and fill): it reconnects spare inputs and outputs, and keeps the
+  base layers (every cell and its place, taps and fillers). It is signed off with
+  ``[frozen] keep = ["base_layers", "pins", "outline"]`` against release 2.1's routed database.
+
+Grid and reach
+--------------
+
+Clusters stand on a staggered grid over the standard-cell area of the L: cluster rows 54 placement
+rows (14.58 um) apart, clusters 550 sites (29.70 um) apart in a row, alternate rows offset by half
+of that. A point cluster would then reach every point within (14.58 + 14.85) / 2 = 14.72 um of
+Manhattan (routed) distance; the rest of the 15 um target is for the spread of a cluster's cells,
+whose offsets are alike in every cluster. 15 um is no whole number of 0.27 um rows, and 56 rows
+would reach 15.06 um. Along each macro channel (the two between the translation macros' halos,
+7.5 um wide, and the one between the east macros' halos, 10 um wide) one more cluster stands every
+30 um or less. The grid cannot reach the die's edges, the macros' sides and the 2 um strip between
+the north macros and the notch within 15 um, so the plan adds a cluster nearest every site still
+further than 15 um from a cell of some type, worst first; where three rows find no room, the
+cluster stands taller and narrower. Clusters keep clear of macros, halos and the tap cells. The
+supply straps are on M5 to M7 and leave every site free.
+
+.. list-table:: Spare clusters of release 2.1 (plan of ``make spare-layout``)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Region or kind
+     - Clusters
+     - Note
+   * - Grid
+     - 33
+     - the staggered grid, phase chosen as the one of 24 that needs the fewest clusters
+   * - Macro channels
+     - 9
+     - three in each of the three channels
+   * - Fill
+     - 42
+     - die edges, macro sides, the strip beside the notch
+   * - By region: north arm, south bar west and east of the notch's corner, channels
+     - 17, 27, 31, 9
+     -
+   * - Total
+     - 84
+     - 1,512 cells, 194.7 um2
+
+The reach of each of the 14 cell types, from the centre of every free site outside macros and
+halos (1,149,032 sites) to the centre of the nearest cell of the type, is 14.61 um (XOR2) to
+14.88 um (AND2, OAI21), against 15 um. The plan's figures of about 60 clusters and 1,000 cells
+counted the grid and channels only; the edges and macro sides need the fill clusters.
+
+Cells, area and scan
+--------------------
+
+Spare cells are not counted against the specification's 50,000 cells. They are no logic added to
+reach a size: their only use is a later metal-only fix. Release 2.1 has 46,975 functional placed
+cells and 1,512 spare cells (48,487 in all; taps and fill left out), against release 2.0's 47,723.
+The spares take 194.7 um2, 2.5% of the cell area, and the routed utilization over the L is 59.9%
+(release 2.0: 59.4%). The SLVT share is measured over the functional cells, the spares (all LVT)
+reported beside it: 4.94%, and 4.78% with the spares. The 168 spare flops are outside the scan
+chains, so the sixteen chains and their lengths are release 2.0's: every functional scan flop is on
+a chain, and of all scan flops on the die the 168 spares are the ones that scan does not reach
+until an ECO stitches one in.
+
+Two speed bins on one die
+-------------------------
+
+The layout is built at the grade's constraints, which are the tighter in every setup budget (the
+AHB-Lite paths keep the fixed 2.0 ns against a 3.3333 ns ``hclk`` in place of 4.0 ns); hold
+uncertainty is 10 ps in both, and the IR-drop grid is sized for the grade's higher macro power.
+
+.. list-table:: The two bins of release 2.1
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.2 GHz bin (``acetate_pim_spare``)
+     - 1.0 GHz bin (``acetate_pim_spare_1000``)
+   * - Locked limits
+     - the grade's (``signoff/acetate_pim_fast.limits.toml``)
+     - release 1.x's (``signoff/acetate_pim.limits.toml``)
+   * - Design file and constraints
+     - ``fast/design.json``, ``constraints/fast``
+     - ``eco/design.json``, ``constraints``
+   * - ``clk_hi``, ``clk_lo``, ``hclk``, ``scan_clk``
+     - 0.8333, 1.3333, 3.3333, 8.3333 ns
+     - 1.0, 1.6, 4.0, 10.0 ns
+   * - Packet rate, full and reduced
+     - 400 and 250 Mpps
+     - 333 and 208 Mpps
+   * - ``s_axis`` input and ``s_axis_tready`` output delay (40%)
+     - 333 ps full, 533 ps reduced
+     - 400 ps full, 640 ps reduced
+   * - ``m_axis`` output and ``m_axis_tready`` input delay (50%)
+     - 417 ps full, 667 ps reduced
+     - 500 ps full, 800 ps reduced
+   * - AHB-Lite input and output delay
+     - 2.0 ns
+     - 2.0 ns
+   * - Power, sign-off
+     - workload in ``full`` at 0.8333 ns
+     - workload in ``full`` at 1.0 ns
+
+Both bins hold the same ``[frozen]`` table against release 1.1's final DEF, keeping ports, pin
+shapes, pin order and outline, so the top level sees one abstract for both. Every pin is where
+release 1.1 has it: the pin stage reads a list generated from release 1.1's final DEF
+(``flow/settings/spare/pin_list.tcl``, ``make spare-pin-list``). The grade's own pin stage centres
+the south edge's groups on a trial placement of its netlist, whose register centre lay 0.7 um west
+of release 1.0's (59.6 against 60.3 um), and the track snapping then put 124 south-edge pins 0.19
+to 1.47 um west of release 1.1's.
+
 Floorplan
 =========
 
