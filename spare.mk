@@ -209,3 +209,9 @@ spare-lef-pins:
 .PHONY: spare-lef-pins-bad
 spare-lef-pins-bad:
 	! $(PYTHON) scripts/lef_pins.py $(BUILD)/views/acetate_pim.lef $(FAST_DIR)/views/acetate_pim.lef
+
+# The map of the spare clusters over the floorplan (doc/spare_map.svg)
+.PHONY: spare-map
+spare-map:
+	$(PYTHON) scripts/spare_map.py $(SPARE_FLOW)/4_pins.def $(SPARE_FLOW)/spare_plan.tcl $(SPARE_DIR)/spare_map.svg \
+	  --platform $(PLATFORM_DIR)

@@ -260,3 +260,47 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 47,723
      - 7,457
+   * - ``spare_base`` layout 1 (spare stage after scan stitching; spare check after every stage)
+     - 652429a
+     - detailed route; the spare check failed on the reach (halo sites counted), no spare moved
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 
+   * - ``spare_base`` layout 2 (check reads the floorplan's free sites; ECO round; GDS)
+     - 652429a
+     - GDS; spare check passes after every stage; flow reports 48.2 / 269.6 ps setup, 5.2 ps hold
+     - 48.2 (flow)
+     - 0.0
+     - 269.6 (flow)
+     - 5.2 (flow)
+     - 0
+     - 0
+     - 48,487
+     - 7,589
+   * - ``spare_base`` sign-off of the 1.2 GHz bin (whole run, no record yet)
+     - 652429a
+     - whole sign-off: 29 passed, record failed (no row)
+     - 51.3
+     - 0.0
+     - 271.7
+     - 3.9
+     - 0
+     - 0
+     - 48,487
+     - 7,589
+   * - ``spare_base`` sign-off of both bins with --record (1.0 GHz, then 1.2 GHz)
+     - fcaf95f
+     - SIGNOFF PASS in both bins, 29 passed each; figures at 1.0 GHz: 151.1 / 350.1 ps setup, 3.9 ps hold
+     - 51.3
+     - 0.0
+     - 271.7
+     - 3.9
+     - 0
+     - 0
+     - 48,487
+     - 7,589

@@ -9,12 +9,27 @@ recent packets. A hit from another tap leaves the block as a 128-bit match recor
 The block takes one packet every three core cycles and is implemented in ASAP7 from SystemVerilog to
 a routed GDS, with eight SRAM macros in an L-shaped outline.
 
-![Routed layout of release 2.0](doc/layout_fast.png)
+![Routed layout of release 2.1](doc/layout_spare.png)
 
-Routed layout of release 2.0, the 1.2 GHz grade (`make layout-picture FLOW_DIR=build/fast/flow
-FLOW_STAGES=0`, commit 8f6ff8c). Release 1.1's is `doc/layout.png`.
+Routed layout of release 2.1, the ECO-ready base (`make layout-picture FLOW_DIR=build/spare/flow
+FLOW_STAGES=0`, commit 2436b5a's layout). Its 84 spare clusters over the floorplan are in
+`doc/spare_map.svg` (`make spare-map`); release 2.0's layout is `doc/layout_fast.png` and release
+1.1's `doc/layout.png`.
 
 ## Status
+
+**Release 2.1** is the ECO-ready base and one die for both speed bins: release 2.0's function (the
+locked RTL and testbench with ECO 1's patches, the grade's synthesis netlist, constraints and Vt
+plan) on a new layout of the same floorplan that holds 84 clusters of spare cells (1,512 cells:
+gates, scan flops and tie cells, LVT, inputs tied low, named `spare_*`), so that the next fix can be
+made in metal and via layers only. Every pin has release 1.1's layer and shape, from a pin list
+generated from release 1.1's final DEF, so the top level keeps the abstract it holds. The one DEF
+and GDS are signed off twice: as `acetate_pim_spare` under the grade's locked limits at 1.2 GHz and
+as `acetate_pim_spare_1000` under release 1.x's at 1.0 GHz, both with a `[frozen]` table that keeps
+ports, pins, pin order and outline against release 1.1's final DEF (`doc/specification.rst`,
+section "ECO-ready base (release 2.1)"; `runs/spare_base.rst`). Both bins gave **SIGNOFF PASS** in whole sign-off runs with `--record`
+(29 passed each) on the working tree's layout; the release record from a fresh clone is
+`runs/release_2_1.rst`.
 
 **Release 2.0** is the 1.2 GHz grade of release 1.1's function: the same locked RTL and testbench
 with ECO 1's patches, on a layout of its own, with every clock 1.2 times as fast (`clk_hi` 0.8333
@@ -47,31 +62,39 @@ is now written without time stamps, so two builds of one DEF give the same bytes
 (`runs/release_2_0.rst`); the GDS of releases 1.0 and 1.1 therefore differ from their tagged
 builds in those fields alone.
 
-Both grades share the die (191.16 x 190.62 um, 36,439 um2, notch 92.99 x 92.88 um in the
+Release 2.1's changes to the shared flow files leave releases 1.0, 1.1 and 2.0 as they were:
+their final DEFs kept their MD5 (954353fd..., 2b3b704e... and f949fede...) when rebuilt after the
+changes (`runs/spare_base.rst`).
+
+All releases share the die (191.16 x 190.62 um, 36,439 um2, notch 92.99 x 92.88 um in the
 northeast). The SRAM macros have typical-only views, so the figures that rest on them are
-estimates. Release 2.0's figures come from the grade's whole sign-off run with `--record` at
+estimates. Release 2.1's figures come from the whole sign-off runs of both bins on the layout of commit
+2436b5a (`runs/spare_base.rst`, `runs/release_2_1.rst`) and our scripts on it; release 2.0's from
+the grade's whole sign-off run with `--record` at
 commit 8f6ff8c (`runs/fast_layout.rst`) and our scripts on the same layout; release 1.1's from the
 whole sign-off run of ECO 1 at commit 5922093 (`runs/eco1_status.rst`).
 
-| Target | Limit (1.x / 2.0) | Release 1.1 (1.0 GHz) | Release 2.0 (1.2 GHz) | Source |
-| --- | --- | --- | --- | --- |
-| Setup at SS, full rate | 0 ps or more | +111.0 ps | +79.4 ps | sign-off |
-| Setup at SS, reduced rate and shift | 0 ps or more | +347.1 ps | +260.5 ps | sign-off |
-| Hold at FF and SS, every mode | 0 ps or more | +3.8 ps (FF, shift) | +5.7 ps (FF) | sign-off |
-| Core skew, both rate modes | 80 ps | 39.3 ps | 29.9 ps | `scripts/clock_tree_check.py` |
-| Insertion from clk_hi / clk_lo, mux included | 350 ps | 304.3 / 303.0 ps | 297.4 / 294.2 ps | `scripts/clock_tree_check.py` |
-| SLVT share of cells | 25 % | 1.22 % | 5.76 % | `scripts/slvt_share.py` |
-| Utilization over the L | 52 % at the start | 52.0 % start, 57.9 % routed | 52.0 % start, 59.4 % routed | `scripts/utilization.py` |
-| Die bounding box | 36,550 um2 | 36,439 um2 | 36,439 um2 | sign-off goal |
-| Static IR drop per rail | 3 % | 0.62 % | 0.59 % | sign-off (estimate; fed at the M7 pins) |
-| Throughput | 3.0 core cycles per packet | 3.0 (333 Mpps) | 3.0 (400 Mpps) | sign-off's bench, workload run |
-| Switchover: shortest core clock pulse | 500 / 416.7 ps | 500 ps both ways | 417 ps both ways, 544 of 544 and 48 of 48 records | switchover run (`make fast-switchover` for 2.0) |
-| Forwarded clocks minus register mean, SS | | -26.2 / -16.1 ps | -3.9 / +9.3 ps | `make forwarded-clocks`, `make fast-forwarded-clocks` |
-| Translation address to digest-table hit | 7 cycles | 7 | 7 | RTL assertion, every bench run |
-| Placed cells | about 50,000 | 44,008 | 47,723 | sign-off |
-| DRC, LVS, router violations | none | none | none | sign-off |
-| Power, workload in `full` | | 46.3 mW (41.8 mW macros) | 55.7 mW (50.0 mW macros) | sign-off (estimate) |
-| Mutants, all / control | 85 % / 70 % | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | sign-off |
+| Target | Limit (1.x / 2.0) | Release 1.1 (1.0 GHz) | Release 2.0 (1.2 GHz) | Release 2.1 at 1.2 GHz / 1.0 GHz | Source |
+| --- | --- | --- | --- | --- | --- |
+| Setup at SS, full rate | 0 ps or more | +111.0 ps | +79.4 ps | +51.3 / +151.1 ps | sign-off |
+| Setup at SS, reduced rate and shift | 0 ps or more | +347.1 ps | +260.5 ps | +271.7 / +350.1 ps | sign-off |
+| Hold at FF and SS, every mode | 0 ps or more | +3.8 ps (FF, shift) | +5.7 ps (FF) | +3.9 / +3.9 ps (FF, shift, an ingress input) | sign-off |
+| Core skew, both rate modes | 80 ps | 39.3 ps | 29.9 ps | 24.6 ps (both bins) | `scripts/clock_tree_check.py` |
+| Insertion from clk_hi / clk_lo, mux included | 350 ps | 304.3 / 303.0 ps | 297.4 / 294.2 ps | 299.1 / 295.3 ps (both bins) | `scripts/clock_tree_check.py` |
+| SLVT share of cells | 25 % | 1.22 % | 5.76 % | 4.94 % of functional cells (4.78 % with the spares) | `scripts/slvt_share.py` |
+| Utilization over the L | 52 % at the start | 52.0 % start, 57.9 % routed | 52.0 % start, 59.4 % routed | 52.0 % start, 59.9 % routed | `scripts/utilization.py` |
+| Die bounding box | 36,550 um2 | 36,439 um2 | 36,439 um2 | 36,439 um2 | sign-off goal |
+| Static IR drop per rail | 3 % | 0.62 % | 0.59 % | 0.90 / 0.75 % | sign-off (estimate; fed at the M7 pins) |
+| Throughput | 3.0 core cycles per packet | 3.0 (333 Mpps) | 3.0 (400 Mpps) | 3.0 (400 / 333 Mpps) | sign-off's bench, workload run |
+| Switchover: shortest core clock pulse | 500 / 416.7 ps | 500 ps both ways | 417 ps both ways, 544 of 544 and 48 of 48 records | release 2.0's RTL and runs | switchover run (`make fast-switchover` for 2.0) |
+| Forwarded clocks minus register mean, SS | | -26.2 / -16.1 ps | -3.9 / +9.3 ps | +13.4 / +3.3 ps (both bins) | `make forwarded-clocks`, `make fast-forwarded-clocks`, `make spare-forwarded-clocks` |
+| Translation address to digest-table hit | 7 cycles | 7 | 7 | 7 | RTL assertion, every bench run |
+| Placed cells | about 50,000 | 44,008 | 47,723 | 48,487: 46,975 functional and 1,512 spare | sign-off; `scripts/slvt_share.py` for the split |
+| Spare cells: clusters, reach of each type | 15 um reach | none | none | 84 clusters, 14.61 to 14.88 um | `scripts/spare_check.py` |
+| Pins against release 1.1's | | | 124 moved 0.19 to 1.47 um | 0 changes | sign-off's `[frozen]` check, `make spare-lef-pins` |
+| DRC, LVS, router violations | none | none | none | none | sign-off |
+| Power, workload in `full` | | 46.3 mW (41.8 mW macros) | 55.7 mW (50.0 mW macros) | 56.5 / 47.3 mW (50.0 / 41.8 mW macros) | sign-off (estimate) |
+| Mutants, all / control | 85 % / 70 % | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | sign-off |
 
 ## RTL freeze and ECOs
 
@@ -125,6 +148,25 @@ switchover: configuration in a switch, match records: 48 expected, 48 received, 
 
 ## Open items and weaknesses
 
+Release 2.1, the ECO-ready base:
+
+- The spares cost the full-rate path 28 ps of setup slack at 1.2 GHz (+51.3 ps against release
+  2.0's +79.4 ps): the fixed clusters take sites among the logic, which global route read as 21 ps
+  where release 2.0 had 71. Hold at FF is +3.9 ps at worst, on an ingress input whose hold budget
+  is 0 ps, as in release 1.x.
+- The plan needs 84 clusters and 1,512 cells, not the review's estimate of about 60 and 1,000: the
+  grid leaves the die's edges, the macros' sides and the strip beside the notch up to 22 um from a
+  spare, and 42 fill clusters cover them. Reach is measured to the cells' centres from the free
+  sites outside the macros' halos; a cell in a 3 um halo can be up to 3 um further.
+- The forwarded clocks leave 13.4 ps (`s_axis_aclk`) and 3.3 ps (`m_axis_aclk`) after the mean
+  register edge at SS; release 2.0's tolerance setting moves only early branches.
+- No metal-only change was made or tried on release 2.1: the spares' use rests on their ties,
+  clocks and places, which our spare check holds, not on a routed ECO.
+- The 168 spare flops are scan flops on no chain; the scan figures count them apart.
+- Release 2.0's items below hold for it too, except the moved south-edge pins.
+
+Release 2.0, the 1.2 GHz grade:
+
 Release 2.0, the 1.2 GHz grade:
 
 - Hold at FF is +5.7 ps at worst, on a scan path between two match entries, and the ingress
@@ -134,8 +176,10 @@ Release 2.0, the 1.2 GHz grade:
 - Setup at SS keeps +79.4 ps; the closest paths are the translation lookup's and the normalizer's
   into the digest, which the baseline showed to be logic- and register-bound
   (`runs/fast_baseline.rst`).
-- The south edge's pins sit up to about 0.7 um along the edge from release 1.1's, with the same
-  order, sides and layers; the west and notch pins are where release 1.1 has them.
+- 124 of the south edge's pins sit 0.19 to 1.47 um west of release 1.1's, with the same order,
+  sides and layers; the west and notch pins are where release 1.1 has them. (An earlier version
+  of this list said "up to about 0.7 um": that was the shift of the register centre that the pin
+  stage centres the south groups on, not of the pins. Release 2.1 puts every pin back.)
 - The switchover figures come from RTL simulation, where each pulse is exactly half the period;
   the routed clock mux's pulse widths are held by sign-off's pulse-width check (at least +341 ps
   of slack at SS).
@@ -195,14 +239,18 @@ Releases 1.0 and 1.1:
 | `runs/` | table of runs and a record of each run that decided something |
 | `eco/` | patches of ECO 1 (RTL and testbench) and the design file of the patched sources |
 | `fast/`, `constraints/fast/`, `flow/settings/fast/` | the 1.2 GHz grade's design file (patched sources, its four clocks), constraints and layout settings |
-| `views.mk`, `integration.mk`, `eco1.mk`, `fast.mk` | make rules of the hand-off views, of the integration notes' figures, of ECO 1 and of the 1.2 GHz grade, included by the `Makefile` |
+| `flow/settings/spare/`, `flow/settings/spares.tcl`, `flow/spares.tcl` | release 2.1's settings (the pin list generated from release 1.1's final DEF, the spare prefix), the spare plan's settings and the spare stage |
+| `views.mk`, `integration.mk`, `eco1.mk`, `fast.mk`, `spare.mk` | make rules of the hand-off views, of the integration notes' figures, of ECO 1, of the 1.2 GHz grade and of the ECO-ready base, included by the `Makefile` |
 
 ## Hand-off views
 
 `make views` writes the views of release 1.1, from ECO 1's final layout, into `build/views/` once
 `make eco1` (or `make signoff`) has built it, and runs no stage of the flow itself; with
 `VIEWS_SOURCE=build/flow` it writes release 1.0's. `make fast-views` writes release 2.0's, at the
-grade's periods and from its constraints, into `build/fast/views/` in the same form:
+grade's periods and from its constraints, into `build/fast/views/` in the same form. `make
+spare-views` writes release 2.1's into `build/spare/views/bin_1200/` and `bin_1000/`, each bin's
+models and constraints at its periods; the GDS, LEF, netlist and SPEF of the two folders are equal
+byte for byte, and the LEF's pins equal release 1.1's (`make spare-lef-pins`):
 
 | File | Contents |
 | --- | --- |
@@ -231,7 +279,11 @@ as signed off.
 | `make synth` | netlist in `build/synth/` |
 | `make place` | placed, scan-stitched design in `build/flow/` |
 | `make layout` | routed design and GDS in `build/flow/` |
-| `make signoff` | all three releases from a clean checkout: release 1.0 to GDS, its whole sign-off run and our scripts; ECO 1, its whole sign-off run and our scripts on its layout; the 1.2 GHz grade to GDS, its whole sign-off run and our scripts on its layout |
+| `make signoff` | all four layouts and five configurations from a clean checkout: release 1.0 to GDS, its whole sign-off run and our scripts; ECO 1, its whole sign-off run and our scripts on its layout; the 1.2 GHz grade to GDS, its whole sign-off run and our scripts on its layout; release 2.1's pin list checked, its layout to GDS, the whole sign-off runs of both bins and our scripts in each |
+| `make spare-layout` | release 2.1: the grade's netlist, release 1.1's pins, the spare stage, every stage to GDS with its ECO rounds and the spare check after each, in `build/spare/flow/` |
+| `make spare-scripts`, `make spare-report`, `make spare-slack`, `make spare-forwarded-clocks` | our scripts on release 2.1's layout in both bins, its timing reports and forwarded clocks |
+| `make spare-views`, `make spare-views-check`, `make spare-lef-pins` | release 2.1's hand-off views of both bins in `build/spare/views/`, read back, and its LEF's pins against release 1.1's |
+| `make spare-pin-list` | writes the pin list again from release 1.1's final DEF (`spare-pin-list-check` compares) |
 | `make fast-layout` | release 2.0: the grade's synthesis and layout to GDS with its ECO rounds, in `build/fast/flow/` |
 | `make fast-baseline` | release 1.1's layout timed under the grade's constraints, with the failing paths sorted into classes |
 | `make fast-scripts`, `make fast-report` | our scripts and the timing reports on the grade's layout |
