@@ -142,11 +142,17 @@ spare-ci-place: fast-synth
 	@$(SPARE_MAKE) $(SPARE_FLOW)/7_spares.odb
 
 spare-check-floorplan: spare-ci-place
-	$(PYTHON) scripts/check_floorplan.py $(SPARE_FLOW)/7_spares.def
+	$(PYTHON) scripts/check_floorplan.py $(SPARE_FLOW)/7_spares.def --spare-prefix spare_
 	@$(SPARE_MAKE) spare-check SPARE_DEF=$(SPARE_FLOW)/7_spares.def
 
+# As for the other layouts: one translation macro turned to FS and the
+# pin-side halos deleted, now in the spare stage's DEF.
 spare-check-floorplan-bad: spare-ci-place
-	@$(SPARE_MAKE) check-floorplan-bad
+	sed -E -e '/u_nat\.g_way\\\[1\\\]\.u_sram\.u_macro fakeram/ s/\) N ;/) FS ;/' \
+	  -e '/^BLOCKAGES/,/^END BLOCKAGES/d' $(SPARE_FLOW)/7_spares.def > $(SPARE_DIR)/mutated.def
+	! $(PYTHON) scripts/check_floorplan.py $(SPARE_DIR)/mutated.def --spare-prefix spare_ > $(SPARE_DIR)/mutated.txt
+	grep -E '^FAIL' $(SPARE_DIR)/mutated.txt
+	! grep -q '^FAIL spare flops' $(SPARE_DIR)/mutated.txt
 
 # Cluster c040, a grid cluster at the foot of the north arm, is taken out of the spare
 # stage's DEF: the check must fail on the count and the reach.
@@ -215,3 +221,13 @@ spare-lef-pins-bad:
 spare-map:
 	$(PYTHON) scripts/spare_map.py $(SPARE_FLOW)/4_pins.def $(SPARE_FLOW)/spare_plan.tcl $(SPARE_DIR)/spare_map.svg \
 	  --platform $(PLATFORM_DIR)
+
+# A chained functional flop renamed as a spare must fail the floorplan
+# check's spare rule.
+.PHONY: spare-check-chain-bad
+spare-check-chain-bad: spare-ci-place
+	name=$$(awk '$$1 == "-" && $$3 ~ /^SDFH/ && $$2 !~ /^spare_/ {print $$2; exit}' $(SPARE_FLOW)/7_spares.def); \
+	test -n "$$name"; \
+	N="$$name" perl -pe 's/\Q$$ENV{N}\E(?=[\s)])/spare_on_chain/g' $(SPARE_FLOW)/7_spares.def > $(SPARE_DIR)/spare_on_chain.def; \
+	! $(PYTHON) scripts/check_floorplan.py $(SPARE_DIR)/spare_on_chain.def --spare-prefix spare_ > $(SPARE_DIR)/spare_on_chain.txt; \
+	grep '^FAIL spare flops' $(SPARE_DIR)/spare_on_chain.txt

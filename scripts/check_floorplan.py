@@ -347,9 +347,11 @@ def check_layers(report, layout, settings):
     report.check("signal wires and pins on M1 to M7", not high, ", ".join(high))
 
 
-def check_chains(report, layout, masters, settings):
+def check_chains(report, layout, masters, settings, spare_prefix=None):
     netlist = Netlist(layout, masters)
     registers = {name for name, c in layout.components.items() if matches(c.master, REGISTERS)}
+    spares = {name for name in registers if spare_prefix and name.startswith(spare_prefix)}
+    registers -= spares
     scan = {name for name in registers if layout.components[name].master.startswith("SDF")}
     plain = sorted(registers - scan)
     unlisted = [name for name in plain if not matches(name, settings["scan_exclude"])]
@@ -405,6 +407,26 @@ def check_chains(report, layout, masters, settings):
             faults.append(f"chain {index} ends on synchronizer first stage {chain[-1]}")
         if not chain:
             faults.append(f"chain {index} is empty")
+    if spare_prefix:
+        # Spare flops stand apart: each must be on no chain.
+        spare_chained = set()
+        for index in range(count):
+            in_port = f"scan_in[{index}]"
+            if in_port not in layout.pins:
+                continue
+            net = layout.pins[in_port].net
+            for _ in range(len(scan) + len(spares) + 2):
+                next_flops, reached_out = netlist.scan_successors(net, scan | spares, f"scan_out[{index}]")
+                if reached_out or len(next_flops) != 1:
+                    break
+                if next_flops[0] in spares:
+                    spare_chained.add(next_flops[0])
+                net = netlist.net_of.get((next_flops[0], "QN"))
+                if net is None:
+                    break
+        report.check(f"spare flops ({spare_prefix}*) on no chain", not spare_chained,
+                     f"{len(spares)} spare flops, {len(spare_chained)} on a chain")
+        report.figure("spare_flops", len(spares))
     twice = [name for name, n in chained.items() if n > 1]
     left = sorted(scan - set(chained))
     report.check(f"{count} chains of at most {longest} flops, one domain each, no synchronizer at an end",
@@ -421,6 +443,8 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
     parser.add_argument("--settings", default=str(ROOT / "flow/settings"))
+    parser.add_argument("--spare-prefix",
+                        help="flops whose names begin with this are spare cells, which must be on no chain")
     args = parser.parse_args()
 
     report = Report()
@@ -436,7 +460,7 @@ def main():
         check_macros(report, layout, masters, settings)
         check_pins(report, layout, settings)
         check_layers(report, layout, settings)
-        check_chains(report, layout, masters, settings)
+        check_chains(report, layout, masters, settings, args.spare_prefix)
     except (OSError, KeyError, ValueError, IndexError, AttributeError) as error:
         report.check("floorplan check ran", False, f"{type(error).__name__}: {error}")
     print(f"floorplan check: {report.failures} failed")

@@ -42,6 +42,7 @@ STEPS = [
     ("ECO-ready base: floorplan, scan and spare targets", ["make", "spare-check-floorplan"]),
     ("ECO-ready base: floorplan check fails on a bad floorplan", ["make", "spare-check-floorplan-bad"]),
     ("ECO-ready base: spare check fails with one cluster removed", ["make", "spare-check-spares-bad"]),
+    ("ECO-ready base: floorplan check fails on a spare flop on a chain", ["make", "spare-check-chain-bad"]),
     ("ECO-ready base: flow stops on a constraint that matches nothing", ["make", "spare-check-flow-gates"]),
     ("ECO-ready base: equivalence of the netlist with spares with the RTL", ["make", "spare-equiv-ci"]),
     ("ECO-ready base: sign-off early on the placed design", ["make", "spare-signoff-early"]),
