@@ -97,6 +97,19 @@ Runs that decided something
      - Every check passed but the record, which needs a row of this configuration in
        ``runs/signoff.csv``: the next run was made with ``--record``.
 
+   * - CI floorplan check 1
+     - ``FAIL every scan flop on exactly one chain: 168 on none, 0 on two``
+     - The floorplan and scan check of the spare stage's DEF took the spare flops for lost scan
+       flops. With ``--spare-prefix spare_`` it requires them on no chain (``PASS spare flops
+       (spare_*) on no chain: 168 spare flops, 0 on a chain``); the mutated floorplan now fails
+       for its own faults alone, and a chained flop renamed as a spare fails the new rule
+       (``make spare-check-chain-bad``: ``FAIL spare flops (spare_*) on no chain: 169 spare flops,
+       1 on a chain``).
+   * - Early sign-off (commit 79081c7's CI target, working tree)
+     - ``SIGNOFF PARTIAL acetate_pim_spare (not signed off): 5 passed``
+     - ``signoff run --early`` on the spare stage's DEF: lock, placement, constrained, exceptions
+       and sdc pass with the spares in place.
+
 The release 1.0, ECO 1 and grade flows were rebuilt from their pin stage on after the changes to
 the shared flow files (``flow/common.tcl``, ``flow/place.tcl``, ``flow/pins.tcl``,
 ``flow/cts.tcl``, the Makefile's stages) and their final DEFs kept their MD5 sums::
