@@ -304,3 +304,25 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 48,487
      - 7,589
+   * - ``release_2_1`` (make signoff in a fresh clone beside the locked limits: all five configurations)
+     - 79081c7
+     - releases 1.0, 1.1, 2.0 and 2.1 to GDS, five whole sign-off runs (SIGNOFF PASS, lock and record checked), own scripts
+     - 51.3
+     - 0.0
+     - 271.7
+     - 3.9
+     - 0
+     - 0
+     - 48,487
+     - 7,589
+   * - ``release_2_1`` (signoff run --release of both bins, views of both bins and read-back in the same clone)
+     - 79081c7
+     - release runs (SIGNOFF PASS), views built and read back, LEF pins equal to release 1.1's
+     - 51.3 (151.1 at 1.0 GHz)
+     - 0.0
+     - 271.7 (350.1 at 1.0 GHz)
+     - 3.9
+     - 0
+     - 0
+     - 48,487
+     - 7,589

@@ -27,9 +27,15 @@ generated from release 1.1's final DEF, so the top level keeps the abstract it h
 and GDS are signed off twice: as `acetate_pim_spare` under the grade's locked limits at 1.2 GHz and
 as `acetate_pim_spare_1000` under release 1.x's at 1.0 GHz, both with a `[frozen]` table that keeps
 ports, pins, pin order and outline against release 1.1's final DEF (`doc/specification.rst`,
-section "ECO-ready base (release 2.1)"; `runs/spare_base.rst`). Both bins gave **SIGNOFF PASS** in whole sign-off runs with `--record`
-(29 passed each) on the working tree's layout; the release record from a fresh clone is
-`runs/release_2_1.rst`.
+section "ECO-ready base (release 2.1)"; `runs/spare_base.rst`). Its commit is 79081c7 (tag `v2.1`). From a fresh clone
+of 79081c7 beside the specification's locked limits, `make signoff` gave **SIGNOFF PASS** for all
+five configurations (`acetate_pim` 29 passed, `acetate_pim_eco1` 30, `acetate_pim_fast` 29,
+`acetate_pim_spare` 30, `acetate_pim_spare_1000` 30; lock, goals and record included, frozen 4 of 4
+in both bins) with our scripts passing on all four layouts, `signoff run ... --release` gave
+**SIGNOFF PASS** for both bins (nothing open), and both bins' views were built and read back, their
+LEF's pins equal to release 1.1's (`runs/release_2_1.rst`). CI (`.ci/run`, 33 steps) passed in 18 min
+47 s, measured beside `make signoff`. Later commits change only documents, run records and the
+README.
 
 **Release 2.0** is the 1.2 GHz grade of release 1.1's function: the same locked RTL and testbench
 with ECO 1's patches, on a layout of its own, with every clock 1.2 times as fast (`clk_hi` 0.8333
