@@ -352,3 +352,4 @@ signoff:
 include eco1.mk
 include fast.mk
 include spare.mk
+include eco2.mk

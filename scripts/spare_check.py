@@ -10,6 +10,11 @@ net. The clusters are counted by region against the plan, and the routed
 macros and their halos, as the plan counts them; the halos are taken away
 before routing, so the checked DEF's own rows would count them too) to
 the nearest cell of each type must be within the settings' reach.
+
+With --used (the map of a metal-only ECO), the spares that the ECO uses
+keep their masters and places but are held to the map's nets instead of
+the ties, and are listed apart; the reach of the spares left is reported
+against the base's limit without failing on it.
 """
 
 import argparse
@@ -40,6 +45,17 @@ def read_plan(path):
     return clusters
 
 
+def read_used(path):
+    """Spares of an ECO map: {spare: (cell, function, {pin: net})}."""
+    used = {}
+    for cell, function, spare, pins in re.findall(
+            r"^\s*\{(\S+) (\S+) (spare_\S+) [-0-9.]+ \{(.*)\}\}\s*$", Path(path).read_text(), re.M):
+        used[spare] = (cell, function, dict(re.findall(r"\{(\S+) (\S+)\}", pins)))
+    if not used:
+        raise ValueError(f"{path}: no spare is used")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -47,7 +63,9 @@ def main():
     parser.add_argument("--floor", required=True, help="floorplan DEF that the plan was made from")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--used", help="map of an ECO whose cells are spares of this layout")
     args = parser.parse_args()
+    used = read_used(args.used) if args.used else {}
 
     settings = layout_db.read_settings([args.settings])
     limit = float(settings["spare_reach"])
@@ -94,8 +112,26 @@ def main():
         for instance, pin in net.connections:
             net_of[(instance, pin)] = net.name
     clock_nets = Counter()
+    for name in sorted(set(used) - set(planned)):
+        fail(f"the map uses {name}, which is not in the plan")
+    for name, (cell, function, pins) in sorted(used.items()):
+        if name not in found:
+            continue
+        for pin, net in sorted(pins.items()):
+            if net_of.get((name, pin)) != net.replace("[", "\\[").replace("]", "\\]") and net_of.get((name, pin)) != net:
+                fail(f"used {name}/{pin} is on {net_of.get((name, pin)) or 'no net'}, the map says {net}")
+        text = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
+        print(f"used {name} ({found[name].master}) for {cell} ({function}): {text}")
     for name, (cluster, kind, master, _x, _y, _o) in planned.items():
         if name not in found:
+            continue
+        if name in used:
+            if kind == "SDFH":
+                net = net_of.get((name, "CLK"))
+                if net is None or net.startswith(PREFIX):
+                    fail(f"used {name}/CLK is on {net or 'no net'}, not a clock net")
+                else:
+                    clock_nets[net] += 1
             continue
         tie = f"{PREFIX}{cluster}_lo"
         for pin, direction in masters[master].directions.items():
@@ -131,14 +167,18 @@ def main():
     for kind in types:
         cells = []
         for name, component in found.items():
-            if name in planned and planned[name][1] == kind:
+            if name in planned and planned[name][1] == kind and name not in used:
                 width = masters[component.master].width
                 cells.append((component.x + width / 2, component.y + rows.row_height / units / 2))
         distance, where, _ = spares.reach(site_x, site_y, cells)
         text = f"reach {kind}: {distance:.3f} um (limit {limit:.3f}), {len(cells)} cells"
         if where is not None:
             text += f", worst at ({where[0]:.2f}, {where[1]:.2f})"
-        if distance > limit:
+        if used:
+            left = sum(1 for name in used if name in planned and planned[name][1] == kind)
+            note = "over the base's limit" if distance > limit else "within the base's limit"
+            print(f"{text}, {left} used by the ECO, {note}")
+        elif distance > limit:
             fail(text)
         else:
             print(text)
@@ -146,6 +186,9 @@ def main():
     if failures:
         print(f"spare check: {failures} failures")
         return 1
+    if used:
+        print(f"spare check: pass, {len(used)} spares used by the ECO")
+        return 0
     print("spare check: pass")
     return 0
 
