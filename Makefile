@@ -320,15 +320,18 @@ scripts-signoff: $(FLOW_DIR)/final.report
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory xprop-gate NETLIST=$(FLOW_DIR)/final.v
 
-# All five configurations from a clean checkout, outside CI. Release 1.0:
+# All seven configurations from a clean checkout, outside CI. Release 1.0:
 # every stage to GDS and its hold ECO, the whole sign-off run and our own
 # scripts. Release 1.1: ECO 1 on release 1.0's routed database, its whole
 # sign-off run and our scripts on its layout. Release 2.0: the 1.2 GHz
 # grade's synthesis, layout and ECO rounds, its whole sign-off run and our
 # scripts on its layout. Release 2.1: the pin list checked against release
 # 1.1's final DEF, the layout with spare cells, the whole sign-off run of
-# both bins on it and our scripts in each bin. Each part runs even when an
-# earlier one fails, and the target fails if any did.
+# both bins on it and our scripts in each bin. Release 2.2: the patched
+# synthesis, the committed spare map checked against its generator, ECO 2
+# on release 2.1's routed database, the whole sign-off run of both bins and
+# our scripts in each bin. Each part runs even when an earlier one fails,
+# and the target fails if any did.
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout
@@ -347,6 +350,12 @@ signoff:
 	signoff run signoff/acetate_pim_spare.toml || status=1; \
 	signoff run signoff/acetate_pim_spare_1000.toml || status=1; \
 	$(MAKE) --no-print-directory spare-scripts || status=1; \
+	$(MAKE) --no-print-directory eco2-synth || status=1; \
+	$(MAKE) --no-print-directory eco2-map-check || status=1; \
+	$(MAKE) --no-print-directory eco2-layout || status=1; \
+	signoff run signoff/acetate_pim_eco2.toml || status=1; \
+	signoff run signoff/acetate_pim_eco2_1000.toml || status=1; \
+	$(MAKE) --no-print-directory eco2-scripts || status=1; \
 	exit $$status
 
 include eco1.mk

@@ -30,18 +30,20 @@ ECO1_GUARD := 2
 # PATCHED SOURCES
 # The copy is rewritten file by file, and only where its content changes, so
 # that the stages behind it run again only for a new patch. A hunk that does
-# not apply exactly stops the build.
+# not apply exactly stops the build. Each run patches in a folder of its own
+# and renames each file into place, so that runs side by side never meet.
 eco1-src:
-	@rm -rf $(ECO1_DIR)/src.new && mkdir -p $(ECO1_DIR)/src.new $(ECO1_SRC)
-	@cp --parents $(SYNTH_RTL) tb/acetate_pim_tb.sv $(ECO1_DIR)/src.new/
-	@for patch in $(ECO1_PATCHES); do \
-	  patch --quiet --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO1_DIR)/src.new < $$patch \
-	    || { echo "eco1: $$patch does not apply"; exit 1; }; \
-	done
-	@cd $(ECO1_DIR)/src.new && for file in $$(find . -type f); do \
-	  cmp -s $$file ../src/$$file || install -D -m 644 $$file ../src/$$file; \
-	done
-	@rm -rf $(ECO1_DIR)/src.new
+	@mkdir -p $(ECO1_DIR) $(ECO1_SRC); copy=$$(mktemp -d $(CURDIR)/$(ECO1_DIR)/src.XXXXXX); \
+	cp --parents $(SYNTH_RTL) tb/acetate_pim_tb.sv $$copy/; \
+	for patch in $(ECO1_PATCHES); do \
+	  patch --quiet --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $$copy < $$patch \
+	    || { echo "eco1: $$patch does not apply"; rm -rf $$copy; exit 1; }; \
+	done; \
+	cd $$copy && for file in $$(find . -type f); do \
+	  cmp -s $$file $(CURDIR)/$(ECO1_SRC)/$$file || { install -D -m 644 $$file $(CURDIR)/$(ECO1_SRC)/$$file.$$$$ \
+	    && mv $(CURDIR)/$(ECO1_SRC)/$$file.$$$$ $(CURDIR)/$(ECO1_SRC)/$$file; }; \
+	done; \
+	rm -rf $$copy
 
 eco1-synth: eco1-src
 	@$(MAKE) --no-print-directory synth $(ECO1_SYNTH_VARS)

@@ -1,79 +1,137 @@
 #!/usr/bin/env python3
-"""Run the CI steps in order and print one pass/fail line for each."""
+"""Run the CI steps and print one pass/fail line for each."""
 
 import argparse
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+LOGS = ROOT / "build" / "ci"
 
-# Each step is a make target; a target that cannot run exits non-zero and counts as a failure.
-STEPS = [
-    ("model self-test", ["make", "model-check"]),
-    ("unit benches", ["make", "unit"]),
-    ("sign-off lock, design, bench, coverage, mutants", ["make", "signoff-ci"]),
-    ("ECO 1: every bench run in four states on the patched RTL", ["make", "eco1-bench"]),
-    ("ECO 1: every mutant of the mask fails a bench run", ["make", "eco1-mask-mutants"]),
-    ("ECO 1: the patched testmode run fails on the unpatched RTL", ["make", "eco1-bench-unpatched"]),
-    ("ECO 1 sign-off lock, design, bench, coverage, mutants", ["make", "eco1-signoff-ci"]),
-    ("four-state check on the RTL", ["make", "xprop-rtl"]),
-    ("flow through global placement and scan stitching", ["make", "ci-place"]),
-    ("four-state check on the synthesized netlist", ["make", "xprop-gate"]),
-    ("floorplan and scan targets", ["make", "check-floorplan"]),
-    ("floorplan check fails on a bad floorplan", ["make", "check-floorplan-bad"]),
-    ("flow stops on a constraint that matches nothing", ["make", "check-flow-gates"]),
-    ("scan shift through every chain of the stitched netlist",
-     ["make", "scan-shift", "SCAN_NETLIST=build/flow/7_scan_stitch.v"]),
-    ("equivalence of the stitched netlist with the RTL", ["make", "equiv-ci"]),
-    ("sign-off early on the placed design", ["make", "signoff-early"]),
-    ("1.2 GHz grade: sign-off lock, design, bench", ["make", "fast-signoff-ci"]),
-    ("1.2 GHz grade: flow through global placement and scan stitching", ["make", "fast-ci-place"]),
-    ("1.2 GHz grade: floorplan and scan targets", ["make", "fast-check-floorplan"]),
-    ("1.2 GHz grade: floorplan check fails on a bad floorplan", ["make", "fast-check-floorplan-bad"]),
-    ("1.2 GHz grade: flow stops on a constraint that matches nothing", ["make", "fast-check-flow-gates"]),
-    ("1.2 GHz grade: equivalence of the stitched netlist with the RTL", ["make", "fast-equiv-ci"]),
-    ("1.2 GHz grade: sign-off early on the placed design", ["make", "fast-signoff-early"]),
-    ("path classes: the sorting fails on a wrong count and a cut path", ["make", "path-classes-bad"]),
-    ("ECO-ready base: sign-off lock, design, bench of both bins", ["make", "spare-signoff-ci"]),
-    ("ECO-ready base: flow through global placement, scan stitching and spare creation",
-     ["make", "spare-ci-place"]),
-    ("ECO-ready base: floorplan, scan and spare targets", ["make", "spare-check-floorplan"]),
-    ("ECO-ready base: floorplan check fails on a bad floorplan", ["make", "spare-check-floorplan-bad"]),
-    ("ECO-ready base: spare check fails with one cluster removed", ["make", "spare-check-spares-bad"]),
-    ("ECO-ready base: floorplan check fails on a spare flop on a chain", ["make", "spare-check-chain-bad"]),
-    ("ECO-ready base: flow stops on a constraint that matches nothing", ["make", "spare-check-flow-gates"]),
-    ("ECO-ready base: equivalence of the netlist with spares with the RTL", ["make", "spare-equiv-ci"]),
-    ("ECO-ready base: sign-off early on the placed design", ["make", "spare-signoff-early"]),
+# FIRST STEP
+# The patched sources that the later lanes share are written once, before
+# the lanes start.
+PREPARE = [
+    ("patched sources of ECO 1 and ECO 2", ["make", "eco1-src", "eco2-src"]),
 ]
+
+# LANES
+# Each step is a make target; a target that cannot run exits non-zero and
+# counts as a failure. The lanes run side by side and share no build
+# folder: release 1.x's flow in the first, the grade and the ECO-ready base
+# in the second, ECO 2's sources in the third. The steps of a lane run in
+# order.
+LANES = [
+    [
+        ("model self-test", ["make", "model-check"]),
+        ("unit benches", ["make", "unit"]),
+        ("sign-off lock, design, bench, coverage, mutants", ["make", "signoff-ci"]),
+        ("four-state check on the RTL", ["make", "xprop-rtl"]),
+        ("flow through global placement and scan stitching", ["make", "ci-place"]),
+        ("four-state check on the synthesized netlist", ["make", "xprop-gate"]),
+        ("floorplan and scan targets", ["make", "check-floorplan"]),
+        ("floorplan check fails on a bad floorplan", ["make", "check-floorplan-bad"]),
+        ("flow stops on a constraint that matches nothing", ["make", "check-flow-gates"]),
+        ("scan shift through every chain of the stitched netlist",
+         ["make", "scan-shift", "SCAN_NETLIST=build/flow/7_scan_stitch.v"]),
+        ("equivalence of the stitched netlist with the RTL", ["make", "equiv-ci"]),
+        ("sign-off early on the placed design", ["make", "signoff-early"]),
+        ("path classes: the sorting fails on a wrong count and a cut path", ["make", "path-classes-bad"]),
+    ],
+    [
+        ("ECO 1: every bench run in four states on the patched RTL", ["make", "eco1-bench"]),
+        ("ECO 1: every mutant of the mask fails a bench run", ["make", "eco1-mask-mutants"]),
+        ("ECO 1: the patched testmode run fails on the unpatched RTL", ["make", "eco1-bench-unpatched"]),
+        ("ECO 1 sign-off lock, design, bench, coverage, mutants", ["make", "eco1-signoff-ci"]),
+        ("1.2 GHz grade: sign-off lock, design, bench", ["make", "fast-signoff-ci"]),
+        ("1.2 GHz grade: flow through global placement and scan stitching", ["make", "fast-ci-place"]),
+        ("1.2 GHz grade: floorplan and scan targets", ["make", "fast-check-floorplan"]),
+        ("1.2 GHz grade: floorplan check fails on a bad floorplan", ["make", "fast-check-floorplan-bad"]),
+        ("1.2 GHz grade: flow stops on a constraint that matches nothing", ["make", "fast-check-flow-gates"]),
+        ("1.2 GHz grade: equivalence of the stitched netlist with the RTL", ["make", "fast-equiv-ci"]),
+        ("1.2 GHz grade: sign-off early on the placed design", ["make", "fast-signoff-early"]),
+        ("ECO-ready base: sign-off lock, design, bench of both bins", ["make", "spare-signoff-ci"]),
+        ("ECO-ready base: flow through global placement, scan stitching and spare creation",
+         ["make", "spare-ci-place"]),
+        ("ECO-ready base: floorplan, scan and spare targets", ["make", "spare-check-floorplan"]),
+        ("ECO-ready base: floorplan check fails on a bad floorplan", ["make", "spare-check-floorplan-bad"]),
+        ("ECO-ready base: spare check fails with one cluster removed", ["make", "spare-check-spares-bad"]),
+        ("ECO-ready base: floorplan check fails on a spare flop on a chain", ["make", "spare-check-chain-bad"]),
+        ("ECO-ready base: flow stops on a constraint that matches nothing", ["make", "spare-check-flow-gates"]),
+        ("ECO-ready base: equivalence of the netlist with spares with the RTL", ["make", "spare-equiv-ci"]),
+        ("ECO-ready base: sign-off early on the placed design", ["make", "spare-signoff-early"]),
+    ],
+    [
+        ("ECO 2: sign-off lock, design, bench of both bins", ["make", "eco2-signoff-ci"]),
+        ("ECO 2: the patched bench fails on release 2.1's sources", ["make", "eco2-bench-unpatched"]),
+    ],
+]
+
+lock = threading.Lock()
+
+
+def say(text):
+    with lock:
+        print(text, flush=True)
+
+
+def run_step(name, command, log):
+    start = time.time()
+    say(f"=== {name}: {' '.join(command)}")
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+    seconds = time.time() - start
+    if result.returncode == 0:
+        say(f"PASS {name} ({seconds:.0f} s)")
+        return True
+    tail = Path(log).read_text(errors="replace").splitlines()[-30:]
+    say("\n".join(f"    {line}" for line in tail))
+    say(f"FAIL {name} (exit {result.returncode}, {seconds:.0f} s, log {log})")
+    return False
+
+
+def run_lane(index, steps, keep_going, results):
+    for number, (name, command) in enumerate(steps):
+        log = LOGS / f"lane{index}_{number:02d}.log"
+        ok = run_step(name, command, log)
+        results.append(ok)
+        if not ok and not keep_going:
+            break
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--keep-going", action="store_true",
-                        help="run every step even after a failure")
+                        help="run every step of a lane even after a failure")
+    parser.add_argument("--one-lane", action="store_true",
+                        help="run the lanes one after another, not side by side")
     args = parser.parse_args()
+    LOGS.mkdir(parents=True, exist_ok=True)
 
-    passed = 0
-    failed = 0
-    for name, command in STEPS:
-        start = time.time()
-        print(f"=== {name}: {' '.join(command)}", flush=True)
-        result = subprocess.run(command, cwd=ROOT)
-        seconds = time.time() - start
-        if result.returncode == 0:
-            passed += 1
-            print(f"PASS {name} ({seconds:.0f} s)", flush=True)
+    start = time.time()
+    total = len(PREPARE) + sum(len(steps) for steps in LANES)
+    results = []
+    for number, (name, command) in enumerate(PREPARE):
+        results.append(run_step(name, command, LOGS / f"prepare_{number:02d}.log"))
+    if all(results):
+        if args.one_lane:
+            for index, steps in enumerate(LANES):
+                run_lane(index, steps, args.keep_going, results)
         else:
-            failed += 1
-            print(f"FAIL {name} (exit {result.returncode}, {seconds:.0f} s)", flush=True)
-            if not args.keep_going:
-                break
+            threads = [threading.Thread(target=run_lane, args=(index, steps, args.keep_going, results))
+                       for index, steps in enumerate(LANES)]
+            for thread in threads:
+                thread.start()
+            for thread in threads:
+                thread.join()
 
-    not_run = len(STEPS) - passed - failed
-    failed += not_run
-    print(f"ci: {passed} passed, {failed} failed")
+    passed = sum(1 for ok in results if ok)
+    failed = total - passed
+    minutes, seconds = divmod(int(time.time() - start), 60)
+    print(f"ci: {passed} passed, {failed} failed ({minutes} min {seconds} s)")
     return 0 if failed == 0 else 1
 
 

@@ -17,7 +17,7 @@ from run_xprop import simulator_command  # noqa: E402
 MACROS = ["models/fakeram_256x128.v", "models/fakeram_256x64.v"]
 
 
-def trace(path, work, spare_prefix=None):
+def trace(path, work, spare_prefix=None, used=()):
     design = gates.Netlist(Path(path).read_text(), "acetate_pim")
     chains = gates.trace_chains(design)
     faults = []
@@ -45,6 +45,13 @@ def trace(path, work, spare_prefix=None):
         faults.append("%d spare flops on a chain: %s" % (len(chained_spares), " ".join(chained_spares[:5])))
     if spare_prefix:
         print("%d spare flops (%s*) outside the chains" % (len(spares) - len(chained_spares), spare_prefix))
+    for name in used:
+        if name not in spares:
+            faults.append("used spare flop %s is not a spare scan flop of the netlist" % name)
+        elif name in chained:
+            faults.append("used spare flop %s is on a chain" % name)
+        else:
+            print("used spare flop %s: outside the chains, listed apart from the %d chained flops" % (name, len(chained)))
     loose = [inst.name for inst in scan_flops if inst.name not in chained and inst.name not in spares]
     if loose:
         faults.append("%d scan flops on no chain: %s" % (len(loose), " ".join(loose[:5])))
@@ -69,6 +76,7 @@ def main():
     parser.add_argument("--spare-prefix",
                         help="scan flops whose names begin with this are spare cells: they must be on no "
                              "chain, and are counted apart; any other flop on no chain is a fault")
+    parser.add_argument("--used-spares", help="map of a metal-only ECO: its spare flops are listed apart")
     parser.add_argument("--period-ns", type=float,
                         help="clk_hi period in ns, from which the bench scales every clock (1.0 unless given)")
     args = parser.parse_args()
@@ -81,7 +89,12 @@ def main():
 
     start = time.monotonic()
     try:
-        faults, cells = trace(netlist, work, args.spare_prefix)
+        used = []
+        if args.used_spares:
+            used = re.findall(r"^\s*\{\S+ SDFH (spare_\S+) ", Path(args.used_spares).read_text(), re.M)
+            if not used:
+                raise SystemExit("%s names no spare flop" % args.used_spares)
+        faults, cells = trace(netlist, work, args.spare_prefix, used)
     except gates.NetlistError as error:
         print("netlist not read: %s" % error)
         print("FAIL")
