@@ -71,16 +71,20 @@ BENCH_ZERO_START ?= 0
 BENCH_START := $(if $(filter 1,$(BENCH_ZERO_START)),--x-initial 0)
 
 .PHONY: bench bench-gate switchover
+# The simulator exits 1 on a failed assertion of the design, which the
+# bench's last line does not show, so the run passes only on both.
 bench:
 	@mkdir -p $(BENCH_DIR)
 	@{ ls models/*.v models/*.sv; \
 	  $(PYTHON) -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
 	} > $(BENCH_DIR)/files.f
 	$(SIM) sim --seed $(SIM_SEED) $(BENCH_START) --top $$($(PYTHON) -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["bench"]["top"])') \
-	  -f $(BENCH_DIR)/files.f $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/run.log 2>&1 || true
+	  -f $(BENCH_DIR)/files.f $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/run.log 2>&1 \
+	  && echo 0 > $(BENCH_DIR)/exit_status || echo $$? > $(BENCH_DIR)/exit_status
 	@grep -E '^(switchover|FIGURE)' $(BENCH_DIR)/run.log || true
-	@tail -n 1 $(BENCH_DIR)/run.log | grep -qx 'BENCH PASS' \
-	  || { tail -n 20 $(BENCH_DIR)/run.log; echo "bench: $(BENCH_ARGS) did not pass, see $(BENCH_DIR)/run.log"; exit 1; }
+	@tail -n 1 $(BENCH_DIR)/run.log | grep -qx 'BENCH PASS' && test "$$(cat $(BENCH_DIR)/exit_status)" = 0 \
+	  || { tail -n 20 $(BENCH_DIR)/run.log; \
+	    echo "bench: $(BENCH_ARGS) did not pass (exit $$(cat $(BENCH_DIR)/exit_status)), see $(BENCH_DIR)/run.log"; exit 1; }
 	@echo "bench: $(BENCH_ARGS) passed"
 
 switchover:
