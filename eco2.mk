@@ -263,5 +263,13 @@ eco2-views-check-bad:
 eco2-lef-pins:
 	$(PYTHON) scripts/lef_pins.py $(BUILD)/views/acetate_pim.lef $(ECO2_DIR)/views/bin_1200/acetate_pim.lef
 
+
+# The ECO's wiring among the cells around clusters c028, c032 and c033, every
+# other net's wiring left out (doc/eco2_wiring.png)
+.PHONY: eco2-picture
+eco2-picture: eco2-layout
+	$(PYTHON) scripts/layout_picture.py --width 900 --area 68 50 110 76 --nets-from $(ECO2_FLOW)/13_eco2_connect.nets \
+	  $(ECO2_FLOW)/final.def $(ECO2_DIR)/eco2_wiring.png
+
 # BENCHES OF THE PATCHED SOURCES
 include eco2_bench.mk

@@ -274,3 +274,84 @@ held; the plan was fixed before the layout was built.
      - Our SLVT script on release 2.1's final layout (4.94% over the functional cells, 4.78% with
        the spares); and its failure with the limit set between the two figures
        (``make spare-slvt-bad``), which the share with the spares would have passed.
+
+Review of ECO 2
+---------------
+
+The plan of the metal-only ECO 2 (release 2.2: the translation interlock and ID revision 2 on
+release 2.1's die, from its spare cells) was reviewed in the same way, with the sign-off command's
+notes on ECOs, frozen and equivalence, against the RTL and benches of release 2.1. Five faults
+held; the plan was fixed before the patches were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A gate on ``lookup_valid`` alone idles the macros at edge 1, but the way compare is
+       qualified by ``stage0_lookup``, which is still loaded from ``src_keyed | dst_keyed``. The
+       compare then reads undefined macro data, and the hit, ``D_back``, NAT_HITS and sampling
+       take it.
+     - high
+     - The gate is on the core's copy of nat_en before it meets the key terms
+       (``nat_allowed`` into ``may_translate``), so the read and the hit are suppressed
+       together.
+     - The natclear run with the design's assertions on, whose log is also searched for every
+       assertion message of the patched RTL (``make eco2-bench``, ``make eco2-bench-1000``,
+       sign-off's bench of both bins); sign-off's equivalence of the routed netlist with the
+       patched synthesis.
+   * - E2
+     - ``ID`` at 0x5049_4D02 breaks the case ``encaps`` (its configuration reads ``R 000
+       50494d01``, compared literally, also in the test-mode run), the four-state bench and the
+       host unit bench, and the case files must stay byte-identical.
+     - high
+     - Each bench that checks ``ID`` takes the value from its own parameter, set by the bench
+       patch; the four-state and host unit benches run from patched copies.
+     - Every bench run on the patched sources (``make eco2-bench``, ``make eco2-xprop-src``,
+       ``make eco2-unit``) and on release 2.1's, where each fails at its ID read
+       (``make eco2-bench-unpatched``, ``make eco2-id-unpatched``); the four-state check on the
+       ECO's routed netlist in both bins (``make eco2-scripts``).
+   * - E3
+     - A core reset at set 100 of a clear ends ``cmd_busy``. Sets 100 to 255 keep stale
+       entries, the core's nat_en has no reset, and packets after the digest-table clear are
+       translated by them until the host's retry.
+     - high
+     - A core-domain bit without reset, ``clear_open``, from a spare flop, holds the interlock
+       from a clear taken until a clear finishes, through a core reset.
+     - The natclear run's core reset in mid-clear (about slot 126), followed by traffic that
+       must not be translated, and the mutants "clear_open never set" and "clear_open reset by
+       rst", which it catches; the scan check lists the used spare flop apart from the chained
+       flops.
+   * - E4
+     - A case file runs every host command to its end before its traffic, and the model
+       performs commands at once, so no case can start a clear under traffic.
+     - minor
+     - The new run is a bench task beside the contention run (``+test=natclear``), with its own
+       windows and NAT_HITS checks; no model option.
+     - The natclear run, and its failure on release 2.1's sources (NAT_HITS 85 to 210 during
+       the clear, every pair of the late-cleared entry matched, translation after the cut
+       clear; ``make eco2-bench-unpatched``).
+   * - E5
+     - Mutants that drop the op or table literals of "busy and op 2 and table 0" are equal on
+       every reachable state, and dropping busy differs only after a refused clear, which no
+       run makes.
+     - minor
+     - The patch states ``cmd_busy & cmd_op_q[1]`` with its reason, and the natclear run adds a
+       refused and two rejected clears, each followed by traffic that must be translated.
+     - The interlock's twelve mutants (gate removed, polarity of each term, busy dropped, op
+       bit, op bit dropped, the open bit's set and clear, set from a request), each caught by
+       the natclear run at both bins' periods (``make eco2-interlock-mutants``); and the
+       mutant script's failure when it runs the workload run alone, which leaves seven alive
+       (``make eco2-interlock-mutants-bad``).
+
+The reviewer also left two questions that reading could not settle: the slack of the path through
+the gate at 1.2 GHz, and whether the touched nets carry M6 or M7 wiring. Both were read from
+release 2.1's layout before the ECO was routed. The worst setup path through the OR3 input that
+takes the gate is +226.3 ps at SS in ``full`` at 1.2 GHz in release 2.1 and +107.0 ps after the
+ECO, and none of the 18 touched nets has wiring above M3 in release 2.1
+(``runs/eco2_metal.rst``).

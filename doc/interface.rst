@@ -226,8 +226,9 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x5049_4D01
-     -
+     - 0x5049_4D02
+     - Revision in [7:0]: 0x02 from release 2.2 (the translation interlock); releases 1.0 to 2.1
+       read 0x5049_4D01
    * - 0x004
      - CONTROL
      - RW
@@ -376,7 +377,8 @@ Table commands
    * - Write, translation table
      - Result 0. The entry {DATA3, DATA2, DATA1, DATA0} as it was at the CMD write is stored
    * - Clear (table 0)
-     - Result 0. All four ways of every set are written with 0, one set per slot, 256 slots
+     - Result 0. All four ways of every set are written with 0, one set per slot, 256 slots. No
+       packet is translated from the core edge that takes the clear until a clear finishes
    * - Write to a digest table, op 3, table 3, clear with table other than 0, way 2 or 3 of a
        digest table
      - Result 2, no action
@@ -394,6 +396,15 @@ and data are captured at the CMD write, so writes to DATA0..3 during a command d
 
 The host must clear the translation table after power-up, before it sets CONTROL.nat_en, because
 the macros power up with random contents and the core reset does not clear them.
+
+From release 2.2 the block itself keeps packets off the table during a clear. From the core edge
+at which a clear is taken until a clear finishes, every packet is handled as with nat_en at 0: no
+translation read, no hit, no NAT_HITS count, flow reference 0. A core reset in mid-clear leaves
+this in force, because the sets not yet cleared still hold their entries, until a later clear
+finishes, so a driver must repeat a clear that ended with result 1. A refused or rejected clear
+changes nothing. Reads and writes of the table are carried out as before while it is in force,
+but translation resumes only after a clear. The power-up rule stays: the interlock's state has no
+reset either, and the first clear sets it.
 
 
 Configuration transfer
@@ -422,8 +433,10 @@ Where requests meet
        beat is taken after busy falls see the new entry. Packets taken before the CMD write may see
        either, and the order among them is free
    * - Host translation clear and traffic
-     - Sets are cleared one per slot, so a packet during the clear may still hit a set not yet
-       cleared. Clear nat_en first for a clean result
+     - No packet is translated from the core edge that takes the clear until a clear finishes,
+       also across a core reset in mid-clear. A packet whose translation read was issued before
+       that edge may see an entry either before or after its set is cleared. Releases 1.0 to
+       2.1 translate packets by sets not yet cleared, and there the host must clear nat_en first
    * - Host digest-table read and traffic
      - The read returns the entry after every insert whose edge 7 came before the host access.
        Against packets in flight the order is free

@@ -1254,6 +1254,119 @@ the south edge's groups on a trial placement of its netlist, whose register cent
 of release 1.0's (59.6 against 60.3 um), and the track snapping then put 124 south-edge pins 0.19
 to 1.47 um west of release 1.1's.
 
+Metal-only ECO 2 (release 2.2)
+==============================
+
+Release 2.2 is release 2.1's die with one functional fix, made in metal and via layers only from
+release 2.1's spare cells: the block keeps packets off the translation table while the host clears
+it, and ``ID`` reads 0x5049_4D02 so that a driver can tell the fixed die. In releases 1.0 to 2.1 a
+clear under traffic with nat_en at 1 translates packets by sets that are not yet cleared, for up
+to 256 slots (768 core cycles, about 256 packets at line rate), and each such packet enters the
+translated-digest table under the pre-NAT digest of a binding that the host is removing.
+
+Translation interlock
+---------------------
+
+A clear of the translation table is running while ``cmd_busy & cmd_op_q[1]``. ``cmd_busy`` never
+rises for op 3 or for a clear of a digest table (both give result 2), so on every reachable state
+this is a clear of the translation table, and it needs the fewest gates. One core-domain bit,
+``clear_open``, is loaded with ``~cmd_finish`` while a clear runs, so it is set from the edge after
+the clear is taken and cleared at the edge at which the clear finishes. It has no reset, so a core
+reset in mid-clear leaves it set. The digest unit sees
+
+``nat_allowed = cfg_nat_en & ~clear_running & ~clear_open``
+
+in place of the core's copy of nat_en, ahead of the key terms (``may_translate``), so that
+``src_keyed`` and ``dst_keyed``, and with them both the translation read (``lookup_valid``, the
+macros' enables) and the hit (``stage0_lookup``), are 0 together.
+
+.. list-table:: Edges of the interlock
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Event
+     - Packets
+   * - Clear taken at core edge T (``cmd_busy`` rises)
+     - A packet whose edge 0 is after T is handled as with nat_en at 0: no translation read, no
+       hit, ``D_back`` as with nat_en at 0, no NAT_HITS count, flow reference 0. A packet whose
+       edge 0 is T or earlier reads the table in the next cycle, while set 0 may be cleared, so
+       it may see an entry before or after its set is cleared
+   * - Clear finishes at core edge F (``cmd_busy`` falls, result 0)
+     - A packet whose edge 0 is after F is translated again, by the emptied table and whatever
+       the host has written since
+   * - Core reset in mid-clear
+     - ``cmd_busy`` falls and the command ends with result 1; ``clear_open`` stays 1, so no
+       packet is translated until a later clear finishes
+   * - Clear refused (core in reset or clearing the digest tables) or rejected (result 2)
+     - No change: ``cmd_busy`` does not rise
+   * - Read or write of the translation table
+     - No change: op 0 and op 1 leave ``cmd_op_q[1]`` at 0, and an open interlock stays open
+   * - Power-up
+     - ``clear_open`` is undefined until the first clear finishes; the power-up rule (clear the
+       table before nat_en is first set) covers it. With nat_en at 0 after the ``hclk`` reset the
+       bit reaches nothing
+
+Every term is registered in the core domain, so a clock switch, an ``hclk`` reset in mid-clear
+and test mode add no crossing. The gate stands before edge 0 on ``nat_en``, a register that
+changes only by configuration transfer, so the seven-cycle chain from edge 0 is unchanged.
+
+.. list-table:: ID by release
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Releases
+     - ``ID``
+   * - 1.0, 1.1, 2.0, 2.1
+     - 0x5049_4D01
+   * - 2.2
+     - 0x5049_4D02
+
+Sources
+-------
+
+The function is release 2.1's with two more patches, ``eco/eco2_rtl.patch`` and
+``eco/eco2_tb.patch``, applied after ECO 1's to a copy of the locked sources (``make eco2-src``).
+The RTL patch states exactly the function that the spares build, because equivalence compares
+register by register from free start states. The bench patch makes every bench that checks ``ID``
+take the value from its own parameter (the top-level bench, where a read of the ID word is compared
+with it, not with the case file's literal; the four-state bench; the host unit bench), and adds the
+run ``+test=natclear`` beside the contention run.
+
+Spare cells and layout
+----------------------
+
+The patched sources are synthesized at the grade's settings, for equivalence and to find the
+changed logic. The fix is eight spare cells of release 2.1, written as a list of cells on release
+2.1's netlist (``eco/eco2_logic.txt``). The registers have QN only, so the list reads the inverted
+nets: ``interlock = OAI21(busy_n, op1_n, clear_open_n)``, ``nat_allowed_n = OR2(nat_en_n,
+interlock)`` on the OR3 input that took ``nat_en_n``, ``clear_open_d = AND2(interlock,
+OR2(op1_n, finish_n))`` into a spare flop on the core's tree, and for ``ID`` an OR2 that forces bit
+0 low and an INV with an AND2 that force bit 1 high at word 0 (``_35870_`` decodes it), each on
+one input of the bit's output NOR2. The map (``eco/eco2_map.tcl``, written by
+``scripts/eco2_map.py``) gives each cell the nearest free spare of its type to its nets' existing
+cells; the used spares keep their masters and places.
+
+The ECO is a scripted stage on release 2.1's routed database (``eco2.mk``):
+
+1. ``flow/eco2.tcl`` moves the used spares' inputs from their tie nets to the map's nets, and
+   lists the 18 touched nets (old nets that gain or lose a pin, new nets, the three tie nets); it
+   stops if any of them has wiring above M5 in release 2.1. None has.
+2. ``flow/eco2_route.tcl``, a scratch session from that DEF, turns the wiring of every other net
+   into fixed special wiring shape for shape, removes the touched nets' wiring, and routes them on
+   M2 to M5.
+3. ``scripts/def_splice.py`` puts the touched nets' new wiring into the connect stage's DEF and
+   keeps every other statement as it was.
+4. ``flow/eco2_final.tcl`` writes the final database, netlist and parasitics, then the GDS.
+
+No cell is added, removed, moved or resized, fill included, and M6, M7, V5 and V6 are unchanged.
+Both bins are signed off on one netlist, DEF and GDS: ``acetate_pim_eco2`` (the grade's limits,
+``eco/eco2_design.json``) and ``acetate_pim_eco2_1000`` (release 1.x's limits,
+``eco/eco2_design_1000.json``), each with ``[frozen] keep = ["ports", "base_layers", "pins",
+"pin_order", "outline"]`` and ``layers = ["M6", "M7", "V5", "V6"]`` against release 2.1's final DEF.
+
+The ``clear_open`` flop is a spare flop and stays off the scan chains, so scan neither loads nor
+observes it; the chains and their lengths are release 2.1's.
+
 Floorplan
 =========
 

@@ -27,6 +27,20 @@ acetate_pim_eco1,setup_slack_ns,0.11101
 acetate_pim_eco1,synth_cells,34349
 acetate_pim_eco1,timed_endpoints,65339
 acetate_pim_eco1,wire_length_um,403741
+acetate_pim_eco2,bench_core_cycles_per_packet,3
+acetate_pim_eco2,cell_area_um2,7589.02
+acetate_pim_eco2,core_area_um2,35618.9
+acetate_pim_eco2,die_area_um2,36438.9
+acetate_pim_eco2,excepted_endpoints,2628
+acetate_pim_eco2,exceptions,30
+acetate_pim_eco2,hold_slack_ns,0.004769
+acetate_pim_eco2,max_delays_ns,13.8332
+acetate_pim_eco2,period_ns,0.8333
+acetate_pim_eco2,power_mw,56.5312
+acetate_pim_eco2,setup_slack_ns,0.051322
+acetate_pim_eco2,synth_cells,34085
+acetate_pim_eco2,timed_endpoints,65342
+acetate_pim_eco2,wire_length_um,415898
 acetate_pim_fast,bench_core_cycles_per_packet,3
 acetate_pim_fast,cell_area_um2,7457.19
 acetate_pim_fast,core_area_um2,35618.9

@@ -26,6 +26,10 @@ def main():
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("--cells-only", action="store_true",
                         help="draw cells and pins without wires or rails, for a placement")
+    parser.add_argument("--area", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw only this part of the die, in um")
+    parser.add_argument("--nets-from", help="draw the wiring of the nets named in this file (one a line, "
+                        "first word) alone, with the cells, and no supply wires")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD") or "openroad")
     args = parser.parse_args()
 
@@ -34,7 +38,27 @@ def main():
     lines = [f"read_lef {platform / lef}" for lef in KIT_LEFS]
     def_file = Path(args.def_file).resolve()
     stripped = None
-    if args.cells_only:
+    if args.nets_from:
+        # Every other net loses its wiring in a copy of the DEF, so that a
+        # small change shows among the cells.
+        keep = {line.split()[0] for line in Path(args.nets_from).read_text().splitlines() if line.strip()}
+        text = def_file.read_text()
+        text = re.sub(r"^SPECIALNETS .*?^END SPECIALNETS\n", "", text, flags=re.S | re.M)
+        start = text.index("\nNETS ")
+        end = text.index("\nEND NETS", start)
+        statements = text[start:end].split(";")
+        for index, statement in enumerate(statements):
+            words = statement.split()
+            if len(words) > 1 and words[0] == "-" and words[1] not in keep and "+ ROUTED" in statement:
+                head, _, tail = statement.partition("+ ROUTED")
+                use = re.search(r"\+ USE \w+", tail)
+                statements[index] = head + (use.group(0) + " " if use else "")
+        text = text[:start] + ";".join(statements) + text[end:]
+        stripped = tempfile.NamedTemporaryFile("w", suffix=".def", delete=False)
+        stripped.write(text)
+        stripped.close()
+        def_file = Path(stripped.name)
+    elif args.cells_only:
         # The viewer's display controls do not act without a window, so the
         # supply wires are taken out of a copy of the DEF instead.
         text = def_file.read_text()
@@ -49,7 +73,8 @@ def main():
     png.parent.mkdir(parents=True, exist_ok=True)
     if png.exists():
         png.unlink()
-    lines.append(f"save_image -width {args.width} {png}")
+    area = f" -area {{{' '.join(f'{value:g}' for value in args.area)}}}" if args.area else ""
+    lines.append(f"save_image{area} -width {args.width} {png}")
 
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write("\n".join(lines) + "\n")
