@@ -326,3 +326,47 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 48,487
      - 7,589
+   * - ``eco2_metal`` ECO 2 on release 2.1's routed database (connect, route of the touched nets, splice)
+     - c9f9096
+     - 18 nets rerouted on M2 to M5, 0 routing markers; sign-off frozen 9 of 9 (M6, M7, V5, V6 unchanged) and equiv 6 of 6
+     - 48.2 (flow)
+     - 0.0
+     - 269.6 (flow)
+     - 5.2 (flow)
+     - 0
+     - 0
+     - 48,487
+     - 7,589
+   * - ``eco2_metal`` sign-off of the 1.2 GHz bin, timing, layout and decks only
+     - 138262f
+     - 19 passed (SIGNOFF PARTIAL)
+     - 51.3
+     - 0.0
+     - 271.7
+     - 4.8
+     - 0
+     - 0
+     - 48,487
+     - 7,589
+   * - ``eco2_metal`` sign-off of the 1.2 GHz bin with --record (whole run)
+     - 9c157cf
+     - SIGNOFF PASS, 29 passed; power 56.5 mW, IR 0.90 %
+     - 51.3
+     - 0.0
+     - 271.7
+     - 4.8
+     - 0
+     - 0
+     - 48,487
+     - 7,589
+   * - ``eco2_metal`` sign-off of the 1.0 GHz bin with --record (whole run)
+     - 2503102
+     - SIGNOFF PASS, 29 passed; power 47.3 mW, IR 0.75 %
+     - 149.3
+     - 0.0
+     - 350.1
+     - 4.8
+     - 0
+     - 0
+     - 48,487
+     - 7,589

@@ -41,6 +41,20 @@ acetate_pim_eco2,setup_slack_ns,0.051322
 acetate_pim_eco2,synth_cells,34085
 acetate_pim_eco2,timed_endpoints,65342
 acetate_pim_eco2,wire_length_um,415898
+acetate_pim_eco2_1000,bench_core_cycles_per_packet,3
+acetate_pim_eco2_1000,cell_area_um2,7589.02
+acetate_pim_eco2_1000,core_area_um2,35618.9
+acetate_pim_eco2_1000,die_area_um2,36438.9
+acetate_pim_eco2_1000,excepted_endpoints,2628
+acetate_pim_eco2_1000,exceptions,30
+acetate_pim_eco2_1000,hold_slack_ns,0.004769
+acetate_pim_eco2_1000,max_delays_ns,16.6
+acetate_pim_eco2_1000,period_ns,1
+acetate_pim_eco2_1000,power_mw,47.3172
+acetate_pim_eco2_1000,setup_slack_ns,0.149341
+acetate_pim_eco2_1000,synth_cells,34085
+acetate_pim_eco2_1000,timed_endpoints,65342
+acetate_pim_eco2_1000,wire_length_um,415898
 acetate_pim_fast,bench_core_cycles_per_packet,3
 acetate_pim_fast,cell_area_um2,7457.19
 acetate_pim_fast,core_area_um2,35618.9

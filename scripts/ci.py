@@ -21,9 +21,10 @@ PREPARE = [
 # LANES
 # Each step is a make target; a target that cannot run exits non-zero and
 # counts as a failure. The lanes run side by side and share no build
-# folder: release 1.x's flow in the first, the grade and the ECO-ready base
-# in the second, ECO 2's sources in the third. The steps of a lane run in
-# order.
+# folder: release 1.x's flow in the first; the function checks of ECO 1,
+# the grade and the ECO-ready base in the second; the grade's and the
+# ECO-ready base's flows, which share the grade's synthesis, in the third;
+# ECO 2's in the fourth. The steps of a lane run in order.
 LANES = [
     [
         ("model self-test", ["make", "model-check"]),
@@ -47,13 +48,15 @@ LANES = [
         ("ECO 1: the patched testmode run fails on the unpatched RTL", ["make", "eco1-bench-unpatched"]),
         ("ECO 1 sign-off lock, design, bench, coverage, mutants", ["make", "eco1-signoff-ci"]),
         ("1.2 GHz grade: sign-off lock, design, bench", ["make", "fast-signoff-ci"]),
+        ("ECO-ready base: sign-off lock, design, bench of both bins", ["make", "spare-signoff-ci"]),
+    ],
+    [
         ("1.2 GHz grade: flow through global placement and scan stitching", ["make", "fast-ci-place"]),
         ("1.2 GHz grade: floorplan and scan targets", ["make", "fast-check-floorplan"]),
         ("1.2 GHz grade: floorplan check fails on a bad floorplan", ["make", "fast-check-floorplan-bad"]),
         ("1.2 GHz grade: flow stops on a constraint that matches nothing", ["make", "fast-check-flow-gates"]),
         ("1.2 GHz grade: equivalence of the stitched netlist with the RTL", ["make", "fast-equiv-ci"]),
         ("1.2 GHz grade: sign-off early on the placed design", ["make", "fast-signoff-early"]),
-        ("ECO-ready base: sign-off lock, design, bench of both bins", ["make", "spare-signoff-ci"]),
         ("ECO-ready base: flow through global placement, scan stitching and spare creation",
          ["make", "spare-ci-place"]),
         ("ECO-ready base: floorplan, scan and spare targets", ["make", "spare-check-floorplan"]),

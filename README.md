@@ -12,11 +12,32 @@ a routed GDS, with eight SRAM macros in an L-shaped outline.
 ![Routed layout of release 2.1](doc/layout_spare.png)
 
 Routed layout of release 2.1, the ECO-ready base (`make layout-picture FLOW_DIR=build/spare/flow
-FLOW_STAGES=0`, commit 2436b5a's layout). Its 84 spare clusters over the floorplan are in
-`doc/spare_map.svg` (`make spare-map`); release 2.0's layout is `doc/layout_fast.png` and release
-1.1's `doc/layout.png`.
+FLOW_STAGES=0`, commit 2436b5a's layout). Release 2.2 is the same die: its metal-only ECO changes
+18 nets on M2 to M5, drawn alone among the cells in `doc/eco2_wiring.png` (`make eco2-picture`,
+commit 138262f's layout). The 84 spare clusters over the floorplan are in `doc/spare_map.svg`
+(`make spare-map`); release 2.0's layout is `doc/layout_fast.png` and release 1.1's
+`doc/layout.png`.
 
 ## Status
+
+**Release 2.2** is release 2.1's die with a metal-only fix, ECO 2: the block keeps packets off the
+translation table while the host clears it (from the core edge that takes a clear of the table
+until a clear finishes, also across a core reset in mid-clear, every packet is handled as with
+`nat_en` at 0), and `ID` reads 0x5049_4D02. The fix is eight of release 2.1's spare cells (three
+OR2, two AND2, an OAI21, an INV and a spare flop for the bit `clear_open`), connected on release
+2.1's routed database; the 18 touched nets are routed on M2 to M5 with every other net's wiring
+held, so no cell is added, removed, moved or resized, fill included, and M1, M6, M7, V5, V6 and
+above are unchanged (layers changed: M2 to M5 and V1 to V4). The function is release 2.1's
+sources with ECO 1's patches and then `eco/eco2_rtl.patch` and `eco/eco2_tb.patch`
+(`doc/specification.rst`, section "Metal-only ECO 2 (release 2.2)"; `runs/eco2_metal.rst`). One
+netlist, DEF and GDS are signed off as `acetate_pim_eco2` under the grade's locked limits at 1.2
+GHz and as `acetate_pim_eco2_1000` under release 1.x's at 1.0 GHz, both with `[frozen] keep =
+["ports", "base_layers", "pins", "pin_order", "outline"]` and `layers = ["M6", "M7", "V5", "V6"]`
+against release 2.1's final DEF.In the working tree, the whole sign-off runs with `--record` gave
+**SIGNOFF PASS** for both bins (`acetate_pim_eco2` 29 passed at 9c157cf, `acetate_pim_eco2_1000`
+29 passed at 2503102; frozen 9 of 9, equivalence 6 of 6 with the patched synthesis), and our
+scripts passed on the ECO's layout in both bins (`runs/eco2_metal.rst`). The fresh-clone release
+run is in `runs/release_2_2.rst`.
 
 **Release 2.1** is the ECO-ready base and one die for both speed bins: release 2.0's function (the
 locked RTL and testbench with ECO 1's patches, the grade's synthesis netlist, constraints and Vt
@@ -74,33 +95,36 @@ changes (`runs/spare_base.rst`).
 
 All releases share the die (191.16 x 190.62 um, 36,439 um2, notch 92.99 x 92.88 um in the
 northeast). The SRAM macros have typical-only views, so the figures that rest on them are
-estimates. Release 2.1's figures come from the whole sign-off runs of both bins on the layout of commit
+estimates. Release 2.2's figures come from the whole sign-off runs of both bins with `--record`
+at 9c157cf (1.2 GHz) and 2503102 (1.0 GHz), on the layout that `make eco2-layout` builds from
+commit 138262f on (final DEF 13c4e223...), and our scripts on it (`runs/eco2_metal.rst`). Release
+2.1's figures come from the whole sign-off runs of both bins on the layout of commit
 2436b5a (`runs/spare_base.rst`, `runs/release_2_1.rst`) and our scripts on it; release 2.0's from
 the grade's whole sign-off run with `--record` at
 commit 8f6ff8c (`runs/fast_layout.rst`) and our scripts on the same layout; release 1.1's from the
 whole sign-off run of ECO 1 at commit 5922093 (`runs/eco1_status.rst`).
 
-| Target | Limit (1.x / 2.0) | Release 1.1 (1.0 GHz) | Release 2.0 (1.2 GHz) | Release 2.1 at 1.2 GHz / 1.0 GHz | Source |
-| --- | --- | --- | --- | --- | --- |
-| Setup at SS, full rate | 0 ps or more | +111.0 ps | +79.4 ps | +51.3 / +151.1 ps | sign-off |
-| Setup at SS, reduced rate and shift | 0 ps or more | +347.1 ps | +260.5 ps | +271.7 / +350.1 ps | sign-off |
-| Hold at FF and SS, every mode | 0 ps or more | +3.8 ps (FF, shift) | +5.7 ps (FF) | +3.9 / +3.9 ps (FF, shift, an ingress input) | sign-off |
-| Core skew, both rate modes | 80 ps | 39.3 ps | 29.9 ps | 24.6 ps (both bins) | `scripts/clock_tree_check.py` |
-| Insertion from clk_hi / clk_lo, mux included | 350 ps | 304.3 / 303.0 ps | 297.4 / 294.2 ps | 299.1 / 295.3 ps (both bins) | `scripts/clock_tree_check.py` |
-| SLVT share of cells | 25 % | 1.22 % | 5.76 % | 4.94 % of functional cells (4.78 % with the spares) | `scripts/slvt_share.py` |
-| Utilization over the L | 52 % at the start | 52.0 % start, 57.9 % routed | 52.0 % start, 59.4 % routed | 52.0 % start, 59.9 % routed | `scripts/utilization.py` |
-| Die bounding box | 36,550 um2 | 36,439 um2 | 36,439 um2 | 36,439 um2 | sign-off goal |
-| Static IR drop per rail | 3 % | 0.62 % | 0.59 % | 0.90 / 0.75 % | sign-off (estimate; fed at the M7 pins) |
-| Throughput | 3.0 core cycles per packet | 3.0 (333 Mpps) | 3.0 (400 Mpps) | 3.0 (400 / 333 Mpps) | sign-off's bench, workload run |
-| Switchover: shortest core clock pulse | 500 / 416.7 ps | 500 ps both ways | 417 ps both ways, 544 of 544 and 48 of 48 records | release 2.0's RTL and runs | switchover run (`make fast-switchover` for 2.0) |
-| Forwarded clocks minus register mean, SS | | -26.2 / -16.1 ps | -3.9 / +9.3 ps | +13.4 / +3.3 ps (both bins) | `make forwarded-clocks`, `make fast-forwarded-clocks`, `make spare-forwarded-clocks` |
-| Translation address to digest-table hit | 7 cycles | 7 | 7 | 7 | RTL assertion, every bench run |
-| Placed cells | about 50,000 | 44,008 | 47,723 | 48,487: 46,975 functional and 1,512 spare | sign-off; `scripts/slvt_share.py` for the split |
-| Spare cells: clusters, reach of each type | 15 um reach | none | none | 84 clusters, 14.61 to 14.88 um | `scripts/spare_check.py` |
-| Pins against release 1.1's | | | 124 moved 0.19 to 1.47 um | 0 changes | sign-off's `[frozen]` check, `make spare-lef-pins` |
-| DRC, LVS, router violations | none | none | none | none | sign-off |
-| Power, workload in `full` | | 46.3 mW (41.8 mW macros) | 55.7 mW (50.0 mW macros) | 56.5 / 47.3 mW (50.0 / 41.8 mW macros) | sign-off (estimate) |
-| Mutants, all / control | 85 % / 70 % | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | sign-off |
+| Target | Limit (1.x / 2.0) | Release 1.1 (1.0 GHz) | Release 2.0 (1.2 GHz) | Release 2.1 at 1.2 GHz / 1.0 GHz | Release 2.2 at 1.2 GHz / 1.0 GHz | Source |
+| --- | --- | --- | --- | --- | --- | --- |
+| Setup at SS, full rate | 0 ps or more | +111.0 ps | +79.4 ps | +51.3 / +151.1 ps | +51.3 / +149.3 ps | sign-off |
+| Setup at SS, reduced rate and shift | 0 ps or more | +347.1 ps | +260.5 ps | +271.7 / +350.1 ps | +271.7 / +350.1 ps | sign-off |
+| Hold at FF and SS, every mode | 0 ps or more | +3.8 ps (FF, shift) | +5.7 ps (FF) | +3.9 / +3.9 ps (FF, shift, an ingress input) | +4.8 / +4.8 ps (FF, shift, the same ingress input) | sign-off |
+| Core skew, both rate modes | 80 ps | 39.3 ps | 29.9 ps | 24.6 ps (both bins) | 24.6 ps (both bins) | `scripts/clock_tree_check.py` |
+| Insertion from clk_hi / clk_lo, mux included | 350 ps | 304.3 / 303.0 ps | 297.4 / 294.2 ps | 299.1 / 295.3 ps (both bins) | 299.1 / 295.3 ps (both bins) | `scripts/clock_tree_check.py` |
+| SLVT share of cells | 25 % | 1.22 % | 5.76 % | 4.94 % of functional cells (4.78 % with the spares) | 4.94 % of functional cells (4.78 % with the spares) | `scripts/slvt_share.py` |
+| Utilization over the L | 52 % at the start | 52.0 % start, 57.9 % routed | 52.0 % start, 59.4 % routed | 52.0 % start, 59.9 % routed | 52.0 % start, 59.9 % routed | `scripts/utilization.py` |
+| Die bounding box | 36,550 um2 | 36,439 um2 | 36,439 um2 | 36,439 um2 | 36,439 um2 | sign-off goal |
+| Static IR drop per rail | 3 % | 0.62 % | 0.59 % | 0.90 / 0.75 % | 0.90 / 0.75 % | sign-off (estimate; fed at the M7 pins) |
+| Throughput | 3.0 core cycles per packet | 3.0 (333 Mpps) | 3.0 (400 Mpps) | 3.0 (400 / 333 Mpps) | 3.0 (400 / 333 Mpps) | sign-off's bench, workload run |
+| Switchover: shortest core clock pulse | 500 / 416.7 ps | 500 ps both ways | 417 ps both ways, 544 of 544 and 48 of 48 records | release 2.0's RTL and runs | release 2.0's runs; the clock mux is unchanged | switchover run (`make fast-switchover` for 2.0) |
+| Forwarded clocks minus register mean, SS | | -26.2 / -16.1 ps | -3.9 / +9.3 ps | +13.4 / +3.3 ps (both bins) | release 2.1's tree, not measured again | `make forwarded-clocks`, `make fast-forwarded-clocks`, `make spare-forwarded-clocks` |
+| Translation address to digest-table hit | 7 cycles | 7 | 7 | 7 | 7 | RTL assertion, every bench run |
+| Placed cells | about 50,000 | 44,008 | 47,723 | 48,487: 46,975 functional and 1,512 spare | 48,487: 46,983 functional (8 of them used spares) and 1,504 free spares | sign-off; `scripts/slvt_share.py` for the split |
+| Spare cells: clusters, reach of each type | 15 um reach | none | none | 84 clusters, 14.61 to 14.88 um | 8 used; reach of the rest 14.61 to 14.88 um, but AND2 29.40, OR2 29.35, OAI21 22.82 um at clusters c032 and c033 | `scripts/spare_check.py` |
+| Pins against release 1.1's | | | 124 moved 0.19 to 1.47 um | 0 changes | 0 changes | sign-off's `[frozen]` check, `make spare-lef-pins` |
+| DRC, LVS, router violations | none | none | none | none | none | sign-off |
+| Power, workload in `full` | | 46.3 mW (41.8 mW macros) | 55.7 mW (50.0 mW macros) | 56.5 / 47.3 mW (50.0 / 41.8 mW macros) | 56.5 / 47.3 mW (50.0 / 41.8 mW macros) | sign-off (estimate) |
+| Mutants, all / control | 85 % / 70 % | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20; interlock 12 of 12 | sign-off |
 
 ## RTL freeze and ECOs
 
@@ -153,6 +177,35 @@ switchover: configuration in a switch, match records: 48 expected, 48 received, 
 `make bench BENCH_ARGS=+test=NAME` runs any other run the same way.
 
 ## Open items and weaknesses
+
+Release 2.2, ECO 2:
+
+- The interlock's path from `cmd_busy` through the spares in clusters c033 and c028 to the
+  translation stage keeps +107.0 ps of setup at 1.2 GHz (SS, `full`), against +226.3 ps for the
+  `nat_en` path that it replaces; most of the 119 ps is the 55 um of wire between the clusters.
+  It is not the worst path.
+- The `clear_open` flop is a spare flop outside the scan chains, so scan neither loads nor
+  observes it, and a fault in the three gates before it or in its output is not tested by the
+  chains.
+- The spares left near the register file and the command logic reach less far: AND2 29.40 um,
+  OR2 29.35 um and OAI21 22.82 um at worst, over the base's 15 um, around clusters c032 and c033.
+- `clear_open` has no reset and is undefined until the first clear finishes; the power-up rule
+  covers it, and four-state simulation shows it unknown until then. A core reset after the last
+  set is written but before the clear finishes leaves the interlock on with the table already
+  clear; the driver's retry after result 1 ends it.
+- The natclear run covers full rate only, not `clk_lo` or test mode. Its "must not translate"
+  window starts at the CMD write, and a window 8 core cycles earlier also passes, so an interlock
+  late by a few core edges would not be caught.
+- Hold at FF is +4.8 ps at worst in both bins, on the ingress input `s_axis_tdata[248]` that
+  gave release 2.1's +3.9 ps, and the 1.0 GHz bin's full-rate setup reads +149.3 ps against
+  +151.1 ps, on the input `m_axis_tready`. Both are port paths, which sign-off times from the
+  register nearest the mean clock arrival; we did not trace what moved them.
+- The reference model still gives `ID` as revision 1; the bench compares a read of the ID word
+  with its own value, so no case file changed.
+- Until 9c157cf our bench target ignored the simulator's exit code, so a failed assertion of the
+  design passed a run whose last line read `BENCH PASS`. Every run of ECO 1's and ECO 2's benches
+  passes with the fix; sign-off's own bench check was not affected.
+- Release 2.1's items below hold for it too, except that a metal-only change has now been made.
 
 Release 2.1, the ECO-ready base:
 
@@ -243,10 +296,11 @@ Releases 1.0 and 1.1:
 | `tools/` | everything that names a tool of the flow; `tools/README.rst` gives versions and which tool runs each step |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
-| `eco/` | patches of ECO 1 (RTL and testbench) and the design file of the patched sources |
+| `eco/` | patches of ECO 1 and ECO 2 (RTL and testbench) and the design files of the patched sources |
 | `fast/`, `constraints/fast/`, `flow/settings/fast/` | the 1.2 GHz grade's design file (patched sources, its four clocks), constraints and layout settings |
 | `flow/settings/spare/`, `flow/settings/spares.tcl`, `flow/spares.tcl` | release 2.1's settings (the pin list generated from release 1.1's final DEF, the spare prefix), the spare plan's settings and the spare stage |
-| `views.mk`, `integration.mk`, `eco1.mk`, `fast.mk`, `spare.mk` | make rules of the hand-off views, of the integration notes' figures, of ECO 1, of the 1.2 GHz grade and of the ECO-ready base, included by the `Makefile` |
+| `eco/eco2_*`, `flow/eco2*.tcl`, `flow/settings/eco2.tcl`, `tests/eco2/` | ECO 2: its patches, design files of both bins, the cells on release 2.1's netlist and their spare map (generated by `scripts/eco2_map.py`), the connect, route and final stages, and the interlock's mutants |
+| `views.mk`, `integration.mk`, `eco1.mk`, `fast.mk`, `spare.mk`, `eco2.mk`, `eco2_bench.mk` | make rules of the hand-off views, of the integration notes' figures, of ECO 1, of the 1.2 GHz grade, of the ECO-ready base and of ECO 2 and its benches, included by the `Makefile` |
 
 ## Hand-off views
 
@@ -256,7 +310,8 @@ Releases 1.0 and 1.1:
 grade's periods and from its constraints, into `build/fast/views/` in the same form. `make
 spare-views` writes release 2.1's into `build/spare/views/bin_1200/` and `bin_1000/`, each bin's
 models and constraints at its periods; the GDS, LEF, netlist and SPEF of the two folders are equal
-byte for byte, and the LEF's pins equal release 1.1's (`make spare-lef-pins`):
+byte for byte, and the LEF's pins equal release 1.1's (`make spare-lef-pins`). `make eco2-views` writes release 2.2's the same way into
+`build/eco2/views/bin_1200/` and `bin_1000/`:
 
 | File | Contents |
 | --- | --- |
@@ -285,7 +340,12 @@ as signed off.
 | `make synth` | netlist in `build/synth/` |
 | `make place` | placed, scan-stitched design in `build/flow/` |
 | `make layout` | routed design and GDS in `build/flow/` |
-| `make signoff` | all four layouts and five configurations from a clean checkout: release 1.0 to GDS, its whole sign-off run and our scripts; ECO 1, its whole sign-off run and our scripts on its layout; the 1.2 GHz grade to GDS, its whole sign-off run and our scripts on its layout; release 2.1's pin list checked, its layout to GDS, the whole sign-off runs of both bins and our scripts in each |
+| `make signoff` | all five layouts and seven configurations from a clean checkout: release 1.0 to GDS, its whole sign-off run and our scripts; ECO 1, its whole sign-off run and our scripts on its layout; the 1.2 GHz grade to GDS, its whole sign-off run and our scripts on its layout; release 2.1's pin list checked, its layout to GDS, the whole sign-off runs of both bins and our scripts in each; ECO 2's patched synthesis, its spare map checked, its layout on release 2.1's routed database, the whole sign-off runs of both bins and our scripts in each |
+| `make eco2-layout` | release 2.2: ECO 2 on release 2.1's routed database (connect, route of the touched nets with every other net held, splice, final files and GDS) in `build/eco2/flow/` |
+| `make eco2-scripts`, `make eco2-slack`, `make eco2-paths`, `make eco2-layers` | our scripts on release 2.2's layout in both bins, its timing reports, the paths through the ECO before and after, and the layers that changed against release 2.1 |
+| `make eco2-bench`, `make eco2-bench-1000`, `make eco2-bench-unpatched`, `make eco2-interlock-mutants`, `make eco2-xprop-src`, `make eco2-unit` | every run of the patched bench in four states at each bin's periods, its failure on release 2.1's sources, the interlock's mutants, and the patched four-state and host unit benches |
+| `make eco2-map`, `make eco2-map-check` | writes the spare map again from the ECO's cells and release 2.1's final DEF, or compares it with the committed one |
+| `make eco2-views`, `make eco2-views-check`, `make eco2-lef-pins` | release 2.2's hand-off views of both bins in `build/eco2/views/`, read back, and its LEF's pins against release 1.1's |
 | `make spare-layout` | release 2.1: the grade's netlist, release 1.1's pins, the spare stage, every stage to GDS with its ECO rounds and the spare check after each, in `build/spare/flow/` |
 | `make spare-scripts`, `make spare-report`, `make spare-slack`, `make spare-forwarded-clocks` | our scripts on release 2.1's layout in both bins, its timing reports and forwarded clocks |
 | `make spare-views`, `make spare-views-check`, `make spare-lef-pins` | release 2.1's hand-off views of both bins in `build/spare/views/`, read back, and its LEF's pins against release 1.1's |
