@@ -380,6 +380,28 @@ same netlist, DEF and GDS are signed off at 1.2 GHz and at 1.0 GHz. For the top 
 - **Power.** Sign-off computes the power of the workload in ``full`` for each bin at its own
   period; the figures are in the release record.
 
+Metal-only ECO 2 (release 2.2)
+==============================
+
+Release 2.2 is release 2.1's die with the translation interlock and ``ID`` revision 2, made from
+eight of its spare cells in metal and via layers only (``runs/eco2_metal.rst``). For the top
+level:
+
+- **Abstract and masks.** Cells, fill, pins, pin order and outline are release 2.1's, so the
+  abstract is release 1.1's, as for release 2.1 (``make eco2-lef-pins``). The ECO's 18 nets are
+  routed on M2 to M5; M1 and M6 and above, with the vias V5 and V6, are release 2.1's, so their
+  masks are reused.
+- **Clocks and port timing.** The clock trees and the port budgets of each bin are release
+  2.1's; the ECO's register is one of the spare flops that were already on the core's tree, so
+  the forwarded clocks were not measured again.
+- **Driver.** ``ID`` reads 0x5049_4D02 on this die. A clear of the translation table now stops
+  translation until a clear finishes, also across a core reset; a clear that ends with result 1
+  must be repeated before translation resumes.
+- **Spare cells.** Eight ``spare_*`` instances now carry the fix (listed in
+  ``eco/eco2_map.tcl``); the other 1,504 keep their ties and must still be left as they are.
+- **Views.** ``make eco2-views`` writes both bins' views into ``build/eco2/views/`` in the same
+  form as release 2.1's.
+
 Generated tables
 ================
 

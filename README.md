@@ -152,7 +152,15 @@ netlist, the chain lengths compared with release 1.0's, six mutants of the mask,
 (`make eco1-bench-unpatched`). For release 2.0 (`make fast-scripts`): the scan shift through all
 sixteen chains and the four-state check after reset on the grade's routed netlist with every clock
 at the grade's period, the switchover run at `+period_ns=0.8333`, and sign-off's bench, coverage and
-mutants at that period.
+mutants at that period. For ECO 2: a twelfth run, `+test=natclear`, beside the contention run
+(translated pairs through a clear under traffic, a core reset in mid-clear, a later clear, a
+refused and two rejected clears), every run in four states on the patched RTL at both bins'
+periods (`make eco2-bench`, `make eco2-bench-1000`), the patched bench's failure on release 2.1's
+sources (`make eco2-bench-unpatched`), twelve mutants of the interlock, each caught (`make
+eco2-interlock-mutants`), the patched four-state and host unit benches, and on the ECO's routed
+netlist in both bins the scan shift, the four-state check and the natclear run (`make
+eco2-scripts`). In the whole sign-off runs of ECO 2 coverage is 100 % of 701 lines and 257
+branches, and the mutants are caught 30 of 30 and 18 of 20.
 
 ### Clock switchover test
 
