@@ -370,3 +370,14 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 48,487
      - 7,589
+   * - ``release_2_2`` (make signoff in a fresh clone beside the locked limits: all seven configurations)
+     - e9bb9a0
+     - releases 1.0, 1.1, 2.0, 2.1 and 2.2 to GDS, seven whole sign-off runs (SIGNOFF PASS, lock and record checked), own scripts, views of 2.2 read back
+     - 51.3 (149.3 at 1.0 GHz)
+     - 0.0
+     - 271.7 (350.1 at 1.0 GHz)
+     - 4.8
+     - 0
+     - 0
+     - 48,487
+     - 7,589

@@ -36,8 +36,16 @@ GHz and as `acetate_pim_eco2_1000` under release 1.x's at 1.0 GHz, both with `[f
 against release 2.1's final DEF.In the working tree, the whole sign-off runs with `--record` gave
 **SIGNOFF PASS** for both bins (`acetate_pim_eco2` 29 passed at 9c157cf, `acetate_pim_eco2_1000`
 29 passed at 2503102; frozen 9 of 9, equivalence 6 of 6 with the patched synthesis), and our
-scripts passed on the ECO's layout in both bins (`runs/eco2_metal.rst`). The fresh-clone release
-run is in `runs/release_2_2.rst`.
+scripts passed on the ECO's layout in both bins (`runs/eco2_metal.rst`). Its commit is e9bb9a0 (tag `v2.2`).
+From a fresh clone of e9bb9a0 beside the specification's locked limits, `make signoff` gave
+**SIGNOFF PASS** for all seven configurations (`acetate_pim` 29 passed, `acetate_pim_eco1` 30,
+`acetate_pim_fast` 29, `acetate_pim_spare` 30, `acetate_pim_spare_1000` 30, `acetate_pim_eco2`
+30, `acetate_pim_eco2_1000` 30; lock, goals and record included, frozen 9 of 9 in both bins of
+2.2) with our scripts passing on all five layouts, releases 1.0, 1.1, 2.0 and 2.1 rebuilt to the
+same final DEFs (954353fd..., 2b3b704e..., f949fede..., c14ef24f...), and both bins' views were
+built and read back, their LEF's pins equal to release 1.1's (`runs/release_2_2.rst`). CI
+(`.ci/run`, 36 steps in four lanes) passed in 14 min 14 s, measured beside `make signoff`. The
+release runs (`signoff run ... --release`) of both bins are recorded in `runs/release_2_2.rst`.
 
 **Release 2.1** is the ECO-ready base and one die for both speed bins: release 2.0's function (the
 locked RTL and testbench with ECO 1's patches, the grade's synthesis netlist, constraints and Vt
