@@ -83,8 +83,17 @@ and to the working tree's rebuild at the start of this work:
 Release runs
 ------------
 
-``signoff run ... --release`` of both bins ran in the clone after ``make signoff``; their verdicts
-follow in a later commit of this record.
+``signoff run signoff/acetate_pim_eco2.toml --release`` (27 min 50 s, exit 0), in the clone after
+``make signoff``::
+
+    PASS  frozen       9 of 9 items passed
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... cell_area_um2=7589 wire_length_um=4.159e+05 power_mw=56.531 period_ns=0.8333
+      setup_slack_ns=0.051322 hold_slack_ns=0.004769 ...
+    SIGNOFF PASS acetate_pim_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``signoff run signoff/acetate_pim_eco2_1000.toml --release`` followed it; its verdict is added
+below when it ends.
 
 Views
 -----
