@@ -381,3 +381,14 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 48,487
      - 7,589
+   * - ``release_2_2`` (signoff run --release of both bins in the same clone)
+     - e9bb9a0
+     - release runs (SIGNOFF PASS, 30 passed each, nothing open)
+     - 51.3 (149.3 at 1.0 GHz)
+     - 0.0
+     - 271.7 (350.1 at 1.0 GHz)
+     - 4.8
+     - 0
+     - 0
+     - 48,487
+     - 7,589

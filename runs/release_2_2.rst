@@ -92,8 +92,16 @@ Release runs
       setup_slack_ns=0.051322 hold_slack_ns=0.004769 ...
     SIGNOFF PASS acetate_pim_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-``signoff run signoff/acetate_pim_eco2_1000.toml --release`` followed it; its verdict is added
-below when it ends.
+then ``signoff run signoff/acetate_pim_eco2_1000.toml --release`` (21 min 53 s, exit 0)::
+
+    PASS  frozen       9 of 9 items passed
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... cell_area_um2=7589 wire_length_um=4.159e+05 power_mw=47.317 period_ns=1
+      setup_slack_ns=0.14934 hold_slack_ns=0.004769 ...
+    SIGNOFF PASS acetate_pim_eco2_1000: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing is open: ``signoff/pending`` is empty, and no locked limit was found to misstate the
+requirements.
 
 Views
 -----

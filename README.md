@@ -44,8 +44,9 @@ From a fresh clone of e9bb9a0 beside the specification's locked limits, `make si
 2.2) with our scripts passing on all five layouts, releases 1.0, 1.1, 2.0 and 2.1 rebuilt to the
 same final DEFs (954353fd..., 2b3b704e..., f949fede..., c14ef24f...), and both bins' views were
 built and read back, their LEF's pins equal to release 1.1's (`runs/release_2_2.rst`). CI
-(`.ci/run`, 36 steps in four lanes) passed in 14 min 14 s, measured beside `make signoff`. The
-release runs (`signoff run ... --release`) of both bins are recorded in `runs/release_2_2.rst`.
+(`.ci/run`, 36 steps in four lanes) passed in 14 min 14 s, measured beside `make signoff`.  `signoff
+run ... --release` gave **SIGNOFF PASS** for both bins (30 passed each, nothing open). Later
+commits change only documents, run records and the README.
 
 **Release 2.1** is the ECO-ready base and one die for both speed bins: release 2.0's function (the
 locked RTL and testbench with ECO 1's patches, the grade's synthesis netlist, constraints and Vt
