@@ -198,7 +198,7 @@ eco2-signoff-ci: eco2-src
 # check with the ECO's spares listed apart and the reach of the rest; the
 # scan shift through every chain, with the used spare flop listed apart
 # from the chained flops; the four-state check after reset of the patched
-# bench on the routed netlist; the natclear run on the routed netlist; and
+# bench on the routed netlist; both natclear runs on the routed netlist; and
 # the layers that changed, at each bin's clk_hi period.
 .PHONY: eco2-scripts eco2-scripts-1000 eco2-check-spares-bad
 ECO2_SCAN_ARGS := SCAN_ARGS="--spare-prefix spare_ --used-spares $(ECO2_MAP)"
@@ -211,8 +211,8 @@ eco2-scripts: eco2-layout
 	$(MAKE) --no-print-directory eco2-xprop-src
 	$(PYTHON) $(ECO2_XPROP)/tree/tests/xprop/run_xprop.py --work $(ECO2_DIR)/xprop_gate --netlist $(ECO2_FLOW)/final.v --beats tests/cases/encaps.beats \
 	  --kit-models $(CELL_MODELS) --period-ns $(FAST_PERIOD_NS)
-	$(MAKE) --no-print-directory bench-gate BENCH_NETLIST=$(ECO2_FLOW)/final.v BENCH_TB=$(ECO2_TB) \
-	  BENCH_ARGS=+test=natclear BENCH_PERIOD_NS=$(FAST_PERIOD_NS) BENCH_DIR=$(ECO2_DIR)/bench-gate-natclear
+	$(MAKE) --no-print-directory eco2-natclear-gate NATCLEAR_NETLIST=$(ECO2_FLOW)/final.v NATCLEAR_PERIOD_NS=$(FAST_PERIOD_NS) \
+	  NATCLEAR_DIR=$(ECO2_DIR)/bench-gate-natclear
 	$(MAKE) --no-print-directory eco2-layers
 	$(MAKE) --no-print-directory eco2-scripts-1000
 
@@ -222,8 +222,9 @@ eco2-scripts-1000: eco2-1000-files
 	$(MAKE) --no-print-directory eco2-xprop-src
 	$(PYTHON) $(ECO2_XPROP)/tree/tests/xprop/run_xprop.py --work $(ECO2_1000)/xprop_gate --netlist $(ECO2_1000)/final.v --beats tests/cases/encaps.beats \
 	  --kit-models $(CELL_MODELS)
-	$(MAKE) --no-print-directory bench-gate BENCH_NETLIST=$(ECO2_1000)/final.v BENCH_TB=$(ECO2_TB) \
-	  BENCH_ARGS=+test=natclear BENCH_DIR=$(ECO2_1000)/bench-gate-natclear
+	$(MAKE) --no-print-directory eco2-natclear-gate NATCLEAR_NETLIST=$(ECO2_1000)/final.v NATCLEAR_PERIOD_NS=1 \
+	  NATCLEAR_DESIGN=$(ECO2_DESIGN_1000) \
+	  NATCLEAR_DIR=$(ECO2_1000)/bench-gate-natclear
 
 # The spare check must fail on a map that puts one used spare's input on
 # another net than the layout has.

@@ -11,7 +11,7 @@ ECO2_PERIOD_NS := $(FAST_PERIOD_NS)
 ECO2_ASSERTIONS := $(ECO2_DIR)/assertions.txt
 
 .PHONY: eco2-bench eco2-bench-1000 eco2-bench-unpatched eco2-xprop-src eco2-unit eco2-id-unpatched \
-	eco2-interlock-mutants eco2-interlock-mutants-bad eco2-assertions-bad
+	eco2-interlock-mutants eco2-interlock-mutants-bad eco2-interlock-late eco2-assertions-bad eco2-natclear-gate
 
 # The bench target passes on the bench's last line, and a failed assertion
 # of the design does not change that line, so every run's log is also
@@ -93,9 +93,9 @@ eco2-bench-unpatched: eco2-src eco1-src
 	  grep -E -m 8 'errors$$|NAT_HITS went|none expected' $$folder/run.log; \
 	  grep -q "NAT_HITS went from [0-9]* to [0-9]* from the crossing of the clear until its result" $$folder/run.log \
 	    || { echo "eco2: no NAT_HITS failure during the clear at $$period ns"; exit 1; }; \
-	  grep -q "translated pairs matched while the clear had not reached the entry's set, none expected" $$folder/run.log \
+	  grep -q "packets translated while the clear had not reached the entry's set, none expected" $$folder/run.log \
 	    || { echo "eco2: no record failure during the clear at $$period ns"; exit 1; }; \
-	  grep -q "translated pairs matched after the core reset in mid-clear, none expected" $$folder/run.log \
+	  grep -q "packets translated after the core reset in mid-clear, none expected" $$folder/run.log \
 	    || { echo "eco2: no record failure after the core reset in mid-clear at $$period ns"; exit 1; }; \
 	  grep -q "000 reads 50494d01, expected 50494d02" $$folder/run.log \
 	    || { echo "eco2: the ID read did not fail at $$period ns"; exit 1; }; \
@@ -164,3 +164,82 @@ eco2-interlock-mutants-bad: eco2-src
 	  || { cat $(ECO2_DIR)/interlock_mutants_bad.txt; echo "eco2: the mutants all die in the workload run"; exit 1; }
 	@cat $(ECO2_DIR)/interlock_mutants_bad.txt
 	@grep -q 'SURVIVES' $(ECO2_DIR)/interlock_mutants_bad.txt
+
+# natclear_runs DESIGN: the design file's natclear runs, one a line
+natclear_runs = $(PYTHON) -c 'import json, sys; print("\n".join(run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
+	  if run.split()[0] == "+test=natclear"))' $(1)
+
+# INTERLOCK TWO EDGES LATE
+# A copy of the patched core in which nat_allowed follows clear_running and
+# clear_open through two more registers. Every natclear run of both bins must
+# fail on it at the packet whose edge 0 is one edge after the latest take of
+# the clear. A run that ends without the bench's verdict fails the target.
+ECO2_LATE := $(ECO2_DIR)/interlock_late
+ECO2_LATE_MESSAGE := packets translated with edge 0 one edge after the latest take, none expected
+
+eco2-interlock-late: eco2-src
+	@rm -rf $(ECO2_LATE) && mkdir -p $(ECO2_LATE)
+	@$(PYTHON) -c 'import sys; text = open(sys.argv[1]).read(); \
+	  old = "  assign nat_allowed = cfg_nat_en & ~clear_running & ~clear_open;\n"; \
+	  new = "  logic [1:0] clear_running_late;\n  logic [1:0] clear_open_late;\n\n  always_ff @(posedge clk) begin\n" \
+	    "    clear_running_late <= {clear_running_late[0], clear_running};\n" \
+	    "    clear_open_late <= {clear_open_late[0], clear_open};\n  end\n\n" \
+	    "  assign nat_allowed = cfg_nat_en & ~clear_running_late[1] & ~clear_open_late[1];\n"; \
+	  text.count(old) == 1 or sys.exit("eco2: the gate of nat_allowed is not in " + sys.argv[1] + " exactly once"); \
+	  open(sys.argv[2], "w").write(text.replace(old, new))' $(ECO2_SRC)/rtl/pim_core.sv $(ECO2_LATE)/pim_core.sv
+	@caught=0; missed=0; \
+	for entry in $(ECO2_DESIGN):$(ECO2_PERIOD_NS) $(ECO2_DESIGN_1000):1; do \
+	  design=$${entry%%:*}; period=$${entry#*:}; copy=$(ECO2_LATE)/design_$$period.json; \
+	  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [sys.argv[2] if name.endswith("/pim_core.sv") else name for name in d["files"]]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $$design $(ECO2_LATE)/pim_core.sv $$copy; \
+	  runs=0; \
+	  while read -r arguments; do \
+	    runs=$$(( runs + 1 )); \
+	    folder=$(ECO2_LATE)/$${period}$$(echo "$$arguments" | tr -c 'A-Za-z0-9\n' _); \
+	    $(MAKE) --no-print-directory bench BENCH_DESIGN=$$copy BENCH_ARGS="$$arguments" BENCH_PERIOD_NS=$$period \
+	      BENCH_DIR=$$folder > $$folder.out 2>&1 || true; \
+	    if test "$$(tail -n 1 $$folder/run.log 2>/dev/null)" = "BENCH FAIL" \
+	      && line=$$(grep -F -m 1 "$(ECO2_LATE_MESSAGE)" $$folder/run.log); then \
+	      echo "eco2: $$arguments at $$period ns: $$line"; \
+	      caught=$$(( caught + 1 )); \
+	    else \
+	      tail -n 12 $$folder.out; \
+	      echo "eco2: $$arguments at $$period ns does not fail on the late interlock, see $$folder/run.log"; \
+	      missed=$$(( missed + 1 )); \
+	    fi; \
+	  done < <($(call natclear_runs,$$design)); \
+	  test $$runs -ge 2 || { echo "eco2: $$design lists fewer than two natclear runs"; exit 1; }; \
+	done; \
+	echo "eco2: $$caught natclear runs fail on the interlock two edges late, $$missed do not"; \
+	test $$missed -eq 0
+
+# NATCLEAR RUNS ON A ROUTED NETLIST
+# Every natclear run of NATCLEAR_DESIGN with the bench NATCLEAR_TB on the
+# netlist NATCLEAR_NETLIST at a clk_hi period of NATCLEAR_PERIOD_NS, each in
+# a folder of its own under NATCLEAR_DIR. All run, and the target fails if
+# any did.
+NATCLEAR_NETLIST ?= $(ECO2_FLOW)/final.v
+NATCLEAR_PERIOD_NS ?= $(ECO2_PERIOD_NS)
+NATCLEAR_DIR ?= $(ECO2_DIR)/bench-gate-natclear
+NATCLEAR_DESIGN ?= $(ECO2_DESIGN)
+NATCLEAR_TB ?= $(ECO2_TB)
+
+eco2-natclear-gate: eco2-src
+	@mkdir -p $(NATCLEAR_DIR)
+	@runs=0; failed=0; \
+	while read -r arguments; do \
+	  runs=$$(( runs + 1 )); \
+	  folder=$(NATCLEAR_DIR)/$$(echo "$$arguments" | tr -c 'A-Za-z0-9\n' _); \
+	  if $(MAKE) --no-print-directory bench-gate BENCH_NETLIST=$(NATCLEAR_NETLIST) BENCH_TB=$(NATCLEAR_TB) \
+	      BENCH_ARGS="$$arguments" BENCH_PERIOD_NS=$(NATCLEAR_PERIOD_NS) BENCH_DIR=$$folder > $$folder.out 2>&1; then \
+	    echo "eco2: $$arguments passed on $(NATCLEAR_NETLIST) at $(NATCLEAR_PERIOD_NS) ns"; \
+	  else \
+	    tail -n 12 $$folder.out; \
+	    echo "eco2: $$arguments FAILED on $(NATCLEAR_NETLIST), see $$folder/run.log"; \
+	    failed=$$(( failed + 1 )); \
+	  fi; \
+	done < <($(call natclear_runs,$(NATCLEAR_DESIGN))); \
+	test $$runs -ge 2 || { echo "eco2: $(NATCLEAR_DESIGN) lists fewer than two natclear runs"; exit 1; }; \
+	echo "eco2: $$(( runs - failed )) of $$runs natclear runs passed on $(NATCLEAR_NETLIST) at $(NATCLEAR_PERIOD_NS) ns"; \
+	test $$failed -eq 0

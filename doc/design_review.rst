@@ -331,10 +331,13 @@ held; the plan was fixed before the patches were written.
      - A case file runs every host command to its end before its traffic, and the model
        performs commands at once, so no case can start a clear under traffic.
      - minor
-     - The new run is a bench task beside the contention run (``+test=natclear``), with its own
-       windows and NAT_HITS checks; no model option.
-     - The natclear run, and its failure on release 2.1's sources (NAT_HITS 85 to 210 during
-       the clear, every pair of the late-cleared entry matched, translation after the cut
+     - The new run is a bench task beside the contention run (``+test=natclear``, and
+       ``+rate=lo`` for reduced rate), which judges each packet by its edge 0 and checks
+       NAT_HITS; no model option.
+     - The natclear run at both rates, whose clears each place a packet on a bound of the take
+       edge, so that an interlock two core edges late fails it (``make eco2-interlock-late``),
+       and its failure on release 2.1's sources (NAT_HITS 172 to 421 during the clear at
+       1.2 GHz, every packet of the late-cleared entry translated, translation after the cut
        clear; ``make eco2-bench-unpatched``).
    * - E5
      - Mutants that drop the op or table literals of "busy and op 2 and table 0" are equal on

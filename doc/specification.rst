@@ -1310,6 +1310,11 @@ Every term is registered in the core domain, so a clock switch, an ``hclk`` rese
 and test mode add no crossing. The gate stands before edge 0 on ``nat_en``, a register that
 changes only by configuration transfer, so the seven-cycle chain from edge 0 is unchanged.
 
+The request of a clear rises at the end of the CMD write's data phase and reaches the core through
+the two-flop synchronizers of the command handshake, which follow within three core edges, and the
+core takes it at the next edge. T is therefore the third or the fourth core edge after that write
+(the third in simulation, where the first synchronizer flop never misses its edge).
+
 .. list-table:: ID by release
    :header-rows: 1
    :widths: 40 60
@@ -1330,7 +1335,20 @@ The RTL patch states exactly the function that the spares build, because equival
 register by register from free start states. The bench patch makes every bench that checks ``ID``
 take the value from its own parameter (the top-level bench, where a read of the ID word is compared
 with it, not with the case file's literal; the four-state bench; the host unit bench), and adds the
-run ``+test=natclear`` beside the contention run.
+run ``+test=natclear`` beside the contention run, at full rate and with ``+rate=lo`` at reduced
+rate.
+
+In the natclear run both copies of every pair carry the entry's public address and port, so every
+slot holds a packet that the entry translates, and the pair's one record shows which of its copies
+were translated. The bench finds the slot starts from the records, each taken with ``m_axis_tready``
+high 14 core edges after the slot start of its packet, and judges every packet by its edge 0.
+Packets with edge 0 up to the third core edge after a clear's CMD write must be translated, and
+packets from the fifth edge until a later clear finishes must not. After a write of the entry,
+packets whose first beat is taken after busy falls must be translated again. The first clear's CMD
+write is placed so that a packet has edge 0 on the fifth edge, and the write of the clear that the
+core reset cuts so that one has edge 0 on the third. An interlock that starts two core edges late
+therefore fails both runs in both bins (``make eco2-interlock-late``), and one that starts an edge
+early fails at the cut clear. One edge late is within the bound of the crossing and passes.
 
 Spare cells and layout
 ----------------------

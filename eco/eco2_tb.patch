@@ -9,16 +9,34 @@
    localparam int COUNTERS = 7;
    localparam int CNT_PACKETS = 0;
    localparam int CNT_MISFRAMED = 1;
-@@ -1017,6 +1017,8 @@
+@@ -222,6 +222,8 @@
+     bit nat;
+     int base;
+     bit received;
++    logic [127:0] received_record;
++    longint received_cycle;
+   } pair_t;
+ 
+   typedef struct {
+@@ -488,6 +490,8 @@
+       fail($sformatf("record of pair %0d taken %0d core edges after its packet", index,
+                      core_cycle - packets[pairs[index].second].done_cycle));
+     pairs[index].received = 1'b1;
++    pairs[index].received_record = value;
++    pairs[index].received_cycle = core_cycle;
+     last_pair_received = index;
+   endfunction
+ 
+@@ -1017,6 +1021,8 @@
    localparam logic [31:0] NAT_POOL_MASK = 32'hFFFF_FF00;
    localparam int NAT_WAY = 2;
  
-+  logic [15:0] nat_public_port = NAT_PUBLIC_PORT;   // translated copies and their entry
++  logic [15:0] nat_public_port = NAT_PUBLIC_PORT;   // public port of nat_entry()
 +
    int flow_serial = 0;
    logic [31:0] next_ts = 32'h0010_0000;
    bit pair_traffic = 1'b0;
-@@ -1043,7 +1045,7 @@
+@@ -1043,7 +1049,7 @@
    endfunction
  
    function automatic logic [127:0] nat_entry();
@@ -27,25 +45,7 @@
    endfunction
  
    function automatic flow_t plain_flow(input int serial);
-@@ -1160,7 +1162,7 @@
-       original.sport = NAT_PRIVATE_PORT;
-       translated = original;
-       translated.src = NAT_PUBLIC;
--      translated.sport = NAT_PUBLIC_PORT;
-+      translated.sport = nat_public_port;
-       d_original = key_digest(flow_key(original));
-       d_translated = key_digest(flow_key(translated));
-     end while (!digest_free(d_original) || !digest_free(d_translated) || d_original[24:0] == d_translated[24:0]);
-@@ -1172,7 +1174,7 @@
-     p.first = a;
-     p.second = b;
-     p.record = make_record(packets[b].ts, packets[a].ts, d_original, 10'd0, 4'd3, 4'd2, 1'b0, 1'b1, 1'b1, 1'b0,
--                           {nat_set_index(NAT_PUBLIC, NAT_PUBLIC_PORT, 8'd17), 2'(NAT_WAY)});
-+                           {nat_set_index(NAT_PUBLIC, nat_public_port, 8'd17), 2'(NAT_WAY)});
-     if (verbose) note($sformatf("nat pair %0d digests %08h %08h frames %0h %0h", pairs.size(), d_original, d_translated,
-                                 flow_frame(original), flow_frame(translated)));
-     p.nat = 1'b1;
-@@ -1476,6 +1478,7 @@
+@@ -1476,6 +1482,7 @@
      int total;
      host_line_t entry;
      logic [31:0] data;
@@ -53,7 +53,7 @@
      int result;
      total = post ? post_lines.size() : cfg_lines.size();
      for (int i = 0; i < total; i++) begin
-@@ -1489,10 +1492,13 @@
+@@ -1489,10 +1496,13 @@
          if (result != RESULT_OK)
            fail($sformatf("%s line %0d: command %08h gave result %0d", what, i + 1, entry.data, result));
        end else begin
@@ -69,65 +69,205 @@
        end
      end
    endtask
-@@ -2495,6 +2501,237 @@
+@@ -2495,6 +2505,381 @@
                       nat_records));
    endtask
  
 +  // TRANSLATION CLEAR RUN
 +  // From the core edge that takes a clear of the translation table until a clear of it finishes,
-+  // no packet is translated, also after a core reset that cuts the clear. The entry sits in a set
-+  // that the clear reaches in its last slots, so that it is still in the table for almost the
-+  // whole clear. A clear refused or rejected by the core leaves translation on.
++  // no packet is translated, also after a core reset that cuts the clear. Both copies of every
++  // pair are keyed on the entry, so every slot holds a packet that the entry translates. The
++  // entry sits in a set that the clear reaches in its last slots, so that it is still in the
++  // table for almost the whole clear. A clear refused or rejected by the core leaves translation
++  // on. +rate=lo runs the core on clk_lo.
 +  localparam logic [15:0] NAT_LATE_PORT = 16'd41146;   // entry in set fc
-+  localparam int CLEAR_SLACK_EDGES = 12;               // either side of a command, core cycles
 +  localparam int PHASE_CYCLES = 400;                   // traffic of each phase, core cycles
++  localparam int CLEAR_SLACK_EDGES = 12;               // before the clear reaches the entry's set
++
++  // The request of a command rises at the end of the CMD write's data phase and crosses through
++  // the two-flop synchronizers of the command handshake (specification, Crossings), which follow
++  // within three core edges, and the core takes it at the next edge. Core edges from that write:
++  localparam int TAKE_FIRST = 3;
++  localparam int TAKE_LAST = 4;
++
++  // A packet whose first beat is taken after busy falls sees a host write. Its edge 0 comes at
++  // most 11 core edges after that beat.
++  localparam int WRITE_SLACK_EDGES = 12;
++
++  // With m_axis_tready high and one record in two slots, a record is taken one edge after
++  // m_axis_tvalid rises, 14 edges after the slot start that took its packet.
++  localparam int RECORD_SLOT_EDGES = 14;
 +
 +  typedef struct {
 +    string name;
-+    real start;
-+    real stop;
++    longint first;   // edges 0 of the packets judged, in core edges
++    longint last;
 +    bit translated;
 +  } nat_phase_t;
 +
 +  nat_phase_t nat_phases[$];
 +  logic [31:0] nat_hits_seen = '0;
++  bit public_traffic = 1'b0;
++  int record_variant[logic [127:0]];
++  longint host_edge_cycle = 0;   // core edges counted at the last hclk edge
 +
-+  // Windows of the pair judge with counts of their own
-+  function automatic void add_nat_phase(input string name, input real start, input real stop, input bit translated);
++  always @(posedge hclk) host_edge_cycle = core_cycle;
++
++  // PAIRS ON THE ENTRY
++  // Bit 1 of the variant is set when the first copy was translated, bit 0 when the second was.
++  // The second copy finds the first in the inner table in every case, and in the translated
++  // table as well when both or neither were translated, so each variant gives one record.
++  function automatic logic [127:0] public_record(input int first, input int second, input logic [31:0] d_private,
++                                                 input logic [31:0] d_public, input logic [9:0] reference,
++                                                 input int variant);
++    bit first_translated;
++    bit second_translated;
++    first_translated = variant[1];
++    second_translated = variant[0];
++    return make_record(packets[second].ts, packets[first].ts, second_translated ? d_private : d_public,
++                       first_translated ? reference : 10'd0, 4'd3, 4'd2, 1'b1,
++                       first_translated == second_translated, second_translated, 1'b0,
++                       second_translated ? reference : 10'd0);
++  endfunction
++
++  function automatic void add_public_pair();
++    flow_t original;
++    flow_t keyed;
++    logic [31:0] d_private;
++    logic [31:0] d_public;
++    logic [9:0] reference;
++    logic [127:0] value;
++    int a;
++    int b;
++    pair_t p;
++    beat_t first_beats[3];
++    beat_t second_beats[3];
++    do begin
++      flow_serial++;
++      original = plain_flow(flow_serial);
++      original.src = NAT_PRIVATE;
++      original.sport = NAT_PRIVATE_PORT;
++      keyed = original;
++      keyed.src = NAT_PUBLIC;
++      keyed.sport = nat_public_port;
++      d_private = key_digest(flow_key(original));
++      d_public = key_digest(flow_key(keyed));
++    end while (!digest_free(d_private) || !digest_free(d_public) || d_private[24:0] == d_public[24:0]);
++    digest_used[d_private[24:0]] = 1'b1;
++    digest_used[d_public[24:0]] = 1'b1;
++    a = add_packet(keyed, 4'd2, d_public, first_beats);
++    b = add_packet(keyed, 4'd3, d_public, second_beats);
++    send_copies(first_beats, second_beats, 0);
++    reference = {nat_set_index(NAT_PUBLIC, nat_public_port, 8'd17), 2'(NAT_WAY)};
++    p.first = a;
++    p.second = b;
++    p.record = public_record(a, b, d_private, d_public, reference, 3);
++    p.nat = 1'b1;
++    p.base = EXPECT_MUST;
++    p.received = 1'b0;
++    for (int variant = 0; variant < 4; variant++) begin
++      value = public_record(a, b, d_private, d_public, reference, variant);
++      pair_of_record[value] = pairs.size();
++      record_variant[value] = variant;
++    end
++    pairs.push_back(p);
++  endfunction
++
++  always @(posedge s_axis_aclk) begin
++    if (public_traffic && tx_queue.size() < 12) add_public_pair();
++  end
++
++  // SLOTS AND EDGE 0
++  function automatic int slot_phase(input int which);
++    int phase;
++    int seen;
++    phase = -1;
++    foreach (pairs[p]) begin
++      if (!pairs[p].received || packets[pairs[p].second].epoch != which) continue;
++      seen = int'((pairs[p].received_cycle - RECORD_SLOT_EDGES) % 3);
++      if (phase < 0) phase = seen;
++      else if (seen != phase) begin
++        fail($sformatf("natclear: records of epoch %0d at slot phases %0d and %0d", which, phase, seen));
++        return phase;
++      end
++    end
++    if (phase < 0) begin
++      fail($sformatf("natclear: no record in epoch %0d to give its slot phase", which));
++      phase = 0;
++    end
++    return phase;
++  endfunction
++
++  // A packet enters at the first slot start after the edge that takes its third beat, and its
++  // edge 0 is the sixth edge after that.
++  function automatic longint edge_zero(input int index, input int phase);
++    longint start;
++    start = packets[index].done_cycle + 1;
++    while (start % 3 != phase) start++;
++    return start + 6;
++  endfunction
++
++  // The CMD write ends at the second host edge from now, and two hclk cycles hold a whole number
++  // of core cycles at either rate. Host cycles are added until some packet has its edge 0 at
++  // the given core edge after that write.
++  task automatic align_command(input int offset, output int residue);
++    int edges;
++    residue = ((slot_phase(epoch) - offset) % 3 + 3) % 3;
++    edges = $rtoi(2.0 * period_h / core_period() + 0.5);
++    for (int n = 0; n < 6 && (host_edge_cycle + edges) % 3 != residue; n++) host_cycle();
++  endtask
++
++  function automatic void check_aligned(input longint issued, input int residue);
++    if (issued % 3 != residue)
++      fail($sformatf("natclear: CMD write ended at core edge %0d, not at slot phase %0d", issued, residue));
++  endfunction
++
++  // JUDGES
++  function automatic void add_nat_phase(input string name, input longint first, input longint last,
++                                        input bit translated);
 +    nat_phase_t entry;
 +    entry.name = name;
-+    entry.start = start;
-+    entry.stop = stop;
++    entry.first = first;
++    entry.last = last;
 +    entry.translated = translated;
 +    nat_phases.push_back(entry);
-+    add_window(start, stop, translated ? EXPECT_MUST : EXPECT_NONE);
 +  endfunction
 +
 +  function automatic void judge_nat_phases();
++    int phases[int];
 +    int sent;
-+    int matched;
++    int translated;
++    int variant;
++    int index;
++    longint zero;
 +    packet_t a;
 +    packet_t b;
 +    foreach (nat_phases[i]) begin
 +      sent = 0;
-+      matched = 0;
++      translated = 0;
 +      foreach (pairs[p]) begin
-+        if (!pairs[p].nat) continue;
++        if (!pairs[p].nat || !pairs[p].received) continue;
 +        a = packets[pairs[p].first];
 +        b = packets[pairs[p].second];
 +        if (!a.counted || !b.counted || a.epoch != b.epoch) continue;
-+        if (a.done_time < nat_phases[i].start || b.done_time > nat_phases[i].stop) continue;
-+        sent++;
-+        if (pairs[p].received) matched++;
++        if (!phases.exists(a.epoch)) phases[a.epoch] = slot_phase(a.epoch);
++        variant = record_variant[pairs[p].received_record];
++        for (int copy = 0; copy < 2; copy++) begin
++          index = copy == 0 ? pairs[p].first : pairs[p].second;
++          zero = edge_zero(index, phases[a.epoch]);
++          if (zero < nat_phases[i].first || zero > nat_phases[i].last) continue;
++          sent++;
++          if (variant[1 - copy]) translated++;
++        end
 +      end
-+      note($sformatf("natclear: %s: %0d translated pairs, %0d matched", nat_phases[i].name, sent, matched));
++      note($sformatf("natclear: %s: %0d packets, %0d translated", nat_phases[i].name, sent, translated));
 +      if (sent == 0)
-+        fail($sformatf("natclear: no translated pair sent %s", nat_phases[i].name));
-+      else if (nat_phases[i].translated && matched != sent)
-+        fail($sformatf("natclear: %0d of %0d translated pairs matched %s, all expected", matched, sent,
++        fail($sformatf("natclear: no packet judged %s", nat_phases[i].name));
++      else if (nat_phases[i].translated && translated != sent)
++        fail($sformatf("natclear: %0d of %0d packets translated %s, all expected", translated, sent,
 +                       nat_phases[i].name));
-+      else if (!nat_phases[i].translated && matched != 0)
-+        fail($sformatf("natclear: %0d of %0d translated pairs matched %s, none expected", matched, sent,
++      else if (!nat_phases[i].translated && translated != 0)
++        fail($sformatf("natclear: %0d of %0d packets translated %s, none expected", translated, sent,
 +                       nat_phases[i].name));
 +    end
 +  endfunction
@@ -154,15 +294,24 @@
 +  endtask
 +
 +  task automatic run_natclear();
++    string rate;
 +    int late_set;
 +    int result;
-+    int hits;
++    int residue;
 +    logic [31:0] status;
-+    real start;
-+    real ready;
++    longint first;
++    longint issued;
++    longint written;
 +    real cut;
 +    real fall_time;
++    if (!$value$plusargs("rate=%s", rate)) rate = "hi";
++    if (rate == "lo") clk_sel = 1'b1;
++    else if (rate != "hi") fail({"natclear: unknown rate ", rate});
 +    power_up();
++    if (clk_sel === 1'b1) begin
++      check_selected_clock("natclear at reduced rate");
++      host_cycle();
++    end
 +    clear_translation();
 +    reg_write(REG_POOL_PREFIX, NAT_POOL);
 +    reg_write(REG_POOL_MASK, NAT_POOL_MASK);
@@ -174,27 +323,27 @@
 +      fail($sformatf("natclear: the entry is in set %02h, which the clear reaches early", late_set));
 +    translation_write(late_set, NAT_WAY, nat_entry());
 +    rx_mode = RX_PAIRS;
-+    pair_kind = PAIR_NAT;
-+    pair_traffic = 1'b1;
++    public_traffic = 1'b1;
 +
 +    // translation on
-+    start = $realtime;
++    first = core_cycle;
 +    nat_traffic(PHASE_CYCLES);
-+    add_nat_phase("before the clear", start, $realtime, 1'b1);
 +    expect_nat_hits("before the clear", 1'b1);
 +
-+    // Clear under traffic with nat_en at 1. The request rises at the end of the CMD write's data
-+    // phase and the core takes it at its third edge after that, behind the two-flop synchronizer.
-+    // A packet whose last beat is taken after the write makes its translation read seven core
-+    // edges later or more, so after the clear was taken; those before may go either way.
++    // Clear under traffic with nat_en at 1, written so that a packet has its edge 0 one edge after
++    // the latest take.
++    align_command(TAKE_LAST + 1, residue);
 +    command_start(command_word(OP_CLEAR, TABLE_TRANSLATION, 0, 0));
-+    add_window(start, command_issued - CLEAR_SLACK_EDGES * core_period(), EXPECT_MUST);
-+    add_window(command_issued - CLEAR_SLACK_EDGES * core_period(), command_issued, EXPECT_MAY);
-+    start = command_issued;
-+    add_nat_phase("while the clear had not reached the entry's set", start,
-+                  command_issued + (3.0 * late_set - CLEAR_SLACK_EDGES) * core_period(), 1'b0);
-+    // The snapshot is copied more than two hclk cycles after the clear was taken, later than
-+    // the hit of any packet translated before it.
++    issued = host_edge_cycle;
++    check_aligned(issued, residue);
++    add_nat_phase("before the clear", first, issued + TAKE_FIRST, 1'b1);
++    add_nat_phase("with edge 0 one edge after the latest take", issued + TAKE_LAST + 1, issued + TAKE_LAST + 1,
++                  1'b0);
++    add_nat_phase("while the clear had not reached the entry's set", issued + TAKE_LAST + 1,
++                  issued + 3 * late_set - CLEAR_SLACK_EDGES, 1'b0);
++    // A host cycle later the snapshot is copied after the count of every packet translated
++    // before the take.
++    host_cycle();
 +    base_nat_hits();
 +    command_finish(1'b1, result);
 +    if (result != RESULT_OK) fail($sformatf("natclear: clear under traffic gave result %0d", result));
@@ -205,27 +354,28 @@
 +
 +    // the entry again, after a clear that finished
 +    translation_write(late_set, NAT_WAY, nat_entry());
-+    add_window(start, command_issued - CLEAR_SLACK_EDGES * core_period(), EXPECT_NONE);
-+    add_window(command_issued - CLEAR_SLACK_EDGES * core_period(),
-+               command_answered + CLEAR_SLACK_EDGES * core_period(), EXPECT_MAY);
-+    start = command_answered + CLEAR_SLACK_EDGES * core_period();
++    written = host_edge_cycle;
 +    nat_traffic(PHASE_CYCLES);
-+    add_nat_phase("after the clear, with the entry written again", start, $realtime, 1'b1);
 +    expect_nat_hits("after the clear, with the entry written again", 1'b1);
 +
-+    // A core reset that cuts a clear. The sets that it had not reached keep their entries, the
-+    // entry's among them, and nothing is translated until a later clear finishes.
++    // A core reset that cuts a clear, written so that a packet has its edge 0 on the earliest
++    // take edge. The sets that it had not reached keep their entries, the entry's among them, and
++    // nothing is translated until a later clear finishes.
++    align_command(TAKE_FIRST, residue);
 +    command_start(command_word(OP_CLEAR, TABLE_TRANSLATION, 0, 0));
-+    add_window(start, command_issued - CLEAR_SLACK_EDGES * core_period(), EXPECT_MUST);
-+    add_window(command_issued - CLEAR_SLACK_EDGES * core_period(), command_issued, EXPECT_MAY);
-+    start = command_issued;
++    issued = host_edge_cycle;
++    check_aligned(issued, residue);
++    add_nat_phase("after the clear, with the entry written again", written + WRITE_SLACK_EDGES, issued + TAKE_FIRST,
++                  1'b1);
++    add_nat_phase("with edge 0 on the earliest take edge", issued + TAKE_FIRST, issued + TAKE_FIRST, 1'b1);
 +    cut = command_issued + 1.5 * late_set * core_period();
++    host_cycle();
 +    base_nat_hits();
 +    while ($realtime < cut) host_cycle();
-+    add_nat_phase("in the clear that a core reset cuts", start, $realtime, 1'b0);
 +    expect_nat_hits("from the crossing of the clear until the core reset cut it", 1'b0);
 +    reg_read(REG_CMD_STATUS, status);
 +    if (status[0] !== 1'b1) fail("natclear: the clear was no longer busy when the core reset fell");
++    add_nat_phase("in the clear that a core reset cuts", issued + TAKE_LAST + 1, core_cycle, 1'b0);
 +    assert_core_reset();
 +    fall_time = $realtime;
 +    fork
@@ -240,23 +390,20 @@
 +      for (int w = 0; w < 4; w++) shadow_known[s][w] = s == late_set && w == NAT_WAY;
 +    wait_core_ready();
 +    nat_hits_seen = '0;
-+    ready = $realtime;
++    first = core_cycle;
 +    nat_traffic(PHASE_CYCLES);
-+    add_nat_phase("after the core reset in mid-clear", ready, $realtime, 1'b0);
 +    expect_nat_hits("after the core reset in mid-clear", 1'b0);
 +    translation_check(late_set, NAT_WAY, "entry after the core reset in mid-clear");
 +
 +    // a later clear that finishes, then the entry written again
 +    nat_traffic(PHASE_CYCLES / 4);
 +    clear_translation();
++    add_nat_phase("after the core reset in mid-clear", first, host_edge_cycle, 1'b0);
 +    expect_nat_hits("until the result of the later clear", 1'b0);
 +    translation_write(late_set, NAT_WAY, nat_entry());
-+    add_window(start, command_issued - CLEAR_SLACK_EDGES * core_period(), EXPECT_NONE);
-+    add_window(command_issued - CLEAR_SLACK_EDGES * core_period(),
-+               command_answered + CLEAR_SLACK_EDGES * core_period(), EXPECT_MAY);
-+    start = command_answered + CLEAR_SLACK_EDGES * core_period();
++    first = host_edge_cycle + WRITE_SLACK_EDGES;
 +    nat_traffic(PHASE_CYCLES);
-+    add_nat_phase("after a later clear, with the entry written again", start, $realtime, 1'b1);
++    add_nat_phase("after a later clear, with the entry written again", first, core_cycle, 1'b1);
 +    expect_nat_hits("after a later clear, with the entry written again", 1'b1);
 +
 +    // A clear refused during the digest-table clear that follows a core reset. The traffic is
@@ -273,13 +420,13 @@
 +    if (status[0] !== 1'b0) fail("natclear: core_ready already set when the refused clear was answered");
 +    wait_core_ready();
 +    nat_hits_seen = '0;
-+    ready = $realtime;
++    first = core_cycle;
 +    nat_traffic(PHASE_CYCLES);
-+    add_nat_phase("after a refused clear", ready, $realtime, 1'b1);
++    add_nat_phase("after a refused clear", first, core_cycle, 1'b1);
 +    expect_nat_hits("after a refused clear", 1'b1);
 +
 +    // clears rejected as bad, a digest table's and op 3
-+    ready = $realtime;
++    first = core_cycle;
 +    command_start(command_word(OP_CLEAR, TABLE_INNER, 0, 0));
 +    command_finish(1'b0, result);
 +    if (result != RESULT_BAD) fail($sformatf("natclear: clear of a digest table gave result %0d", result));
@@ -288,26 +435,23 @@
 +    command_finish(1'b0, result);
 +    if (result != RESULT_BAD) fail($sformatf("natclear: command with op 3 gave result %0d", result));
 +    nat_traffic(PHASE_CYCLES);
-+    add_nat_phase("through and after the rejected clears", ready, $realtime, 1'b1);
++    add_nat_phase("through and after the rejected clears", first, core_cycle, 1'b1);
 +    expect_nat_hits("through and after the rejected clears", 1'b1);
 +    translation_check(late_set, NAT_WAY, "entry after the refused and rejected clears");
 +
++    public_traffic = 1'b0;
 +    stop_pair_traffic();
-+    add_window(start, $realtime, EXPECT_MUST);
 +    judge_nat_phases();
 +    judge_pairs("natclear");
 +
-+    // every translated copy of the last epoch is a hit
-+    hits = 0;
-+    foreach (pairs[p])
-+      if (pairs[p].nat && packets[pairs[p].second].counted && packets[pairs[p].second].epoch == epoch) hits++;
-+    check_epoch_counters("natclear", 1'b1, hits);
++    // every packet of the last epoch is translated
++    check_epoch_counters("natclear", 1'b1, epoch_packets);
 +  endtask
 +
    // TEST MODE RUN
    // With test_mode high and scan_en low, scan_clk clocks the core and the host registers through
    // the two joins, so the block must work as in operation with scan_clk as both clocks, whatever
-@@ -2587,6 +2824,7 @@
+@@ -2587,6 +2972,7 @@
        "reset": run_reset();
        "hreset": run_hreset();
        "contention": run_contention();
