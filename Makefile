@@ -189,7 +189,7 @@ $(FLOW_DIR)/$(1).report: $(FLOW_DIR)/$(1).odb flow/report_timing.tcl flow/report
 	    $$(call run_pnr,flow/report_clock.tcl,$$(FLOW_DIR)/$(1)_clock_$$$$mode.log); \
 	  $$(call check_pnr_log,$$(FLOW_DIR)/$(1)_clock_$$$$mode.log); \
 	done
-	@$$(PYTHON) scripts/clock_tree_check.py $$(foreach entry,$$(CLOCK_MODES),$$(FLOW_DIR)/$(1).$$(firstword $$(subst :, ,$$(entry))).clock) \
+	@$$(PYTHON) scripts/clock_tree_check.py $$(CLOCK_CHECK_ARGS) $$(foreach entry,$$(CLOCK_MODES),$$(FLOW_DIR)/$(1).$$(firstword $$(subst :, ,$$(entry))).clock) \
 	  >> $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
 	@$$(PYTHON) scripts/slvt_share.py $$(FLOW_DIR)/$(1).def >> $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
 	@$$(PYTHON) scripts/utilization.py $$(FLOW_DIR)/$(1).def >> $$@.new
@@ -362,3 +362,4 @@ include eco1.mk
 include fast.mk
 include spare.mk
 include eco2.mk
+include power.mk

@@ -12,7 +12,9 @@ SPARE_SETTINGS := flow/settings/fast flow/settings/spare
 SPARE_VARS := FLOW_DIR=$(SPARE_FLOW) NETLIST=$(FAST_SYNTH)/acetate_pim.v FLOW_SDC=constraints/fast/flow.sdc \
 	MODE_SDCS="$(FAST_MODE_SDCS)" FLOW_SETTINGS="$(SPARE_SETTINGS)" SPARES=1
 SPARE_MAKE := $(MAKE) --no-print-directory $(SPARE_VARS)
-SPARE_CHECK = $(PYTHON) scripts/spare_check.py --plan $(SPARE_FLOW)/spare_plan.tcl --floor $(SPARE_FLOW)/4_pins.def --settings flow/settings/spares.tcl \
+# The layout whose spare plan and floorplan the spare check reads
+SPARE_PLAN_FLOW ?= $(SPARE_FLOW)
+SPARE_CHECK = $(PYTHON) scripts/spare_check.py --plan $(SPARE_PLAN_FLOW)/spare_plan.tcl --floor $(SPARE_PLAN_FLOW)/4_pins.def --settings flow/settings/spares.tcl \
 	--platform $(PLATFORM_DIR)
 
 ifeq ($(SPARES),1)

@@ -1385,6 +1385,144 @@ Both bins are signed off on one netlist, DEF and GDS: ``acetate_pim_eco2`` (the 
 The ``clear_open`` flop is a spare flop and stays off the scan chains, so scan neither loads nor
 observes it; the chains and their lengths are release 2.1's.
 
+Low-power die (release 2.3)
+===========================
+
+Release 2.3 is release 2.2's function on a new die with each SRAM macro clocked through a clock
+gate of its own, enabled by the macro's ``ce``. Everything else is release 2.1's die: outline,
+macro places and orientations, power grid, pin list, spare plan, the grade's constraints and Vt
+plan, both bins. Every port and register behaves as in release 2.2, ``ID`` 0x5049_4D02 included,
+and ECO 2's interlock is RTL here, not spares. The goal is at most 46.0 mW in the 1.2 GHz bin's
+workload and 38.5 mW in the 1.0 GHz bin's, from sign-off's power figure.
+
+Power of release 2.2
+--------------------
+
+The figures below are read from release 2.2's whole sign-off runs of both bins (configurations
+``acetate_pim_eco2`` and ``acetate_pim_eco2_1000``) by ``scripts/power_breakdown.py``, which takes
+sign-off's figures, ``power/instances.tsv``, the workload's activity and the macro views that
+sign-off writes. Sign-off computes cell power at the typical corner.
+
+.. list-table:: Release 2.2's power by component (mW)
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - Component
+     - 1.2 GHz
+     - 1.0 GHz
+     - Cut by
+   * - Total (sign-off)
+     - 56.53
+     - 47.32
+     -
+   * - Macros, fixed ``macro_mw`` of the limits
+     - 23.04
+     - 19.20
+     - nothing
+   * - Macros, clock pins
+     - 25.80
+     - 21.51
+     - the macro clock gates
+   * - Macros, input pins
+     - 0.02
+     - 0.02
+     -
+   * - Macros, leakage
+     - 1.03
+     - 1.03
+     - nothing (the view's figure)
+   * - Read-data nets and the 1,323 cells they reach
+     - 0.15
+     - 0.13
+     - partly, by the gates
+   * - Clock network (sign-off's clock group)
+     - 2.36
+     - 1.98
+     -
+   * - Registers (sign-off's sequential group)
+     - 2.76
+     - 2.31
+     -
+   * - Combinational logic (sign-off's group)
+     - 1.45
+     - 1.21
+     -
+   * - Leakage of the cells (sign-off's 1.12 mW less the macros')
+     - 0.09
+     - 0.09
+     - an LVT to RVT swap
+
+Sign-off's groups are internal 30.11 / 25.11 mW, switching 2.26 / 1.89 mW, leakage 1.12 / 1.12
+mW, clock 2.36 / 1.98 mW, sequential 2.76 / 2.31 mW, combinational 1.45 / 1.21 mW and macro
+49.96 / 41.82 mW. The macro group is the fixed power, the clock pins, the input pins, the leakage
+and the read-data nets together. Of the macros' 49.96 / 41.82 mW, 23.04 / 19.20 mW is the fixed
+power that the limits add to each instance (3.6 / 3.0 mW a 256x128 macro, 2.16 / 1.8 mW a 256x64
+macro), which no measure can cut.
+
+Saving of the gates
+-------------------
+
+The macro views charge 1.345 pJ at every rising and every falling edge of the clock pin, whether
+``ce_in`` is high or not. Ungated, a macro draws ``2 f E`` = 3.23 mW at 1.2 GHz and 2.69 mW at 1.0
+GHz, 25.8 / 21.5 mW for the eight. Gated, it draws ``2 f E d``, with *d* the share of core edges
+with ``ce`` high.
+
+- At line rate each translation macro is read once per slot (*d* = 1/3) and each digest-table macro
+  is read once per slot and written at most once per slot in the insert way (*d* about 1/2). That
+  gives 10.8 / 9.0 mW for the eight, a saving of 15.1 / 12.6 mW.
+- In the workload the enables are high less often. Sign-off's activity of release 2.2 gives *d* =
+  0.042 to 0.047 for the translation macros and 0.080 to 0.086 for the digest-table macros, 0.507
+  summed over the eight. That gives 1.64 / 1.36 mW, a saving of 24.2 / 20.1 mW.
+
+The eight gates add their own internal power at every core edge, on the order of 0.01 mW each.
+The expected total is about 32.4 mW at 1.2 GHz and 27.2 mW at 1.0 GHz, against goals of 46.0 and
+38.5 mW. The margin also covers a workload that reads more often: at line rate the total would be
+about 41.5 / 34.8 mW.
+
+The macro models drive read data unknown after every edge without a read, and the power figure
+counts what that does to the read-data nets and the logic behind them. In silicon the outputs hold.
+Release 2.2 spends 0.15 / 0.13 mW in the read-data nets and the cells they reach, and every record
+gives this part apart. With the gates, edges without a read remain only at writes and in scan
+shift, so most of it goes away with the clock pins' part.
+
+Further measures
+----------------
+
+A further measure is taken only where a component above about 1 mW can be cut by it.
+
+- An LVT to RVT swap on paths with slack cuts leakage, but the cells' leakage is 0.09 mW at the
+  typical corner that sign-off uses. Not taken.
+- A register group clocked without an enable: the registers take 2.76 / 2.31 mW, of which the front
+  end's 5,482 flops take 1.57 mW at 1.2 GHz, and the clock network takes 2.36 / 1.98 mW. Both are
+  above 1 mW, but the gates alone are expected to leave about 13.6 / 11.3 mW below the goal, and a
+  new gate in the front end would change RTL that this release keeps as release 2.2's. Not taken.
+
+Macro clock gates
+-----------------
+
+Each wrapper (``pim_sram_256x128``, ``pim_sram_256x64``) clocks its macro through a
+``pim_clock_gate`` at drive 4, enabled by ``ce`` and opened by ``test_en`` (``scan_en``) as every
+other gate is. Every ``ce`` is a register output one edge before its access (translation:
+``mem_ce`` from edge 0 for the read at edge 1; digest tables: from edge 4 for the read at edge 5 and
+from edge 6 for the insert at edge 7; host commands one edge ahead too), so the gate's enable is a
+full register-to-gate path. Address and write data already hold between accesses. With the clock
+gated, read data holds until the next access instead of going unknown, so the assertions that read
+data is used only in its valid cycle stay in every bench run.
+
+The clock tree stage takes each gate's clock pin, not the macro pin, off before the build
+(``macro_clock_gates`` in the release's settings), swaps the gate to its SLVT twin and moves it to
+the macro pin, and hangs it on the macro's branch buffer after the build, with the macro pin on the
+gate's output. The depth rule is judged at the macro pin: each macro pin must arrive within 350 ps
+and no later than the registers' mean at SS, and our clock check judges both bounds for every macro
+pin beside the registers. An RVT ICGx1 on the 25 fF pin would take about 200 ps at SS with a 400 ps
+slew, past the slew limit and the insertion budget. The eight gates are the only new clock cells
+and count in the SLVT share.
+
+Both bins are signed off on one netlist, DEF and GDS: ``acetate_pim_power`` (the grade's limits,
+``power/design.json`` at 0.8333 ns) and ``acetate_pim_power_1000`` (release 1.x's limits,
+``power/design_1000.json`` at 1.0 ns), each with ``[frozen] keep = ["ports", "pins", "pin_order",
+"outline"]`` against release 2.2's final DEF.
+
 Floorplan
 =========
 

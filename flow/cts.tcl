@@ -114,13 +114,34 @@ puts "forwarded clocks: [lmap bterm $forwarded {$bterm getName}]"
 
 # SRAM CLOCKS
 # Taken off before the build, which would give the macros a tree of their
-# own, and hung on the register tree after it.
+# own, and hung on the register tree after it. Where the settings give
+# macro_clock_gates, each macro's clock comes from a clock gate of its own:
+# the gate's clock pin is taken off instead, so that the macro stays on the
+# gate's output, and the gate takes its SLVT twin to drive the macro pin.
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set clock_pin [$inst findITerm clk]
+  if {[info exists macro_clock_gates] && $macro_clock_gates} {
+    set driver [driver_of [$clock_pin getNet]]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "no clock gate drives the clock pin of [$inst getName]"
+    }
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    regsub {_ASAP7_75t_[A-Z]+$} $master $slvt_suffix twin_name
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL"} {
+      error "no SLVT twin for $master"
+    }
+    $gate swapMaster $twin
+    puts "macro gate [$gate getName]: $master -> $twin_name"
+    set clock_pin [$gate findITerm CLK]
+    dict set macro_gates $clock_pin $inst
+  }
   lappend macro_clocks $clock_pin
   $clock_pin disconnect
 }
@@ -206,8 +227,12 @@ set branches {}
 set port_branches {}
 set index 0
 foreach clock_pin $macro_clocks {
-  lassign [centre_of [$clock_pin getBBox]] x y
-  set inst [$clock_pin getInst]
+  if {[dict exists $macro_gates $clock_pin]} {
+    set inst [dict get $macro_gates $clock_pin]
+  } else {
+    set inst [$clock_pin getInst]
+  }
+  lassign [centre_of [[$inst findITerm clk] getBBox]] x y
   # R0 macros have their pins on the west edge, MY macros on the east edge.
   set side [expr {[$inst getOrient] eq "R0" ? -1.0 : 1.0}]
   set x [expr {$x + $side * $macro_pin_halo / 2.0}]
@@ -219,6 +244,13 @@ foreach clock_pin $macro_clocks {
   set branch [odb::dbNet_create $block clknet_macro_$index]
   [$buffer findITerm Y] connect $branch
   $clock_pin connect $branch
+  # A macro's gate moves to its pin, beside its branch buffer.
+  if {[dict exists $macro_gates $clock_pin]} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set gate [$clock_pin getInst]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+  }
   lappend branches $buffer [get_pins [$inst getName]/clk]
   incr index
 }

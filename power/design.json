@@ -81,7 +81,8 @@
       "+test=contention",
       "+test=cases +cases=parser,ageing,records,range5,rangea,poola,poolb",
       "+test=testmode",
-      "+test=natclear"
+      "+test=natclear",
+      "+test=natclear +rate=lo"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,6 +77,8 @@ def main():
                         help="skew limit in ps; default the specification's, in the flow's settings")
     parser.add_argument("--max-insertion", type=float,
                         help="insertion limit in ps; default the specification's, in the flow's settings")
+    parser.add_argument("--judge-macros", action="store_true",
+                        help="judge each macro clock pin against the insertion limit and the registers' mean")
     args = parser.parse_args()
 
     settings = layout_db.read_settings([ROOT / "flow/settings/checks.tcl"])
@@ -118,6 +120,20 @@ def main():
             failures += not passed
             print(f"{'PASS' if passed else 'FAIL'} {mode} {name} {value:.1f} ps, limit {limit:.0f} ps")
             print(f"FIGURE clock_{name}_{mode}_ps {value:.1f}")
+
+    if args.judge_macros:
+        for mode, (report, values) in sorted(seen.items()):
+            if not report["macro"]:
+                print(f"FAIL {mode} no macro clock pin in the report")
+                failures += 1
+                continue
+            for name, (_, late) in sorted(report["macro"].items()):
+                bound = min(max_insertion, values["mean_ps"])
+                passed = late <= bound
+                failures += not passed
+                print(f"{'PASS' if passed else 'FAIL'} {mode} macro {name} {late:.1f} ps, "
+                      f"limit {bound:.1f} ps (insertion {max_insertion:.0f}, register mean {values['mean_ps']:.1f})")
+            print(f"FIGURE clock_macro_latest_{mode}_ps {values['macro_max_ps']:.1f}")
 
     return 1 if failures else 0
 
