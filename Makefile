@@ -320,43 +320,34 @@ scripts-signoff: $(FLOW_DIR)/final.report
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory xprop-gate NETLIST=$(FLOW_DIR)/final.v
 
-# All seven configurations from a clean checkout, outside CI. Release 1.0:
-# every stage to GDS and its hold ECO, the whole sign-off run and our own
-# scripts. Release 1.1: ECO 1 on release 1.0's routed database, its whole
-# sign-off run and our scripts on its layout. Release 2.0: the 1.2 GHz
-# grade's synthesis, layout and ECO rounds, its whole sign-off run and our
-# scripts on its layout. Release 2.1: the pin list checked against release
-# 1.1's final DEF, the layout with spare cells, the whole sign-off run of
-# both bins on it and our scripts in each bin. Release 2.2: the patched
-# synthesis, the committed spare map checked against its generator, ECO 2
-# on release 2.1's routed database, the whole sign-off run of both bins and
-# our scripts in each bin. Each part runs even when an earlier one fails,
-# and the target fails if any did.
+# All nine configurations from a clean checkout, outside CI. Release 1.0:
+# every stage to GDS, its hold ECO and the final report, the whole sign-off
+# run and our own scripts. Release 1.1: ECO 1 on release 1.0's routed
+# database, its whole sign-off run and our scripts on its layout. Release
+# 2.0: the 1.2 GHz grade's synthesis, layout and ECO rounds, its whole
+# sign-off run and our scripts on its layout. Release 2.1: the pin list
+# checked against release 1.1's final DEF, the layout with spare cells, the
+# whole sign-off run of both bins on it and our scripts in each bin.
+# Release 2.2: the patched synthesis, the committed spare map checked
+# against its generator, ECO 2 on release 2.1's routed database, the whole
+# sign-off run of both bins and our scripts in each bin. Release 2.3: the
+# patched synthesis, the design files checked against release 2.2's, the
+# low-power die to GDS, the whole sign-off run of both bins with the
+# release bars and our scripts on its layout.
+#
+# The patched sources and the synthesis of release 1.0 and of the grade are
+# built first, one after another. Layouts of independent releases are then
+# built side by side, at most three at a time, and SIGNOFF_JOBS sign-off
+# runs at a time, each with its peak memory measured. A step whose inputs
+# did not pass is not run, every other part runs on, and the target fails
+# if any step failed or was not run. Each step's log is in build/signoff_all.
+#
+# Two sign-off runs side by side need room for twice the peak memory of
+# the largest run, which the last make signoff prints.
+SIGNOFF_JOBS ?= 1
+
 signoff:
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory final-report
-	status=0; signoff run signoff/acetate_pim.toml || status=$$?; \
-	$(MAKE) --no-print-directory scripts-signoff || status=1; \
-	$(MAKE) --no-print-directory eco1-layout || status=1; \
-	signoff run signoff/acetate_pim_eco1.toml || status=1; \
-	$(MAKE) --no-print-directory eco1-scripts || status=1; \
-	$(MAKE) --no-print-directory fast-layout || status=1; \
-	signoff run signoff/acetate_pim_fast.toml || status=1; \
-	$(MAKE) --no-print-directory fast-scripts || status=1; \
-	$(MAKE) --no-print-directory spare-pin-list-check || status=1; \
-	$(MAKE) --no-print-directory spare-layout || status=1; \
-	signoff run signoff/acetate_pim_spare.toml || status=1; \
-	signoff run signoff/acetate_pim_spare_1000.toml || status=1; \
-	$(MAKE) --no-print-directory spare-scripts || status=1; \
-	$(MAKE) --no-print-directory eco2-synth || status=1; \
-	$(MAKE) --no-print-directory eco2-map-check || status=1; \
-	$(MAKE) --no-print-directory eco2-layout || status=1; \
-	signoff run signoff/acetate_pim_eco2.toml || status=1; \
-	signoff run signoff/acetate_pim_eco2_1000.toml || status=1; \
-	$(MAKE) --no-print-directory eco2-scripts || status=1; \
-	exit $$status
+	$(PYTHON) scripts/signoff_all.py --signoff-jobs $(SIGNOFF_JOBS)
 
 include eco1.mk
 include fast.mk

@@ -15,20 +15,25 @@ LOGS = ROOT / "build" / "ci"
 # The patched sources that the later lanes share are written once, before
 # the lanes start.
 PREPARE = [
-    ("patched sources of ECO 1 and ECO 2", ["make", "eco1-src", "eco2-src"]),
+    ("patched sources of ECO 1, ECO 2 and the low-power die", ["make", "eco1-src", "eco2-src", "power-src"]),
 ]
 
 # LANES
 # Each step is a make target; a target that cannot run exits non-zero and
 # counts as a failure. The lanes run side by side and share no build
-# folder: release 1.x's flow in the first; the function checks of ECO 1,
-# the grade and the ECO-ready base in the second; the grade's and the
-# ECO-ready base's flows, which share the grade's synthesis, in the third;
-# ECO 2's in the fourth. The steps of a lane run in order.
+# folder: release 1.x's flow and the unit benches in the first; the
+# function checks of ECO 1, the grade and the ECO-ready base, then the
+# low-power die's flow, in the second; the grade's and the ECO-ready base's
+# flows, which share the grade's synthesis, in the third; the function
+# checks of ECO 2 and of the low-power die in the fourth. The steps of a
+# lane run in order. The longest lane is the third, so the low-power die's
+# steps are shared between the other three.
 LANES = [
     [
         ("model self-test", ["make", "model-check"]),
         ("unit benches", ["make", "unit"]),
+        ("low-power die: unit benches of the macro wrappers", ["make", "power-unit"]),
+        ("low-power die: the wrappers' unit benches fail on the unpatched sources", ["make", "power-unit-unpatched"]),
         ("sign-off lock, design, bench, coverage, mutants", ["make", "signoff-ci"]),
         ("four-state check on the RTL", ["make", "xprop-rtl"]),
         ("flow through global placement and scan stitching", ["make", "ci-place"]),
@@ -49,6 +54,10 @@ LANES = [
         ("ECO 1 sign-off lock, design, bench, coverage, mutants", ["make", "eco1-signoff-ci"]),
         ("1.2 GHz grade: sign-off lock, design, bench", ["make", "fast-signoff-ci"]),
         ("ECO-ready base: sign-off lock, design, bench of both bins", ["make", "spare-signoff-ci"]),
+        ("low-power die: flow through global placement, scan stitching and spare creation",
+         ["make", "power-ci-place"]),
+        ("low-power die: floorplan, scan and spare targets", ["make", "power-check-floorplan"]),
+        ("low-power die: equivalence of the netlist with spares with the RTL", ["make", "power-equiv-ci"]),
     ],
     [
         ("1.2 GHz grade: flow through global placement and scan stitching", ["make", "fast-ci-place"]),
@@ -70,6 +79,8 @@ LANES = [
     [
         ("ECO 2: sign-off lock, design, bench of both bins", ["make", "eco2-signoff-ci"]),
         ("ECO 2: the patched bench fails on release 2.1's sources", ["make", "eco2-bench-unpatched"]),
+        ("low-power die: design files equal release 2.2's but for the source folder", ["make", "power-design-check"]),
+        ("low-power die: sign-off lock, design, bench of both bins", ["make", "power-signoff-ci"]),
     ],
 ]
 
