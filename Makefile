@@ -333,7 +333,8 @@ scripts-signoff: $(FLOW_DIR)/final.report
 # sign-off run of both bins and our scripts in each bin. Release 2.3: the
 # patched synthesis, the design files checked against release 2.2's, the
 # low-power die to GDS, the whole sign-off run of both bins with the
-# release bars and our scripts on its layout.
+# release bars, our scripts on its layout, and its hand-off views read back
+# with their pins compared to release 1.1's.
 #
 # The patched sources and the synthesis of release 1.0 and of the grade are
 # built first, one after another. Layouts of independent releases are then
@@ -342,12 +343,14 @@ scripts-signoff: $(FLOW_DIR)/final.report
 # did not pass is not run, every other part runs on, and the target fails
 # if any step failed or was not run. Each step's log is in build/signoff_all.
 #
-# Two sign-off runs side by side need room for twice the peak memory of
-# the largest run, which the last make signoff prints.
+# A whole sign-off run of the low-power die peaked at 29.9 GB of the
+# machine's 47 GB, so the runs go one at a time.
 SIGNOFF_JOBS ?= 1
+# Configurations whose runs also write their figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 
 signoff:
-	$(PYTHON) scripts/signoff_all.py --signoff-jobs $(SIGNOFF_JOBS)
+	$(PYTHON) scripts/signoff_all.py --signoff-jobs $(SIGNOFF_JOBS) $(addprefix --record ,$(SIGNOFF_RECORD))
 
 include eco1.mk
 include fast.mk

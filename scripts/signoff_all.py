@@ -108,6 +108,12 @@ def steps():
         Step("signoff acetate_pim_power_1000", SIGNOFF, signoff("acetate_pim_power_1000", "--release"),
              needs=["power-layout", "eco2-layout"]),
         Step("power-scripts", SCRIPTS, make("power-scripts", "power-layout", "power-synth"), needs=["power-layout"]),
+        # The hand-off views of release 2.3, read back, and their pins against
+        # release 1.1's views
+        Step("views", SCRIPTS, make("views", "eco1-layout"), needs=["eco1-layout"]),
+        Step("power-views", SCRIPTS, make("power-views"), needs=["power-layout"]),
+        Step("power-views-check", SCRIPTS, make("power-views-check"), needs=["power-views"]),
+        Step("power-lef-pins", SCRIPTS, make("power-lef-pins"), needs=["power-views", "views"]),
     ]
 
 
@@ -260,10 +266,19 @@ def main():
     parser = argparse.ArgumentParser(description="Build and sign off every configuration.")
     parser.add_argument("--signoff-jobs", type=int, choices=[1, 2], default=1,
                         help="whole sign-off runs side by side")
+    parser.add_argument("--record", action="append", default=[], metavar="CONFIG",
+                        help="write this configuration's figures to runs/signoff.csv (sign-off's --record)")
     parser.add_argument("--list", action="store_true", help="print the steps and what each waits for, and stop")
     args = parser.parse_args()
     pools = {FIRST: 1, LAYOUT: LAYOUT_JOBS, SIGNOFF: args.signoff_jobs, SCRIPTS: SCRIPT_JOBS}
     graph = steps()
+    # A configuration without a row in runs/signoff.csv records its first
+    # figures in its run here.
+    for config in args.record:
+        matches = [step for step in graph if step.pool == SIGNOFF and step.command[2] == f"signoff/{config}.toml"]
+        if not matches:
+            parser.error(f"no sign-off run of {config}")
+        matches[0].command.append("--record")
     if args.list:
         check_graph(graph, pools)
         for step in graph:
