@@ -358,3 +358,67 @@ release 2.1's layout before the ECO was routed. The worst setup path through the
 takes the gate is +226.3 ps at SS in ``full`` at 1.2 GHz in release 2.1 and +107.0 ps after the
 ECO, and none of the 18 touched nets has wiring above M3 in release 2.1
 (``runs/eco2_metal.rst``).
+
+Review of the low-power die
+---------------------------
+
+The plan of the low-power die (release 2.3: release 2.2's function with each macro's clock gated
+by its enable) was reviewed with the sign-off command's notes on power and the kit's macro views,
+against release 2.2's RTL, clock tree stage and records. Three faults held; the plan was fixed
+before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The clock tree stage takes every macro's clock pin off before the build and hangs it on a
+       branch buffer of the ungated tree after it. With the gate in the wrapper, that step puts
+       the macro pin back on the ungated tree, and every macro is clocked at every edge again.
+       Dropping the step gives the gated nets trees of their own, which gave SRAM clocks of 273
+       to 842 ps in the first tree.
+     - high
+     - Behind the setting ``macro_clock_gates`` of the release's own settings folder, the step
+       takes the gate's clock pin off, hangs the gate on the branch and leaves the macro pin on
+       the gate's output; the depth rule is judged at the macro pin. Earlier releases keep
+       their final DEFs.
+     - The clock tree stage's log (each gate swapped and moved, each branch with its macro
+       pin's arrival); our clock check with every macro pin behind its gate; sign-off's
+       equivalence of both bins; the power figures of both sign-off runs; the final DEFs of
+       releases 1.0 to 2.2 rebuilt from a clean checkout (``runs/power_die.rst``,
+       ``runs/release_2_3.rst``).
+   * - P2
+     - ``pim_clock_gate`` defaults to an RVT ICGx1, and ICG cells are on the don't-use list, so
+       repair never resizes it. On the 25 fF macro pin it takes about 200 ps at SS with a
+       400 ps slew: the slew check fails, the macro pins move to about 400 ps, past the
+       350 ps insertion budget, and the stages that start at an SRAM lose about 160 ps. Our
+       clock check judged registers only.
+     - high
+     - The gate is at drive 4 and swapped to its SLVT twin at the tree stage, and counts in the
+       SLVT share. Each macro pin must arrive within 350 ps and no later than the registers'
+       mean; our clock check judges both bounds for every macro pin
+       (``clock_tree_check.py --judge-macros``).
+     - Our clock check on the placed, routed and final layouts in both bins, and its failure on
+       a report with one macro pin 1 ps after the registers' mean (``make
+       power-check-clock-bad``); sign-off's slew and setup checks; the paths that start at the
+       translation macros, read at the tree stage in both bins (``make power-macro-paths``).
+   * - P3
+     - 23.04 / 19.2 mW of the macros' 50.0 / 41.8 mW is the fixed ``macro_mw`` that the limits
+       add to each instance. A saving derived as the macros' power times the idle share reads
+       about 29 mW where the real one is about 15 mW at line rate.
+     - minor
+     - The breakdown lists ``macro_mw`` as fixed and derives the saving from the clock-pin
+       energy alone.
+     - The specification's breakdown (section "Low-power die (release 2.3)") against the
+       measured power of both bins (``make power-breakdown``).
+
+The reviewer also left three questions that reading could not settle. Whether the workload reads
+the translation table: it does, with ``ce`` high on 4.2 to 4.7 % of core edges at each
+translation macro in release 2.2's workload. Mutants that release 2.2's bench caught only through
+unknown read data, and hold at the macro pins at FF once the tree is built, are answered in
+``runs/power_die.rst``.
