@@ -73,8 +73,7 @@
       "+test=workload",
       "+test=cases +cases=encaps,ipv6flow",
       "+test=cases +cases=nat,sampling",
-      "+test=cases +cases=shortudp,malformed,misframed",
-      "+test=cases +cases=overflow,overwrite",
+      "+test=cases +cases=shortudp,malformed,misframed,overflow,overwrite",
       "+test=switchover",
       "+test=reset",
       "+test=hreset",
