@@ -402,6 +402,28 @@ level:
 - **Views.** ``make eco2-views`` writes both bins' views into ``build/eco2/views/`` in the same
   form as release 2.1's.
 
+Low-power die (release 2.3)
+===========================
+
+Release 2.3 is release 2.2's function on a new die of release 2.1's floorplan, with each SRAM
+macro clocked through a clock gate of its own (``runs/power_die.rst``). For the top level:
+
+- **Abstract and masks.** Ports, pin shapes, pin order and outline are release 2.2's, so the
+  abstract is release 1.1's (``make power-lef-pins``). Every layer is new, so no mask of release
+  2.2 is reused.
+- **Clocks and port timing.** The port budgets of each bin are release 2.1's. The core tree is
+  new: insertion from ``clk_hi`` is 316.0 ps at SS and every macro pin arrives no later than the
+  registers' mean. The forwarded clocks were not measured again.
+- **Driver.** Nothing changes: ``ID`` still reads 0x5049_4D02 and every register behaves as in
+  release 2.2.
+- **Power.** 32.1 mW in the 1.2 GHz bin's workload against release 2.2's 56.5 mW, of which 23.04
+  mW is the macros' fixed figure. The macros' share scales with how often they are accessed, so
+  a top-level workload with more table traffic draws more, up to about 41.5 mW at line rate.
+- **Spare cells.** The spare plan of release 2.1 is built again on this die (84 clusters, 1,512
+  cells, all free).
+- **Views.** ``make power-views`` writes both bins' views into ``build/power/views/`` in the same
+  form as release 2.2's.
+
 Generated tables
 ================
 

@@ -392,3 +392,25 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 48,487
      - 7,589
+   * - ``power_die`` first layout of the low-power die (make power-layout, flow report)
+     - 434f44b
+     - GDS, no ECO round needed; macro pins 237 to 283 ps, all no later than the registers' mean
+     - 65.3
+     - 0.0
+     - 269.6
+     - 6.0
+     - 0
+     -
+     - 47,642
+     -
+   * - ``power_die`` sign-off of the 1.2 GHz bin with --record (whole run)
+     - 4be2363
+     - SIGNOFF FAIL at the design file's limit of twelve bench runs only, 28 passed; power 32.08 mW, IR 0.66 %; peak memory 27.4 GB
+     - 68.0
+     - 0.0
+     - 271.8
+     - 4.9
+     - 0
+     - 0
+     - 47,642
+     - 7,456

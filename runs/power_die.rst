@@ -90,7 +90,11 @@ Final layout, 1.2 GHz bin
 
 ``make power-report`` on the final files, and the whole sign-off run of ``acetate_pim_power``
 with ``--record`` at 4be2363 (the run failed only at the design file's limit of twelve bench runs,
-fixed at 52d50cf by merging two cases runs; nothing in the layout changed):
+fixed at 52d50cf by merging two cases runs; nothing in the layout changed). A first whole run
+at 434f44b had failed only at the record check, since the configuration had no row yet. The two
+runs peaked at 29.9 and 27.4 GB of resident memory summed over the run's processes, so two
+whole runs do not fit beside each other in the machine's 47 GB, and ``make signoff`` runs them
+one at a time:
 
 .. code-block:: text
 
