@@ -22,12 +22,11 @@ PREPARE = [
 # Each step is a make target; a target that cannot run exits non-zero and
 # counts as a failure. The lanes run side by side and share no build
 # folder: release 1.x's flow and the unit benches in the first; the
-# function checks of ECO 1, the grade and the ECO-ready base, then the
-# low-power die's flow, in the second; the grade's and the ECO-ready base's
-# flows, which share the grade's synthesis, in the third; the function
-# checks of ECO 2 and of the low-power die in the fourth. The steps of a
-# lane run in order. The longest lane is the third, so the low-power die's
-# steps are shared between the other three.
+# function checks of ECO 1, the grade and the ECO-ready base in the second;
+# the grade's and the ECO-ready base's flows, which share the grade's
+# synthesis, in the third; the function checks of ECO 2 and of the
+# low-power die, then the low-power die's flow, in the fourth. The steps of
+# a lane run in order.
 LANES = [
     [
         ("model self-test", ["make", "model-check"]),
@@ -54,10 +53,6 @@ LANES = [
         ("ECO 1 sign-off lock, design, bench, coverage, mutants", ["make", "eco1-signoff-ci"]),
         ("1.2 GHz grade: sign-off lock, design, bench", ["make", "fast-signoff-ci"]),
         ("ECO-ready base: sign-off lock, design, bench of both bins", ["make", "spare-signoff-ci"]),
-        ("low-power die: flow through global placement, scan stitching and spare creation",
-         ["make", "power-ci-place"]),
-        ("low-power die: floorplan, scan and spare targets", ["make", "power-check-floorplan"]),
-        ("low-power die: equivalence of the netlist with spares with the RTL", ["make", "power-equiv-ci"]),
     ],
     [
         ("1.2 GHz grade: flow through global placement and scan stitching", ["make", "fast-ci-place"]),
@@ -81,6 +76,10 @@ LANES = [
         ("ECO 2: the patched bench fails on release 2.1's sources", ["make", "eco2-bench-unpatched"]),
         ("low-power die: design files equal release 2.2's but for the source folder", ["make", "power-design-check"]),
         ("low-power die: sign-off lock, design, bench of both bins", ["make", "power-signoff-ci"]),
+        ("low-power die: flow through global placement, scan stitching and spare creation",
+         ["make", "power-ci-place"]),
+        ("low-power die: floorplan, scan and spare targets", ["make", "power-check-floorplan"]),
+        ("low-power die: equivalence of the netlist with spares with the RTL", ["make", "power-equiv-ci"]),
     ],
 ]
 
