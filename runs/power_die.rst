@@ -108,7 +108,7 @@ one at a time:
    macro clock gates                    0.02 mW
 
 Every macro pin arrives within the insertion limit and no later than the registers' mean in both
-rate modes (237 to 283 ps against a mean of about 283 ps at SS). The hold at the macro pins at FF
+rate modes (237 to 283 ps against a mean of 295.0 ps at SS in ``full``). The hold at the macro pins at FF
 once the tree is built, one of the review's open questions, is the die's worst hold: +4.9 ps into
 ``wd_in[21]`` of a translated-digest macro, against release 2.2's +4.8 ps at an ingress input.
 
