@@ -656,3 +656,41 @@ Open items
   design passed a run whose last line read ``BENCH PASS``. Every run of ECO 1's and ECO 2's benches
   passes with the fix. Sign-off's own bench check was not affected.
 - Release 2.1's items hold for it too, except that a metal-only change has now been made.
+
+Release 2.3
+===========
+
+Release 2.3 is a low-power die with release 2.2's function, ``ID`` 0x5049_4D02 included, on
+release 2.1's floorplan, macro places, power grid, pin list, spare plan, constraints and Vt plan.
+Each SRAM wrapper clocks its macro through a drive-4 clock gate enabled by the macro's ``ce`` and
+opened by ``test_en``, and the clock tree stage hangs each gate, swapped to SLVT, on the macro's
+branch with the macro pin on the gate's output. ECO 2's interlock is RTL here, so ``clear_open``
+is an ordinary flop on a scan chain. The sources are release 2.2's with ``power/power_rtl.patch``
+(the specification, section "Low-power die (release 2.3)", and ``runs/power_die.rst``).
+
+One netlist, DEF and GDS are signed off as ``acetate_pim_power`` under the grade's locked limits
+at 1.2 GHz and as ``acetate_pim_power_1000`` under release 1.x's at 1.0 GHz, both with ``[frozen]
+keep = ["ports", "pins", "pin_order", "outline"]`` against release 2.2's final DEF. Release 2.2's
+benches run on it unchanged, except that the natclear run was tightened in ECO 2's bench patch
+and a second natclear run at reduced rate took the place of a cases run that was merged into
+another, since a design file allows at most twelve runs.
+
+The release runs from a fresh clone are being recorded in ``runs/release_2_3.rst``.
+
+Open items
+----------
+
+- Power, IR drop and the SRAM paths rest on the macros' typical-only views and the limits'
+  fixed ``macro_mw`` (23.04 mW at 1.2 GHz, 19.2 mW at 1.0 GHz). The macros' clock-pin part follows
+  how often the workload accesses them: 1.64 mW at 1.2 GHz in this workload, about 10.8 mW at line
+  rate.
+- The worst hold is +4.9 ps at FF, into ``wd_in[21]`` of a translated-digest macro, and rests on
+  the macros' typical view.
+- Seven of release 2.2's 52 sign-off mutants, all caught there, were not drawn for release 2.3 and
+  were not run on it. The 45 drawn for both have the same verdicts.
+- Core skew rose from 24.6 to 37.9 ps with the new tree (limit 80 ps). The forwarded clocks were
+  not measured again.
+- No LVT to RVT swap and no further clock gate was taken (the specification gives the reasons).
+- Release 2.2's items that concern the spares, the interlock's path through them and the
+  ``clear_open`` flop off the chains do not apply to this die. The items shared with earlier
+  releases hold.

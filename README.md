@@ -22,31 +22,33 @@ Routed layout of release 2.3, the low-power die.
 
 | Target (limit) | Release 1.1 | Release 2.2 at 1.2 GHz | Release 2.2 at 1.0 GHz | Release 2.3 at 1.2 GHz | Release 2.3 at 1.0 GHz |
 | --- | --- | --- | --- | --- | --- |
-| Setup at SS, full rate (0 ps or more) | +111.0 ps | +51.3 ps | +149.3 ps | to be measured | to be measured |
-| Setup at SS, reduced rate and shift (0 ps or more) | +347.1 ps | +271.7 ps | +350.1 ps | to be measured | to be measured |
-| Hold at FF and SS, every mode (0 ps or more) | +3.8 ps (FF, shift) | +4.8 ps (FF, shift, an ingress input) | +4.8 ps (FF, shift, an ingress input) | to be measured | to be measured |
-| Core skew, both rate modes (80 ps) | 39.3 ps | 24.6 ps | 24.6 ps | to be measured | to be measured |
-| Insertion from clk_hi / clk_lo, mux included (350 ps) | 304.3 / 303.0 ps | 299.1 / 295.3 ps | 299.1 / 295.3 ps | to be measured | to be measured |
-| SLVT share of cells (25 %) | 1.22 % | 4.94 % of functional cells | 4.94 % of functional cells | to be measured | to be measured |
-| Utilization over the L (52 % at the start) | 52.0 % start, 57.9 % routed | 52.0 % start, 59.9 % routed | 52.0 % start, 59.9 % routed | to be measured | to be measured |
-| Die bounding box (36,550 um2) | 36,439 um2 | 36,439 um2 | 36,439 um2 | to be measured | to be measured |
-| Static IR drop per rail (3 %) | 0.62 % | 0.90 % | 0.75 % | to be measured | to be measured |
-| Throughput (3.0 core cycles per packet) | 3.0 (333 Mpps) | 3.0 (400 Mpps) | 3.0 (333 Mpps) | to be measured | to be measured |
-| Switchover: shortest core clock pulse (500 ps at 1.0 GHz, 416.7 ps at 1.2 GHz) | 500 ps both ways | release 2.0's runs (clock mux unchanged) | release 2.0's runs (clock mux unchanged) | to be measured | to be measured |
-| Forwarded clocks minus register mean, SS (no limit) | -26.2 / -16.1 ps | not measured again | not measured again | to be measured | to be measured |
-| Translation address to digest-table hit (7 cycles) | 7 | 7 | 7 | to be measured | to be measured |
-| Placed cells (about 50,000) | 44,008 | 48,487, of which 1,504 free spares | 48,487, of which 1,504 free spares | to be measured | to be measured |
-| Spare cell reach (15 um) | none | 14.61 to 14.88 um, but up to 29.40 um at clusters c032 and c033 | as at 1.2 GHz | to be measured | to be measured |
-| Pins against release 1.1's (no limit) | | 0 changes | 0 changes | to be measured | to be measured |
-| DRC, LVS, router violations (none) | none | none | none | to be measured | to be measured |
-| Total power in the workload, mode `full` (release 2.3: at most 46.0 mW at 1.2 GHz, 38.5 mW at 1.0 GHz) | 46.3 mW (41.8 mW macros) | 56.5 mW (50.0 mW macros) | 47.3 mW (41.8 mW macros) | to be measured | to be measured |
-| Mutants, all / control (85 % / 70 %) | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | to be measured | to be measured |
+| Setup at SS, full rate (0 ps or more) | +111.0 ps | +51.3 ps | +149.3 ps | +68.0 ps | release run in progress |
+| Setup at SS, reduced rate and shift (0 ps or more) | +347.1 ps | +271.7 ps | +350.1 ps | +271.8 ps | release run in progress |
+| Hold at FF and SS, every mode (0 ps or more) | +3.8 ps (FF, shift) | +4.8 ps (FF, shift, an ingress input) | +4.8 ps (FF, shift, an ingress input) | +4.9 ps (FF, a macro data input) | release run in progress |
+| Core skew, both rate modes (80 ps) | 39.3 ps | 24.6 ps | 24.6 ps | 37.9 ps | 37.9 ps |
+| Insertion from clk_hi / clk_lo, mux included (350 ps) | 304.3 / 303.0 ps | 299.1 / 295.3 ps | 299.1 / 295.3 ps | 316.0 / 313.8 ps | 316.0 / 313.8 ps |
+| Macro clock pins at SS, full rate (350 ps and no later than the registers' mean) | | 213 to 277 ps (mean 282.6) | as at 1.2 GHz | 237 to 283 ps (mean 295.0) | as at 1.2 GHz |
+| SLVT share of cells (25 %) | 1.22 % | 4.94 % of functional cells | 4.94 % of functional cells | 3.75 % of functional cells | 3.75 % of functional cells |
+| Utilization over the L (52 % at the start) | 52.0 % start, 57.9 % routed | 52.0 % start, 59.9 % routed | 52.0 % start, 59.9 % routed | 52.0 % start, 59.4 % routed | 52.0 % start, 59.4 % routed |
+| Die bounding box (36,550 um2) | 36,439 um2 | 36,439 um2 | 36,439 um2 | 36,439 um2 | 36,439 um2 |
+| Static IR drop per rail (3 %) | 0.62 % | 0.90 % | 0.75 % | 0.66 % | release run in progress |
+| Throughput (3.0 core cycles per packet) | 3.0 (333 Mpps) | 3.0 (400 Mpps) | 3.0 (333 Mpps) | 3.0 (400 Mpps) | 3.0 (333 Mpps) |
+| Switchover: shortest core clock pulse (500 ps at 1.0 GHz, 416.7 ps at 1.2 GHz) | 500 ps both ways | release 2.0's runs (clock mux unchanged) | release 2.0's runs (clock mux unchanged) | release 2.0's runs (clock mux unchanged) | release 2.0's runs (clock mux unchanged) |
+| Forwarded clocks minus register mean, SS (no limit) | -26.2 / -16.1 ps | not measured again | not measured again | not measured again | not measured again |
+| Translation address to digest-table hit (7 cycles) | 7 | 7 | 7 | 7 | 7 |
+| Placed cells (about 50,000) | 44,008 | 48,487, of which 1,504 free spares | 48,487, of which 1,504 free spares | 47,642, of which 1,512 free spares | 47,642, of which 1,512 free spares |
+| Spare cell reach (15 um) | none | 14.61 to 14.88 um, but up to 29.40 um at clusters c032 and c033 | as at 1.2 GHz | 14.61 to 14.88 um | as at 1.2 GHz |
+| Pins against release 1.1's (no limit) |  | 0 changes | 0 changes | 0 changes | 0 changes |
+| DRC, LVS, router violations (none) | none | none | none | none | none |
+| Total power in the workload, mode `full` (release 2.3: at most 46.0 mW at 1.2 GHz, 38.5 mW at 1.0 GHz) | 46.3 mW (41.8 mW macros) | 56.5 mW (50.0 mW macros) | 47.3 mW (41.8 mW macros) | 32.1 mW (25.7 mW macros, 1.6 mW of it clock pins) | release run in progress |
+| Mutants, all / control (85 % / 70 %) | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | release run in progress |
 
 Release 1.1's figures come from the whole sign-off run of ECO 1 at commit 5922093
 (`runs/eco1_status.rst`). Release 2.2's come from the whole sign-off runs with `--record` at
 9c157cf (1.2 GHz) and 2503102 (1.0 GHz), on the layout that `make eco2-layout` builds from commit
-138262f on, and our scripts on it (`runs/eco2_metal.rst`). Release 2.3's will come from the whole
-sign-off runs of `acetate_pim_power` and `acetate_pim_power_1000`. The SRAM macros have
+138262f on, and our scripts on it (`runs/eco2_metal.rst`). Release 2.3's come from the whole sign-off runs
+of `acetate_pim_power` and `acetate_pim_power_1000` with `--release` in a fresh clone
+(`runs/release_2_3.rst`) and our scripts on that layout (`runs/power_die.rst`). The SRAM macros have
 typical-only views, so power, IR drop and the SRAM paths are estimates. The release history gives
 the source of each row and the figures of releases 2.0 and 2.1.
 
@@ -74,10 +76,12 @@ and `acetate_pim_eco2_1000`. From a fresh clone of e9bb9a0, `make signoff` gave 
 all seven configurations, and both bins' release runs passed with nothing open
 (`runs/release_2_2.rst`).
 
-**Release 2.3** (in progress, not yet tagged) is a low-power die with release 2.2's function, in
-which the clocks of the eight SRAM macros are gated by their enables. It will be signed off as
-`acetate_pim_power` for the 1.2 GHz bin and `acetate_pim_power_1000` for the 1.0 GHz bin. Its
-figures have not been measured yet.
+**Release 2.3** (commit not yet tagged, tag `v2.3` to come) is a low-power die with release 2.2's function on
+release 2.1's floorplan, pins and spare plan. Each SRAM macro is clocked through a clock gate
+enabled by its `ce`, so its clock pin no longer toggles on the edges without an access. Power in
+the workload falls from 56.5 to 32.1 mW at 1.2 GHz and from 47.3 to (in progress) mW at 1.0 GHz, against
+goals of 46.0 and 38.5 mW. It is signed off as `acetate_pim_power` and `acetate_pim_power_1000`.
+Its release runs from a fresh clone are in progress.
 
 ## Open items
 
@@ -97,7 +101,25 @@ Release 2.2:
 - The items of release 2.1 and the earlier releases still hold, among them the SRAM estimates and
   the two surviving control mutants.
 
-Release 2.3: to be recorded
+Release 2.3:
+
+- Power, IR drop and the SRAM paths rest on the macros' typical-only views and the fixed
+  `macro_mw` of the limits (23.04 / 19.2 mW of the totals). The macros' part follows how often
+  the workload accesses them; at line rate the total would be about 41.5 mW at 1.2 GHz.
+- The worst hold is +4.9 ps at FF, into a translated-digest macro's write-data pin. It rests on the
+  macros' typical view, like every SRAM path.
+- Seven of release 2.2's sign-off mutants (all caught there) were not drawn for release 2.3 and
+  were not run on it. The 45 drawn for both have the same verdicts.
+- Core skew rose from 24.6 to 37.9 ps with the new tree, within the 80 ps limit. The forwarded
+  clocks were not measured again.
+- CI took 23 min 56 s (over the 20 minutes aimed at) beside `make signoff`.
+- The items shared with earlier releases still hold: the two surviving control mutants, the
+  test-mode mask of ECO 1 shown by simulation only, the timing models without the clk_sel, rst_n
+  and hresetn bounds, DRC on 80 of 400 windows, switchover figures from RTL simulation, and
+  47,642 placed cells against about 50,000.
+
+Release 2.2's items closed by release 2.3: the `clear_open` flop is on a scan chain, the natclear
+run covers reduced rate, and an interlock two core edges late fails it.
 
 The release history gives each item in full.
 
@@ -116,8 +138,9 @@ versions and which tool runs each step.
 | `make place` | placed, scan-stitched design in `build/flow/` |
 | `make layout` | routed design and GDS in `build/flow/` |
 | `make signoff` | every layout from a clean checkout, the whole sign-off run of every configuration, and our scripts on each layout |
-| `make eco1`, `make fast-layout`, `make spare-layout`, `make eco2-layout` | the layouts of releases 1.1, 2.0, 2.1 and 2.2 in `build/eco1/flow/`, `build/fast/flow/`, `build/spare/flow/` and `build/eco2/flow/` |
-| `make views`, `make fast-views`, `make spare-views`, `make eco2-views` | hand-off views of releases 1.1, 2.0, 2.1 and 2.2, read back by `make views-check`, `make fast-views-check`, `make spare-views-check` and `make eco2-views-check` |
+| `make eco1`, `make fast-layout`, `make spare-layout`, `make eco2-layout`, `make power-layout` | the layouts of releases 1.1, 2.0, 2.1, 2.2 and 2.3 in `build/eco1/flow/`, `build/fast/flow/`, `build/spare/flow/`, `build/eco2/flow/` and `build/power/flow/` |
+| `make views`, `make fast-views`, `make spare-views`, `make eco2-views`, `make power-views` | hand-off views of releases 1.1, 2.0, 2.1, 2.2 and 2.3, read back by `make views-check`, `make fast-views-check`, `make spare-views-check`, `make eco2-views-check` and `make power-views-check` |
+| `make power-scripts`, `make power-breakdown` | our checks on release 2.3's layout in both bins, and the power of release 2.2's and 2.3's sign-off runs by component |
 | `make bench BENCH_ARGS=+test=NAME`, `make switchover` | one run of the testbench in four-state simulation |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
