@@ -346,11 +346,9 @@ scripts-signoff: $(FLOW_DIR)/final.report
 # A whole sign-off run of the low-power die peaked at 29.9 GB of the
 # machine's 47 GB, so the runs go one at a time.
 SIGNOFF_JOBS ?= 1
-# Configurations whose runs also write their figures to runs/signoff.csv
-SIGNOFF_RECORD ?=
 
 signoff:
-	$(PYTHON) scripts/signoff_all.py --signoff-jobs $(SIGNOFF_JOBS) $(addprefix --record ,$(SIGNOFF_RECORD))
+	$(PYTHON) scripts/signoff_all.py --signoff-jobs $(SIGNOFF_JOBS)
 
 include eco1.mk
 include fast.mk

@@ -414,3 +414,14 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 47,642
      - 7,456
+   * - ``release_2_3`` (make signoff in a fresh clone beside the locked limits: all nine configurations)
+     - 52d50cf
+     - layouts of releases 1.0 to 2.3, seven whole sign-off runs SIGNOFF PASS, the two new ones refused (``--release`` with ``--record``), own scripts and 2.3's views passed
+     - 68.0 (2.3, 1.2 GHz)
+     - 0.0
+     - 271.8
+     - 4.9
+     - 0
+     - 0
+     - 47,642
+     - 7,456

@@ -266,19 +266,10 @@ def main():
     parser = argparse.ArgumentParser(description="Build and sign off every configuration.")
     parser.add_argument("--signoff-jobs", type=int, choices=[1, 2], default=1,
                         help="whole sign-off runs side by side")
-    parser.add_argument("--record", action="append", default=[], metavar="CONFIG",
-                        help="write this configuration's figures to runs/signoff.csv (sign-off's --record)")
     parser.add_argument("--list", action="store_true", help="print the steps and what each waits for, and stop")
     args = parser.parse_args()
     pools = {FIRST: 1, LAYOUT: LAYOUT_JOBS, SIGNOFF: args.signoff_jobs, SCRIPTS: SCRIPT_JOBS}
     graph = steps()
-    # A configuration without a row in runs/signoff.csv records its first
-    # figures in its run here.
-    for config in args.record:
-        matches = [step for step in graph if step.pool == SIGNOFF and step.command[2] == f"signoff/{config}.toml"]
-        if not matches:
-            parser.error(f"no sign-off run of {config}")
-        matches[0].command.append("--record")
     if args.list:
         check_graph(graph, pools)
         for step in graph:
