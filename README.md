@@ -81,7 +81,10 @@ release 2.1's floorplan, pins and spare plan. Each SRAM macro is clocked through
 enabled by its `ce`, so its clock pin no longer toggles on the edges without an access. Power in
 the workload falls from 56.5 to 32.1 mW at 1.2 GHz and from 47.3 to (in progress) mW at 1.0 GHz, against
 goals of 46.0 and 38.5 mW. It is signed off as `acetate_pim_power` and `acetate_pim_power_1000`.
-Its release runs from a fresh clone are in progress.
+From a fresh clone of 52d50cf, `make signoff` built every release, gave SIGNOFF
+PASS for the seven earlier configurations and passed our scripts and 2.3's views, but the two new
+configurations' release runs were refused (`--release` with `--record`); their record and release
+runs in that clone are in progress (`runs/release_2_3.rst`).
 
 ## Open items
 
