@@ -97,3 +97,17 @@ acetate_pim_spare_1000,setup_slack_ns,0.151101
 acetate_pim_spare_1000,synth_cells,34531
 acetate_pim_spare_1000,timed_endpoints,65339
 acetate_pim_spare_1000,wire_length_um,415782
+acetate_pim_power,bench_core_cycles_per_packet,3
+acetate_pim_power,cell_area_um2,7456.12
+acetate_pim_power,core_area_um2,35618.9
+acetate_pim_power,die_area_um2,36438.9
+acetate_pim_power,excepted_endpoints,2628
+acetate_pim_power,exceptions,30
+acetate_pim_power,hold_slack_ns,0.004911
+acetate_pim_power,max_delays_ns,13.8332
+acetate_pim_power,period_ns,0.8333
+acetate_pim_power,power_mw,32.0842
+acetate_pim_power,setup_slack_ns,0.068036
+acetate_pim_power,synth_cells,34155
+acetate_pim_power,timed_endpoints,65369
+acetate_pim_power,wire_length_um,404410
