@@ -675,7 +675,7 @@ benches run on it unchanged, except that the natclear run was tightened in ECO 2
 and a second natclear run at reduced rate took the place of a cases run that was merged into
 another, since a design file allows at most twelve runs.
 
-The release runs from a fresh clone are being recorded in ``runs/release_2_3.rst``.
+In the fresh clone of 52d50cf both bins gave SIGNOFF PASS with ``--release`` (30 passed each, nothing open), power 32.08 mW at 1.2 GHz and 26.93 mW at 1.0 GHz (``runs/release_2_3.rst``).
 
 Open items
 ----------

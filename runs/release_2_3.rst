@@ -38,7 +38,7 @@ The whole runs took 22 min 54 s to 42 min 2 s (the first two beside three layout
 the largest peak memory of a whole run was 28.12 GB (``acetate_pim_spare_1000``).
 
 The two new configurations were then run in the same clone, one at a time, first with
-``--record`` and then with ``--release``. Their verdicts follow below once the runs end.
+``--record`` and then with ``--release``. Their verdicts are below.
 
 Earlier releases
 ----------------
@@ -113,3 +113,20 @@ beside a whole sign-off run and three script steps, and 23 min 56 s at b4dd903 b
 sign-off run alone. The longest lane (the grade's and the ECO-ready base's flows, no new step)
 took 23.9 min in the last, against about 14 minutes in release 2.2's record, so the machine's
 load decides it. CI under 20 minutes was not shown; CI was not run on an idle machine.
+
+Runs of the new configurations
+------------------------------
+
+In the same clone, one at a time after ``make signoff``::
+
+    SIGNOFF PASS acetate_pim_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record   (--record, 24 min 19 s, peak 26.70 GB)
+    SIGNOFF PASS acetate_pim_power_1000: 29 passed; not applicable: antenna, rebuilt, levels, faults, record   (--record, 25 min 12 s, peak 25.83 GB)
+    SIGNOFF PASS acetate_pim_power: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release, 22 min 8 s, peak 26.14 GB)
+    SIGNOFF PASS acetate_pim_power_1000: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release, 21 min 18 s, peak 28.76 GB)
+
+The rows that the two ``--record`` runs wrote were copied into ``runs/signoff.csv``. Figures of
+the release runs: 1.2 GHz bin power 32.08 mW (macros 25.75 mW), setup +68.0 ps full and +271.8 ps
+reduced at SS, hold +4.9 ps at FF, IR 0.66 %; 1.0 GHz bin power 26.93 mW (macros 21.63 mW), setup
++166.3 ps full and +350.2 ps reduced at SS, hold +4.9 ps at FF, IR 0.55 %. Both goals (46.0 and
+38.5 mW) are met. The power table and the timing table per mode and corner of the 1.0 GHz bin
+were not written out before the session ended; the figures above are the runs' own.

@@ -111,3 +111,17 @@ acetate_pim_power,setup_slack_ns,0.068036
 acetate_pim_power,synth_cells,34155
 acetate_pim_power,timed_endpoints,65369
 acetate_pim_power,wire_length_um,404410
+acetate_pim_power_1000,bench_core_cycles_per_packet,3
+acetate_pim_power_1000,cell_area_um2,7456.12
+acetate_pim_power_1000,core_area_um2,35618.9
+acetate_pim_power_1000,die_area_um2,36438.9
+acetate_pim_power_1000,excepted_endpoints,2628
+acetate_pim_power_1000,exceptions,30
+acetate_pim_power_1000,hold_slack_ns,0.004911
+acetate_pim_power_1000,max_delays_ns,16.6
+acetate_pim_power_1000,period_ns,1
+acetate_pim_power_1000,power_mw,26.9264
+acetate_pim_power_1000,setup_slack_ns,0.166268
+acetate_pim_power_1000,synth_cells,34155
+acetate_pim_power_1000,timed_endpoints,65369
+acetate_pim_power_1000,wire_length_um,404410

@@ -22,16 +22,16 @@ Routed layout of release 2.3, the low-power die.
 
 | Target (limit) | Release 1.1 | Release 2.2 at 1.2 GHz | Release 2.2 at 1.0 GHz | Release 2.3 at 1.2 GHz | Release 2.3 at 1.0 GHz |
 | --- | --- | --- | --- | --- | --- |
-| Setup at SS, full rate (0 ps or more) | +111.0 ps | +51.3 ps | +149.3 ps | +68.0 ps | release run in progress |
-| Setup at SS, reduced rate and shift (0 ps or more) | +347.1 ps | +271.7 ps | +350.1 ps | +271.8 ps | release run in progress |
-| Hold at FF and SS, every mode (0 ps or more) | +3.8 ps (FF, shift) | +4.8 ps (FF, shift, an ingress input) | +4.8 ps (FF, shift, an ingress input) | +4.9 ps (FF, a macro data input) | release run in progress |
+| Setup at SS, full rate (0 ps or more) | +111.0 ps | +51.3 ps | +149.3 ps | +68.0 ps | +166.3 ps |
+| Setup at SS, reduced rate and shift (0 ps or more) | +347.1 ps | +271.7 ps | +350.1 ps | +271.8 ps | +350.2 ps |
+| Hold at FF and SS, every mode (0 ps or more) | +3.8 ps (FF, shift) | +4.8 ps (FF, shift, an ingress input) | +4.8 ps (FF, shift, an ingress input) | +4.9 ps (FF, a macro data input) | +4.9 ps (FF, a macro data input) |
 | Core skew, both rate modes (80 ps) | 39.3 ps | 24.6 ps | 24.6 ps | 37.9 ps | 37.9 ps |
 | Insertion from clk_hi / clk_lo, mux included (350 ps) | 304.3 / 303.0 ps | 299.1 / 295.3 ps | 299.1 / 295.3 ps | 316.0 / 313.8 ps | 316.0 / 313.8 ps |
 | Macro clock pins at SS, full rate (350 ps and no later than the registers' mean) | | 213 to 277 ps (mean 282.6) | as at 1.2 GHz | 237 to 283 ps (mean 295.0) | as at 1.2 GHz |
 | SLVT share of cells (25 %) | 1.22 % | 4.94 % of functional cells | 4.94 % of functional cells | 3.75 % of functional cells | 3.75 % of functional cells |
 | Utilization over the L (52 % at the start) | 52.0 % start, 57.9 % routed | 52.0 % start, 59.9 % routed | 52.0 % start, 59.9 % routed | 52.0 % start, 59.4 % routed | 52.0 % start, 59.4 % routed |
 | Die bounding box (36,550 um2) | 36,439 um2 | 36,439 um2 | 36,439 um2 | 36,439 um2 | 36,439 um2 |
-| Static IR drop per rail (3 %) | 0.62 % | 0.90 % | 0.75 % | 0.66 % | release run in progress |
+| Static IR drop per rail (3 %) | 0.62 % | 0.90 % | 0.75 % | 0.66 % | 0.55 % |
 | Throughput (3.0 core cycles per packet) | 3.0 (333 Mpps) | 3.0 (400 Mpps) | 3.0 (333 Mpps) | 3.0 (400 Mpps) | 3.0 (333 Mpps) |
 | Switchover: shortest core clock pulse (500 ps at 1.0 GHz, 416.7 ps at 1.2 GHz) | 500 ps both ways | release 2.0's runs (clock mux unchanged) | release 2.0's runs (clock mux unchanged) | release 2.0's runs (clock mux unchanged) | release 2.0's runs (clock mux unchanged) |
 | Forwarded clocks minus register mean, SS (no limit) | -26.2 / -16.1 ps | not measured again | not measured again | not measured again | not measured again |
@@ -40,8 +40,8 @@ Routed layout of release 2.3, the low-power die.
 | Spare cell reach (15 um) | none | 14.61 to 14.88 um, but up to 29.40 um at clusters c032 and c033 | as at 1.2 GHz | 14.61 to 14.88 um | as at 1.2 GHz |
 | Pins against release 1.1's (no limit) |  | 0 changes | 0 changes | 0 changes | 0 changes |
 | DRC, LVS, router violations (none) | none | none | none | none | none |
-| Total power in the workload, mode `full` (release 2.3: at most 46.0 mW at 1.2 GHz, 38.5 mW at 1.0 GHz) | 46.3 mW (41.8 mW macros) | 56.5 mW (50.0 mW macros) | 47.3 mW (41.8 mW macros) | 32.1 mW (25.7 mW macros, 1.6 mW of it clock pins) | release run in progress |
-| Mutants, all / control (85 % / 70 %) | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | release run in progress |
+| Total power in the workload, mode `full` (release 2.3: at most 46.0 mW at 1.2 GHz, 38.5 mW at 1.0 GHz) | 46.3 mW (41.8 mW macros) | 56.5 mW (50.0 mW macros) | 47.3 mW (41.8 mW macros) | 32.1 mW (25.7 mW macros, 1.6 mW of it clock pins) | 26.9 mW (21.6 mW macros) |
+| Mutants, all / control (85 % / 70 %) | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 |
 
 Release 1.1's figures come from the whole sign-off run of ECO 1 at commit 5922093
 (`runs/eco1_status.rst`). Release 2.2's come from the whole sign-off runs with `--record` at
@@ -76,15 +76,15 @@ and `acetate_pim_eco2_1000`. From a fresh clone of e9bb9a0, `make signoff` gave 
 all seven configurations, and both bins' release runs passed with nothing open
 (`runs/release_2_2.rst`).
 
-**Release 2.3** (commit not yet tagged, tag `v2.3` to come) is a low-power die with release 2.2's function on
+**Release 2.3** (release runs at 52d50cf, records and tag `v2.3` on the commit that adds the 1.0 GHz record) is a low-power die with release 2.2's function on
 release 2.1's floorplan, pins and spare plan. Each SRAM macro is clocked through a clock gate
 enabled by its `ce`, so its clock pin no longer toggles on the edges without an access. Power in
-the workload falls from 56.5 to 32.1 mW at 1.2 GHz and from 47.3 to (in progress) mW at 1.0 GHz, against
+the workload falls from 56.5 to 32.1 mW at 1.2 GHz and from 47.3 to 26.9 mW at 1.0 GHz, against
 goals of 46.0 and 38.5 mW. It is signed off as `acetate_pim_power` and `acetate_pim_power_1000`.
-From a fresh clone of 52d50cf, `make signoff` built every release, gave SIGNOFF
-PASS for the seven earlier configurations and passed our scripts and 2.3's views, but the two new
-configurations' release runs were refused (`--release` with `--record`); their record and release
-runs in that clone are in progress (`runs/release_2_3.rst`).
+From a fresh clone of 52d50cf, `make signoff` built every release and gave SIGNOFF
+PASS for the seven earlier configurations; the two new ones, refused there (`--release` with
+`--record`), then gave SIGNOFF PASS in the same clone with `--record` (29 passed each) and with
+`--release` (30 passed each, nothing open) (`runs/release_2_3.rst`).
 
 ## Open items
 
