@@ -355,3 +355,4 @@ include fast.mk
 include spare.mk
 include eco2.mk
 include power.mk
+include rect.mk

@@ -47,9 +47,15 @@ if {$setup_misses > 0} {
 }
 dict for {pin slack} $hold_misses {
   set count [expr {max(1, int(ceil(($eco_hold_margin - $slack) / $eco_hold_buffer_delay)))}]
+  set name [string map {\[ \\[ \] \\]} $pin]
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins [string map {\[ \\[ \] \\]} $pin]] \
-      -buffer_name eco_hold -net_name eco_hold
+    if {[string first / $pin] < 0} {
+      # An output port: the buffer goes after the driver of the port's net.
+      set port_net [get_nets -of_objects [get_ports $name]]
+      insert_buffer -buffer_cell $eco_hold_cell -net $port_net -buffer_name eco_hold -net_name eco_hold
+    } else {
+      insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $name] -buffer_name eco_hold -net_name eco_hold
+    }
   }
   puts [format "eco: %s at %.2f ps, %d hold buffers" $pin $slack $count]
 }

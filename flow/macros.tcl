@@ -16,8 +16,16 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
   lappend xs [expr {double($x) / $dbu}]
   lappend ys [expr {double($y) / $dbu}]
 }
-lassign [lsort -real -unique $xs] x0 xn x1
-lassign [lsort -real -unique $ys] y0 yn y1
+if {$outline eq "rectangle"} {
+  # No notch: its corner is the core's northeast corner.
+  lassign [lsort -real -unique $xs] x0 x1
+  lassign [lsort -real -unique $ys] y0 y1
+  set xn $x1
+  set yn $y1
+} else {
+  lassign [lsort -real -unique $xs] x0 xn x1
+  lassign [lsort -real -unique $ys] y0 yn y1
+}
 set x0 [expr {$x0 + $core_margin}]
 set y0 [expr {$y0 + $core_margin}]
 set xn [expr {$xn - $core_margin}]
@@ -66,9 +74,25 @@ if {[llength $digest] != 4} {
 }
 set width [expr {double([[[$block findInst [lindex $digest 0]] getMaster] getWidth]) / $dbu}]
 set height [expr {double([[[$block findInst [lindex $digest 0]] getMaster] getHeight]) / $dbu}]
-set x_west [snap_down [expr {$xn + $digest_corner_gap_x}] $site_width]
-set x_east [snap_down [expr {$x_west + $width + $digest_channel}] $site_width]
-set y_top [snap_down [expr {$yn - $digest_corner_gap_y - $height}] $macro_y_grid]
+if {$digest_plan eq "north_east"} {
+  # Flush with the north and east core edges, the west pair's pinless side
+  # facing the last translation macro's across digest_translation_gap; the
+  # channel takes the width between the pairs. The macros' M4 supply bars
+  # run to their edges at other heights than the translation macros', so
+  # the two must not abut.
+  set x_west [expr {ceil(($x + $digest_translation_gap) / $site_width - 1e-9) * $site_width}]
+  set x_east [snap_down [expr {$x1 - $width}] $site_width]
+  set channel [expr {$x_east - $x_west - $width}]
+  if {$channel < $digest_min_channel - 1e-6} {
+    error [format "digest channel %.3f um is narrower than %.1f um" $channel $digest_min_channel]
+  }
+  puts [format "digest channel %.3f um" $channel]
+  set y_top [snap_down [expr {$y1 - $height}] $macro_y_grid]
+} else {
+  set x_west [snap_down [expr {$xn + $digest_corner_gap_x}] $site_width]
+  set x_east [snap_down [expr {$x_west + $width + $digest_channel}] $site_width]
+  set y_top [snap_down [expr {$yn - $digest_corner_gap_y - $height}] $macro_y_grid]
+}
 set y_bottom [snap_down [expr {$y_top - $height - $digest_stack_gap}] $macro_y_grid]
 foreach name $digest x [list $x_west $x_east $x_west $x_east] y [list $y_top $y_top $y_bottom $y_bottom] \
     orientation {MY R0 MY R0} {

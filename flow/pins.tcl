@@ -10,10 +10,25 @@ set dbu [$tech getDbUnitsPerMicron]
 # Where the settings give a pin list, each port takes exactly the layer,
 # shape and status that the list gives it, and the placement below does
 # not run: a layout that must show another release's abstract reads that
-# release's pins. The stage ends there.
+# release's pins. The stage ends there. Where the settings also give
+# pin_list_ports, only the ports that match one of its patterns take the
+# list's pins, and the placement below places the others.
+set listed_ports {}
 if {[info exists pin_list]} {
   foreach entry $pin_list {
     lassign $entry name layer_name x0 y0 x1 y1 status
+    if {[info exists pin_list_ports]} {
+      set wanted 0
+      foreach pattern $pin_list_ports {
+        if {[string match $pattern $name]} {
+          set wanted 1
+        }
+      }
+      if {!$wanted} {
+        continue
+      }
+      lappend listed_ports $name
+    }
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
       error "pin list: no port $name"
@@ -30,17 +45,21 @@ if {[info exists pin_list]} {
     # The database calls a fixed pin FIRM; the DEF writes it FIXED.
     $bpin setPlacementStatus [string map {FIXED FIRM} $status]
   }
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
+  if {[info exists pin_list_ports]} {
+    puts "pin list: [llength $listed_ports] pins placed"
+  } else {
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$bterm getFirstPinPlacementStatus] ni {FIRM PLACED FIXED}} {
+        error "port [$bterm getName] is not in the pin list"
+      }
     }
-    if {[$bterm getFirstPinPlacementStatus] ni {FIRM PLACED FIXED}} {
-      error "port [$bterm getName] is not in the pin list"
-    }
+    puts "pin list: [llength $pin_list] pins placed"
+    write_stage 4_pins
+    exit
   }
-  puts "pin list: [llength $pin_list] pins placed"
-  write_stage 4_pins
-  exit
 }
 
 # DIE OUTLINE
@@ -51,8 +70,16 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
   lappend xs [expr {double($x) / $dbu}]
   lappend ys [expr {double($y) / $dbu}]
 }
-lassign [lsort -real -unique $xs] die_x0 die_xn die_x1
-lassign [lsort -real -unique $ys] die_y0 die_yn die_y1
+if {[llength [lsort -real -unique $xs]] == 2} {
+  # A rectangle: no notch.
+  lassign [lsort -real -unique $xs] die_x0 die_x1
+  lassign [lsort -real -unique $ys] die_y0 die_y1
+  set die_xn $die_x1
+  set die_yn $die_y1
+} else {
+  lassign [lsort -real -unique $xs] die_x0 die_xn die_x1
+  lassign [lsort -real -unique $ys] die_y0 die_yn die_y1
+}
 
 # PORT QUERIES
 proc bit_index {name} {
@@ -189,30 +216,50 @@ proc place_edge {ports side coordinate low high layers {step 0}} {
 }
 
 # INGRESS
+# Placed here unless the pin list placed them.
 set ingress [ports_in_order {s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast s_axis_tready s_axis_aclk}]
-lassign $west_span low high
-place_edge $ingress west $die_x0 [expr {$die_y0 + $low}] [expr {$die_y0 + $high}] $vertical_edge_layers
-
-# MATCH OUTPUT
-# The low data bits run east along the notch's south edge, the rest north
-# along its west edge, control first. The west edge gets the shorter span
-# because the translation macros come down close to it.
-set match_low {}
-set match_high {}
-foreach port [ports_of m_axis_tdata*] {
-  if {[bit_index $port] < $notch_south_bits} {
-    lappend match_low $port
-  } else {
-    lappend match_high $port
+set unlisted {}
+foreach port $ingress {
+  if {[lsearch -exact $listed_ports $port] < 0} {
+    lappend unlisted $port
   }
 }
-set match_high [concat [ports_in_order {m_axis_tvalid m_axis_tlast m_axis_tready m_axis_aclk}] $match_high]
-set x_start [expr {$die_xn + $notch_corner_gap}]
-place_edge $match_low north [expr {$die_yn - $notch_setback}] $x_start \
-  [expr {$x_start + [llength $match_low] * $notch_pin_pitch * $span_factor}] $horizontal_edge_layers $notch_pin_pitch
-set y_start [expr {$die_yn + $notch_corner_gap}]
-place_edge $match_high east [expr {$die_xn - $notch_setback}] $y_start \
-  [expr {$y_start + [llength $match_high] * $notch_pin_pitch * $span_factor}] $vertical_edge_layers $notch_pin_pitch
+if {[llength $unlisted] == [llength $ingress]} {
+  lassign $west_span low high
+  place_edge $ingress west $die_x0 [expr {$die_y0 + $low}] [expr {$die_y0 + $high}] $vertical_edge_layers
+} elseif {[llength $unlisted] > 0} {
+  error "pin list: [llength $unlisted] ingress ports are not in it, such as [lindex $unlisted 0]"
+}
+
+# MATCH OUTPUT
+if {$match_edge eq "east"} {
+  # Every match-output pin on the east edge, control first and then the
+  # data bits from the lowest, northward from east_span_low.
+  set match [concat [ports_in_order {m_axis_tvalid m_axis_tlast m_axis_tready m_axis_aclk}] [ports_of m_axis_tdata*]]
+  set y_start [expr {$die_y0 + $east_span_low}]
+  place_edge $match east $die_x1 $y_start \
+    [expr {$y_start + [llength $match] * $east_pin_pitch * $span_factor}] $vertical_edge_layers $east_pin_pitch
+} else {
+  # The low data bits run east along the notch's south edge, the rest north
+  # along its west edge, control first. The west edge gets the shorter span
+  # because the translation macros come down close to it.
+  set match_low {}
+  set match_high {}
+  foreach port [ports_of m_axis_tdata*] {
+    if {[bit_index $port] < $notch_south_bits} {
+      lappend match_low $port
+    } else {
+      lappend match_high $port
+    }
+  }
+  set match_high [concat [ports_in_order {m_axis_tvalid m_axis_tlast m_axis_tready m_axis_aclk}] $match_high]
+  set x_start [expr {$die_xn + $notch_corner_gap}]
+  place_edge $match_low north [expr {$die_yn - $notch_setback}] $x_start \
+    [expr {$x_start + [llength $match_low] * $notch_pin_pitch * $span_factor}] $horizontal_edge_layers $notch_pin_pitch
+  set y_start [expr {$die_yn + $notch_corner_gap}]
+  place_edge $match_high east [expr {$die_xn - $notch_setback}] $y_start \
+    [expr {$y_start + [llength $match_high] * $notch_pin_pitch * $span_factor}] $vertical_edge_layers $notch_pin_pitch
+}
 
 # CENTRE OF REGISTERS
 # A trial placement, undone below, gives where the core registers gather.

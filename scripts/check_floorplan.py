@@ -18,7 +18,14 @@ SETTINGS = ["common", "floorplan", "macros", "pins", "scan", "place", "checks"]
 
 INGRESS_ORDER = [("s_axis_tdata", 512), ("s_axis_tuser", 36), ("s_axis_tvalid", 0),
                  ("s_axis_tlast", 0), ("s_axis_tready", 0), ("s_axis_aclk", 0)]
+MATCH_ORDER = [("m_axis_tvalid", 0), ("m_axis_tlast", 0), ("m_axis_tready", 0), ("m_axis_aclk", 0),
+               ("m_axis_tdata", 128)]
 SOUTH_PORTS = ["h*", "clk_hi", "clk_lo", "clk_sel", "rst_n", "scan_*", "test_mode"]
+CLOCK_PORTS = ["test_mode", "scan_clk", "clk_lo", "clk_sel", "rst_n", "clk_hi", "hclk"]
+# The pin stage centres the clock group on a trial placement's registers,
+# which the placement behind it moves by a few um, so the check allows this
+# much between the group's centre and the placed registers' centre.
+CLOCK_CENTRE_TOLERANCE = 5.0
 REGISTERS = ["DFF*", "SDF*"]
 CLOCK_THROUGH = {"BUF*": "A", "HB*": "A", "INV*": "A", "CKINV*": "A", "ICG*": "CLK"}
 DATA_THROUGH = {"BUF*": "A", "HB*": "A", "INV*": "A", "CKINV*": "A"}
@@ -139,7 +146,23 @@ class Netlist:
         return None
 
 
-def check_utilization(report, layout, masters, settings):
+def in_order(groups):
+    order = []
+    for base, width in groups:
+        order += [f"{base}[{i}]" for i in range(width)] if width else [base]
+    return order
+
+
+def check_utilization(report, layout, masters, settings, shape="L"):
+    if shape == "rectangle":
+        figures = utilization(layout, masters, float(settings["core_margin"]), shape)
+        report.figure("utilization_rect_pct", f"{figures['utilization_rect_pct']:.1f}")
+        report.figure("cell_area_um2", f"{figures['cell_um2']:.0f}")
+        low, high = (float(v) for v in settings["utilization_range"])
+        value = figures["utilization_rect_pct"]
+        report.check("utilization over the rectangle", low <= value <= high,
+                     f"{value:.1f} % against {low:g} to {high:g} %")
+        return
     figures = utilization(layout, masters, float(settings["core_margin"]))
     report.figure("utilization_l_pct", f"{figures['utilization_l_pct']:.1f}")
     report.figure("utilization_box_pct", f"{figures['utilization_box_pct']:.1f}")
@@ -164,13 +187,42 @@ def check_outline(report, layout, masters, settings):
     report.check("every cell placed", not unplaced, f"{len(unplaced)} unplaced, such as {unplaced[:3]}")
 
 
+def check_outline_rect(report, layout, masters, settings):
+    die_x0, _, die_x1, die_y0, _, die_y1 = layout_db.outline(layout.die, "rectangle")
+    x0, _, x1, y0, _, y1 = core_corners(layout, float(settings["core_margin"]), "rectangle")
+    steps = {step for _x, _y, _count, step in layout.rows}
+    ys = sorted({y for _x, y, _count, _step in layout.rows})
+    if len(steps) != 1 or len(ys) < 2:
+        raise ValueError(f"rows of site widths {sorted(steps)} in {len(ys)} rows")
+    site = steps.pop()
+    row_height = min(b - a for a, b in zip(ys, ys[1:]))
+    sites, rows = int(settings["core_sites"]), int(settings["core_rows"])
+    width, height = x1 - x0, y1 - y0
+    report.check("rectangular outline of the settings' core", abs(width - sites * site) < TOLERANCE
+                 and abs(height - rows * row_height) < TOLERANCE,
+                 f"core {width:.3f} x {height:.3f} um, {sites} sites of {site:g} um by {rows} rows of "
+                 f"{row_height:g} um give {sites * site:.3f} x {rows * row_height:.3f} um")
+    report.figure("die_um", f"{die_x1 - die_x0:.3f}x{die_y1 - die_y0:.3f}")
+    report.figure("die_area_um2", f"{(die_x1 - die_x0) * (die_y1 - die_y0):.1f}")
+    stray = [f"row at ({x:.3f}, {y:.3f})" for x, y, count, step in layout.rows
+             if x < x0 - TOLERANCE or x + count * step > x1 + TOLERANCE or y < y0 - TOLERANCE
+             or y + row_height > y1 + TOLERANCE]
+    report.check("rows within the core", not stray, ", ".join(stray[:5]))
+    outside = [c.name for c in layout.components.values()
+               if c.status and (lambda b: b[0] < x0 - TOLERANCE or b[1] < y0 - TOLERANCE
+                                or b[2] > x1 + TOLERANCE or b[3] > y1 + TOLERANCE)(layout.box(c, masters))]
+    report.check("every cell within the core", not outside, ", ".join(outside[:5]))
+    unplaced = [c.name for c in layout.components.values() if not c.status]
+    report.check("every cell placed", not unplaced, f"{len(unplaced)} unplaced, such as {unplaced[:3]}")
+
+
 def pin_side(orientation):
     """Macro pins are on the west edge in R0 and on the east edge in MY."""
     return "west" if orientation == "N" else "east"
 
 
-def check_macros(report, layout, masters, settings):
-    x0, xn, x1, y0, yn, y1 = core_corners(layout, float(settings["core_margin"]))
+def check_macros(report, layout, masters, settings, shape="L"):
+    x0, xn, x1, y0, yn, y1 = core_corners(layout, float(settings["core_margin"]), shape)
     allowed = {o for o, name in layout_db.ORIENTATIONS.items() if name in settings["macro_orientations"]}
     macros = [c for c in layout.components.values()
               if masters[c.master].cell_class.startswith("BLOCK")]
@@ -186,14 +238,40 @@ def check_macros(report, layout, masters, settings):
     loose = [c.name for c in macros if c.status not in ("FIXED", "FIRM")]
     report.check("macros fixed", not loose, ", ".join(loose))
 
-    outside = [c.name for c in translation
-               if not (boxes[c.name][0] >= x0 - TOLERANCE and boxes[c.name][2] <= xn + TOLERANCE
-                       and boxes[c.name][1] >= yn - TOLERANCE and boxes[c.name][3] <= y1 + TOLERANCE)]
-    report.check("translation macros in the northwest quarter", not outside, ", ".join(outside))
-    outside = [c.name for c in digest
-               if not (boxes[c.name][0] >= xn - TOLERANCE and boxes[c.name][2] <= x1 + TOLERANCE
-                       and boxes[c.name][1] >= y0 - TOLERANCE and boxes[c.name][3] <= yn + TOLERANCE)]
-    report.check("digest macros in the southeast quarter", not outside, ", ".join(outside))
+    if shape == "rectangle":
+        outside = [c.name for c in macros
+                   if not (boxes[c.name][0] >= x0 - TOLERANCE and boxes[c.name][2] <= x1 + TOLERANCE
+                           and boxes[c.name][1] >= y0 - TOLERANCE and boxes[c.name][3] <= y1 + TOLERANCE)]
+        report.check("macros within the core", not outside, ", ".join(outside))
+        # One band along the north edge: the translation row flush with the
+        # west edge, the digest block with the east edge, both with the top.
+        # Macros snap down to whole sites and to their pin grid, so flush is
+        # within one step of each.
+        site = min((step for _x, _y, _count, step in layout.rows), default=TOLERANCE)
+        grid = float(settings["macro_y_grid"])
+        gaps = []
+        if translation and digest:
+            gaps = [min(boxes[c.name][0] for c in translation) - x0,
+                    x1 - max(boxes[c.name][2] for c in digest),
+                    y1 - max(boxes[c.name][3] for c in translation),
+                    y1 - max(boxes[c.name][3] for c in digest)]
+        flush = len(gaps) == 4 and all(-TOLERANCE <= gap < step for gap, step in zip(gaps, (site, site, grid, grid)))
+        apart = max((boxes[c.name][2] for c in translation), default=x1) \
+            <= min((boxes[c.name][0] for c in digest), default=x0) + TOLERANCE
+        low = min((boxes[c.name][1] for c in macros), default=y1)
+        report.check("macros in one band along the north edge, translation west and digest east", flush and apart,
+                     f"band from y = {low:.3f} to {y1:.3f} um"
+                     + (f", west gap {gaps[0]:.3f}, east {gaps[1]:.3f}, north {gaps[2]:.3f} (translation) and "
+                        f"{gaps[3]:.3f} um (digest)" if gaps else ""))
+    else:
+        outside = [c.name for c in translation
+                   if not (boxes[c.name][0] >= x0 - TOLERANCE and boxes[c.name][2] <= xn + TOLERANCE
+                           and boxes[c.name][1] >= yn - TOLERANCE and boxes[c.name][3] <= y1 + TOLERANCE)]
+        report.check("translation macros in the northwest quarter", not outside, ", ".join(outside))
+        outside = [c.name for c in digest
+                   if not (boxes[c.name][0] >= xn - TOLERANCE and boxes[c.name][2] <= x1 + TOLERANCE
+                           and boxes[c.name][1] >= y0 - TOLERANCE and boxes[c.name][3] <= yn + TOLERANCE)]
+        report.check("digest macros in the southeast quarter", not outside, ", ".join(outside))
 
     overlaps = []
     names = sorted(boxes)
@@ -331,6 +409,131 @@ def check_pins(report, layout, settings):
                  f"highest pin at {top:.2f} um, half at {die_yn:.2f} um")
 
 
+def check_pins_rect(report, layout, masters, settings, reference, spare_prefix=None):
+    die_x0, _, die_x1, die_y0, _, die_y1 = layout_db.outline(layout.die, "rectangle")
+    vertical_layers = set(settings["vertical_edge_layers"])
+    horizontal_layers = set(settings["horizontal_edge_layers"])
+    units = layout.units
+
+    def edge(pin):
+        if not pin.shapes:
+            return "none", None
+        layer, x0, y0, x1, y1 = pin.shapes[0]
+        if abs(x0 - die_x0) < TOLERANCE:
+            return "west", layer
+        if abs(x1 - die_x1) < TOLERANCE:
+            return "east", layer
+        if abs(y0 - die_y0) < TOLERANCE:
+            return "south", layer
+        if abs(y1 - die_y1) < TOLERANCE:
+            return "north", layer
+        return "inside", layer
+
+    signal = {name: pin for name, pin in layout.pins.items() if pin.use not in ("POWER", "GROUND")}
+    sides = {name: edge(pin) for name, pin in signal.items()}
+    wrong = []
+    for name, (side, layer) in sorted(sides.items()):
+        if name.startswith("s_axis_"):
+            good = side == "west"
+        elif name.startswith("m_axis_"):
+            good = side == "east"
+        elif matches(name.split("[")[0], SOUTH_PORTS):
+            good = side == "south"
+        else:
+            good = False
+        good = good and layer in (vertical_layers if side in ("west", "east") else horizontal_layers)
+        if not good:
+            wrong.append(f"{name} on {side} {layer}")
+    report.check("pin sides and layers", not wrong, ", ".join(wrong[:8]))
+
+    # INGRESS
+    # The listed ports keep release 1.1's shape to the database unit.
+    patterns = settings.get("pin_list_ports", ["*"])
+    if isinstance(patterns, str):
+        patterns = [patterns]
+    listed = {name: entry for name, entry in reference.items() if matches(name, patterns)}
+    moved = []
+    for name, (layer, x0, y0, x1, y1, status) in sorted(listed.items()):
+        pin = signal.get(name)
+        if pin is None:
+            moved.append(f"{name} missing")
+            continue
+        shapes = [(shape[0], *(round(value * units) for value in shape[1:])) for shape in pin.shapes]
+        if shapes != [(layer, x0, y0, x1, y1)] or pin.status != status:
+            found = " ".join(f"{s[0]} ({s[1]} {s[2]}) ({s[3]} {s[4]})" for s in shapes) or "no shape"
+            moved.append(f"{name} {found} {pin.status}, release 1.1 {layer} ({x0} {y0}) ({x1} {y1}) {status}")
+    matched = len(listed) - len(moved)
+    moved += [f"{name} not in release 1.1's list" for name in sorted(signal)
+              if matches(name, patterns) and name not in listed]
+    report.check(f"{' '.join(patterns)} pins exactly as release 1.1's", bool(listed) and not moved,
+                 f"{matched} of {len(listed)} in place, database units of 1/{units:g} um"
+                 + (f"; {'; '.join(moved[:5])}" if moved else ""))
+
+    order = in_order(INGRESS_ORDER)
+    missing = [name for name in order if name not in signal]
+    report.check("ingress ports present", not missing, ", ".join(missing[:5]))
+    if not missing:
+        heights = [signal[name].shapes[0][2] for name in order]
+        out_of_order = [order[i + 1] for i in range(len(order) - 1) if heights[i + 1] <= heights[i]]
+        report.check("west edge in bit order, south to north", not out_of_order, ", ".join(out_of_order[:5]))
+        layers = [signal[name].shapes[0][0] for name in order]
+        same = [order[i + 1] for i in range(len(order) - 1) if layers[i + 1] == layers[i]]
+        report.check("west edge alternates its layers", not same, ", ".join(same[:5]))
+
+    # MATCH OUTPUT
+    order = in_order(MATCH_ORDER)
+    missing = [name for name in order if name not in signal]
+    report.check("match-output ports present", not missing, ", ".join(missing[:5]))
+    if not missing:
+        low = die_y0 + float(settings["east_span_low"])
+        heights = [signal[name].shapes[0][2] for name in order]
+        out_of_order = [order[i + 1] for i in range(len(order) - 1) if heights[i + 1] <= heights[i]]
+        report.check(f"east edge from y = {low:g} um northward, control first, then data from bit 0",
+                     not out_of_order and heights[0] >= low - TOLERANCE,
+                     f"{order[0]} at {heights[0]:.3f} um, {order[-1]} at {heights[-1]:.3f} um"
+                     + (f"; out of order: {', '.join(out_of_order[:5])}" if out_of_order else ""))
+        layers = [signal[name].shapes[0][0] for name in order]
+        same = [order[i + 1] for i in range(len(order) - 1) if layers[i + 1] == layers[i]]
+        report.check("east edge alternates its layers", not same, ", ".join(same[:5]))
+
+    # SOUTH EDGE
+    # Release 1.1's order of its south edge: scan, clocks and host bus.
+    expected = [name for _x, name in sorted((entry[1], name) for name, entry in reference.items()
+                                            if entry[2] == round(die_y0 * units) and name not in listed)]
+    found = [name for _x, name in sorted((signal[name].shapes[0][1], name) for name, (side, _l) in sides.items()
+                                         if side == "south")]
+    first = next((i for i, (a, b) in enumerate(zip(found, expected)) if a != b), min(len(found), len(expected)))
+    report.check("south edge in release 1.1's order", found == expected,
+                 f"{len(found)} pins, release 1.1 {len(expected)}"
+                 + (f"; pin {first + 1} is {found[first] if first < len(found) else 'none'}, release 1.1 has "
+                    f"{expected[first] if first < len(expected) else 'none'}" if found != expected else ""))
+
+    # CLOCK PINS
+    # Under the centre of the core registers: those on the clock root that
+    # clocks the most, spares left out, at their origins as the pin stage
+    # takes them.
+    netlist = Netlist(layout, masters)
+    roots = defaultdict(list)
+    for name, component in layout.components.items():
+        if not matches(component.master, REGISTERS) or (spare_prefix and name.startswith(spare_prefix)):
+            continue
+        root = netlist.trace_back(netlist.net_of.get((name, "CLK"), ""), CLOCK_THROUGH)
+        roots[root[0] if root else "none"].append(component.x)
+    missing = [name for name in CLOCK_PORTS if name not in signal]
+    if missing or not roots:
+        report.check("clock pins under the core registers", False,
+                     f"missing ports {', '.join(missing)}" if missing else "no registers")
+        return
+    root, xs = max(roots.items(), key=lambda item: len(item[1]))
+    centre = sum(xs) / len(xs)
+    pins = [(signal[name].shapes[0][1] + signal[name].shapes[0][3]) / 2 for name in CLOCK_PORTS]
+    middle = (min(pins) + max(pins)) / 2
+    report.check(f"clock pins under the core registers, within {CLOCK_CENTRE_TOLERANCE:g} um",
+                 abs(middle - centre) <= CLOCK_CENTRE_TOLERANCE,
+                 f"pins {min(pins):.3f} to {max(pins):.3f} um, centre {middle:.3f} um; {len(xs)} registers on "
+                 f"{root}, centre {centre:.3f} um")
+
+
 def check_layers(report, layout, settings):
     top = layer_number(settings["top_routing_layer"])
     ranges = [settings["signal_layers"], settings["clock_layers"]]
@@ -443,22 +646,39 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
     parser.add_argument("--settings", default=str(ROOT / "flow/settings"))
+    parser.add_argument("--settings-folders", default=os.environ.get("FLOW_SETTINGS", ""),
+                        help="folders of settings read after --settings, as FLOW_SETTINGS gives them")
+    parser.add_argument("--pin-list", help="release 1.1's pin list, which a rectangle's ingress pins must "
+                        "match; by default the last settings folder's pin_list.tcl")
     parser.add_argument("--spare-prefix",
                         help="flops whose names begin with this are spare cells, which must be on no chain")
     args = parser.parse_args()
 
     report = Report()
     try:
-        settings = layout_db.read_settings([Path(args.settings) / f"{name}.tcl" for name in SETTINGS])
+        folders = layout_db.settings_folders(args.settings_folders)
+        settings = layout_db.read_settings(layout_db.settings_files(SETTINGS, folders, args.settings))
+        shape = layout_db.outline_of(settings)
         layout = layout_db.read_def(args.def_file)
         masters = layout_db.read_lef(layout_db.kit_lefs(args.platform))
         unknown = sorted({c.master for c in layout.components.values()} - set(masters))
         if unknown:
             raise KeyError(f"no LEF for {', '.join(unknown)}")
-        check_outline(report, layout, masters, settings)
-        check_utilization(report, layout, masters, settings)
-        check_macros(report, layout, masters, settings)
-        check_pins(report, layout, settings)
+        if shape == "rectangle":
+            lists = [args.pin_list] if args.pin_list else \
+                [folder / "pin_list.tcl" for folder in folders if (folder / "pin_list.tcl").is_file()]
+            if not lists:
+                raise ValueError("no pin list of release 1.1 in the settings folders")
+            check_outline_rect(report, layout, masters, settings)
+            check_utilization(report, layout, masters, settings, shape)
+            check_macros(report, layout, masters, settings, shape)
+            check_pins_rect(report, layout, masters, settings, layout_db.read_pin_list(lists[-1]),
+                            args.spare_prefix)
+        else:
+            check_outline(report, layout, masters, settings)
+            check_utilization(report, layout, masters, settings)
+            check_macros(report, layout, masters, settings)
+            check_pins(report, layout, settings)
         check_layers(report, layout, settings)
         check_chains(report, layout, masters, settings, args.spare_prefix)
     except (OSError, KeyError, ValueError, IndexError, AttributeError) as error:

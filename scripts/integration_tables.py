@@ -48,7 +48,7 @@ def declared_counts(path):
     return counts
 
 
-def read_layout(def_path, platform_dir):
+def read_layout(def_path, platform_dir, shape="L"):
     try:
         layout = layout_db.read_def(def_path)
     except (AttributeError, ValueError, IndexError) as error:
@@ -81,16 +81,23 @@ def read_layout(def_path, platform_dir):
             elif instance not in layout.components:
                 raise LayoutError(f"{def_path}: net {net.name} names a missing instance {instance}")
     try:
-        corners = layout_db.l_shape(layout.die)
+        corners = layout_db.outline(layout.die, shape)
     except ValueError as error:
         raise LayoutError(f"{def_path}: {error}") from None
     return layout, masters, corners
 
 
 # EDGES
-def edge_lines(corners):
+def edge_lines(corners, shape="L"):
     x0, xn, x1, y0, yn, y1 = corners
     # name: (axis of the edge line, its coordinate, span along it)
+    if shape == "rectangle":
+        return {
+            "west": ("x", x0, (y0, y1)),
+            "south": ("y", y0, (x0, x1)),
+            "east": ("x", x1, (y0, y1)),
+            "north": ("y", y1, (x0, x1)),
+        }
     return {
         "west": ("x", x0, (y0, y1)),
         "south": ("y", y0, (x0, x1)),
@@ -205,9 +212,10 @@ def pitch_text(members):
 
 # SCAN CHAINS
 class ChainTracer:
-    def __init__(self, layout, masters):
+    def __init__(self, layout, masters, spare_prefix=""):
         self.layout = layout
         self.masters = masters
+        self.spare_prefix = spare_prefix
         self.pin_net = {}
         for net in layout.nets.values():
             for instance, pin in net.connections:
@@ -298,7 +306,11 @@ class ChainTracer:
             inverted = (len(flops) + inverters) % 2 == 1
             rows.append((number, len(flops), inverters, inverted, self.clock_root(flops[0])))
         scan_flops = [c.name for c in self.layout.components.values() if SCAN_FLOP.match(c.master)]
-        loose = [name for name in scan_flops if name not in chained]
+        spares = {name for name in scan_flops if self.spare_prefix and name.startswith(self.spare_prefix)}
+        chained_spares = sorted(spares & chained)
+        if chained_spares:
+            raise LayoutError(f"{len(chained_spares)} spare flops are on a chain, such as {chained_spares[0]}")
+        loose = [name for name in scan_flops if name not in chained and name not in spares]
         if loose:
             raise LayoutError(f"{len(loose)} scan flops are on no chain, such as {loose[0]}")
         return rows
@@ -317,6 +329,27 @@ def list_table(title, heads, rows, widths=None):
     return lines
 
 
+def pin_map(by_edge, edges, pitches):
+    """Summary of each edge that has pins: count, layers, span and the
+    tracks of each layer that a pin has to itself over the span."""
+    rows = []
+    for edge, pins in by_edge.items():
+        if not pins:
+            continue
+        positions = sorted(position for _, position, _, _ in pins)
+        span = positions[-1] - positions[0]
+        per_layer = Counter(layer for _, _, layer, _ in pins)
+        tracks = ", ".join(f"{layer} {span / count / pitches[layer]:.1f}" if layer in pitches and count > 1
+                           else f"{layer} -" for layer, count in sorted(per_layer.items()))
+        axis = "y" if edges[edge][0] == "x" else "x"
+        rows.append([edge.replace("_", " ").capitalize(), str(len(pins)),
+                     "/".join(sorted(per_layer)), f"{axis} = {positions[0]:.3f}", f"{axis} = {positions[-1]:.3f}",
+                     f"{span:.3f}", tracks])
+    return list_table("Pin map", ["Edge", "Pins", "Layers", "From (um)", "To (um)", "Span (um)",
+                                  "Tracks per pin on a layer"], rows, [10, 8, 10, 14, 14, 10, 24]) + [
+        "Tracks per pin is the span divided among the pins of one layer, counted in that layer's tracks.", ""]
+
+
 def literal(text):
     return ", ".join(f"``{part.strip()}``" for part in text.replace(" alternating", "").split(",")) + \
         (" (alternating)" if text.endswith(" alternating") else "")
@@ -329,14 +362,26 @@ def main():
     parser.add_argument("--platform-dir", default=os.environ.get("PLATFORM_DIR"))
     parser.add_argument("--edge-tolerance", type=float, default=0.25,
                         help="largest gap in um between a pin and the edge it is counted on")
+    parser.add_argument("--settings-folders", default=os.environ.get("FLOW_SETTINGS", ""),
+                        help="folders of settings read after flow/settings, as FLOW_SETTINGS gives them")
+    parser.add_argument("--spare-prefix",
+                        help="scan flops whose names begin with this are spares and stand on no chain; "
+                        "by default the settings' spare_prefix, if any")
     arguments = parser.parse_args()
     if not arguments.platform_dir:
         parser.error("give --platform-dir or set PLATFORM_DIR")
 
     try:
-        layout, masters, corners = read_layout(arguments.def_file, arguments.platform_dir)
+        try:
+            settings = layout_db.read_flow_settings(["common", "floorplan"],
+                                                    layout_db.settings_folders(arguments.settings_folders))
+            shape = layout_db.outline_of(settings)
+        except ValueError as error:
+            raise LayoutError(str(error)) from None
+        spare_prefix = settings.get("spare_prefix", "") if arguments.spare_prefix is None else arguments.spare_prefix
+        layout, masters, corners = read_layout(arguments.def_file, arguments.platform_dir, shape)
         x0, xn, x1, y0, yn, y1 = corners
-        edges = edge_lines(corners)
+        edges = edge_lines(corners, shape)
 
         # SIGNAL PINS BY EDGE
         by_edge = {name: [] for name in edges}
@@ -365,7 +410,9 @@ def main():
         if not supplies:
             raise LayoutError("no supply pins")
 
-        chains = ChainTracer(layout, masters).chains()
+        chains = ChainTracer(layout, masters, spare_prefix).chains()
+        spare_flops = sum(1 for c in layout.components.values()
+                          if spare_prefix and c.name.startswith(spare_prefix) and SCAN_FLOP.match(c.master))
     except LayoutError as error:
         print(f"integration tables: {error}", file=sys.stderr)
         return 1
@@ -375,15 +422,21 @@ def main():
              "   make integration-tables rather than editing it.", ""]
     points = [[f"{index + 1}", f"{x:.3f}", f"{y:.3f}"] for index, (x, y) in enumerate(layout.die)]
     lines += list_table("Die outline (um)", ["Point", "x", "y"], points, [20, 40, 40])
-    lines += [f"The die is {x1 - x0:.3f} by {y1 - y0:.3f} um with a notch of {x1 - xn:.3f} by "
-              f"{y1 - yn:.3f} um in its northeast corner, from x = {xn:.3f} to {x1:.3f} um and from "
-              f"y = {yn:.3f} to {y1:.3f} um. Its area is {layout_db.polygon_area(layout.die):.1f} um2.", ""]
+    if shape == "rectangle":
+        lines += [f"The die is a rectangle of {x1 - x0:.3f} by {y1 - y0:.3f} um. "
+                  f"Its area is {layout_db.polygon_area(layout.die):.1f} um2.", ""]
+    else:
+        lines += [f"The die is {x1 - x0:.3f} by {y1 - y0:.3f} um with a notch of {x1 - xn:.3f} by "
+                  f"{y1 - yn:.3f} um in its northeast corner, from x = {xn:.3f} to {x1:.3f} um and from "
+                  f"y = {yn:.3f} to {y1:.3f} um. Its area is {layout_db.polygon_area(layout.die):.1f} um2.", ""]
 
     # PINS
     counts = {edge: len(pins) for edge, pins in by_edge.items()}
     lines += [f"The block has {sum(counts.values())} signal pins. Positions are pin centres along the edge, "
               "and the pitch is from one pin to the next on the same layer. The setback is the gap between a "
               "pin and the die edge.", ""]
+    if shape == "rectangle":
+        lines += pin_map(by_edge, edges, layout_db.read_layer_pitches(layout_db.kit_lefs(arguments.platform_dir)[0]))
     for edge, pins in by_edge.items():
         if not pins:
             lines += [f"The {EDGE_TITLES[edge].split(',')[0].lower()} has no signal pins.", ""]
@@ -427,13 +480,20 @@ def main():
                         rows, [8, 14, 14, 8, 10, 12, 34])
     lines += ["Every scan flop shifts out of its inverting output, so a chain returns the shifted bit inverted "
               "when its flops and inverters together are odd in number.", ""]
+    if spare_flops:
+        lines += [f"The {spare_flops} spare flops (``{spare_prefix}*``) are on no chain.", ""]
 
     Path(arguments.output).write_text("\n".join(lines))
-    print(f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, notch {x1 - xn:.3f} x {y1 - yn:.3f} um")
+    if shape == "rectangle":
+        print(f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, rectangle")
+    else:
+        print(f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, notch {x1 - xn:.3f} x {y1 - yn:.3f} um")
     print("signal pins: " + ", ".join(f"{edge} {count}" for edge, count in counts.items()))
     for name, layers, count, widths, centres, _ in supplies:
         print(f"{name}: {count} straps on {'/'.join(layers)}")
     print(f"scan chains: {len(chains)}, lengths {min(lengths)} to {max(lengths)}, {sum(lengths)} flops")
+    if spare_flops:
+        print(f"spare flops on no chain: {spare_flops}")
     print(f"wrote {arguments.output}")
     return 0
 

@@ -1,9 +1,13 @@
 """Readers for the DEF, LEF and flow settings that the layout checks share."""
 
 import gzip
+import os
 import re
 from dataclasses import dataclass, field
 from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+OUTLINES = ("L", "rectangle")
 
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
                 "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -34,6 +38,7 @@ class Pin:
     net: str
     use: str = "SIGNAL"
     shapes: list = field(default_factory=list)   # (layer, x0, y0, x1, y1) in microns
+    status: str = ""
 
 
 @dataclass
@@ -52,6 +57,7 @@ class Layout:
         self.nets = {}
         self.blockages = []    # (kind, soft, component, x0, y0, x1, y1)
         self.special_layers = set()
+        self.rows = []         # (x, y, sites, site width) in microns
 
     def box(self, component, masters):
         master = masters[component.master]
@@ -98,6 +104,21 @@ def read_lef(paths):
     return masters
 
 
+def read_layer_pitches(path):
+    """Track pitch of each routing layer of a technology LEF, in microns."""
+    pitches = {}
+    layer = None
+    for line in Path(path).read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"] and len(words) == 2:
+            layer = words[1]
+        elif words[:1] == ["PITCH"] and layer is not None:
+            pitches[layer] = float(words[1])
+        elif words[:1] == ["END"] and len(words) > 1 and words[1] == layer:
+            layer = None
+    return pitches
+
+
 def _statements(text):
     for statement in text.split(";"):
         statement = statement.strip()
@@ -119,6 +140,9 @@ def read_def(path):
     if len(layout.die) == 2:
         (x0, y0), (x1, y1) = layout.die
         layout.die = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+
+    for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M):
+        layout.rows.append((int(x) / scale, int(y) / scale, int(count), int(step) / scale))
 
     def section(name):
         found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
@@ -145,10 +169,11 @@ def read_def(path):
         if use:
             pin.use = use.group(1)
         for port in re.split(r"\+ PORT", statement)[1:] or [statement]:
-            placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
             if not placed:
                 continue
-            px, py = int(placed.group(1)), int(placed.group(2))
+            pin.status = placed.group(1)
+            px, py = int(placed.group(2)), int(placed.group(3))
             for layer, x0, y0, x1, y1 in re.findall(
                     r"\+ LAYER (\S+)(?: \+ \S+ \S+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
                 pin.shapes.append((layer, (px + int(x0)) / scale, (py + int(y0)) / scale,
@@ -198,6 +223,43 @@ def read_settings(paths):
     return settings
 
 
+def settings_folders(value=None):
+    """Folders of settings read after flow/settings, in order: FLOW_SETTINGS
+    unless a value is given. Relative folders are taken from the checkout."""
+    if value is None:
+        value = os.environ.get("FLOW_SETTINGS", "")
+    folders = []
+    for name in value.split():
+        folder = Path(name) if Path(name).is_absolute() else ROOT / name
+        if not folder.is_dir():
+            raise ValueError(f"settings folder {name} does not exist")
+        folders.append(folder)
+    return folders
+
+
+def settings_files(names, folders, base=None):
+    """Settings files by name as the flow reads them: each from the base
+    folder, then from every folder that holds one of that name."""
+    base = Path(base) if base is not None else ROOT / "flow/settings"
+    paths = []
+    for name in names:
+        paths.append(base / f"{name}.tcl")
+        paths += [folder / f"{name}.tcl" for folder in folders if (folder / f"{name}.tcl").is_file()]
+    return paths
+
+
+def read_flow_settings(names, folders, base=None):
+    return read_settings(settings_files(names, folders, base))
+
+
+def outline_of(settings):
+    """Outline that the settings choose: L or rectangle."""
+    shape = settings.get("outline")
+    if shape not in OUTLINES:
+        raise ValueError(f"the settings' outline is {shape or 'not set'}, not one of {', '.join(OUTLINES)}")
+    return shape
+
+
 def l_shape(die):
     """Corners of an L die with its notch in the northeast: x0, xn, x1, y0, yn, y1."""
     xs = sorted({round(x, 6) for x, _ in die})
@@ -205,6 +267,40 @@ def l_shape(die):
     if len(xs) != 3 or len(ys) != 3 or len(die) != 6:
         raise ValueError(f"die is not an L with a northeast notch: {die}")
     return xs[0], xs[1], xs[2], ys[0], ys[1], ys[2]
+
+
+def rectangle(die):
+    """Corners of a rectangular die in the order of l_shape, with an empty
+    notch: x0, x1, x1, y0, y1, y1."""
+    xs = sorted({round(x, 6) for x, _ in die})
+    ys = sorted({round(y, 6) for _, y in die})
+    if len(xs) != 2 or len(ys) != 2 or len(die) != 4:
+        raise ValueError(f"die is not a rectangle: {die}")
+    return xs[0], xs[1], xs[1], ys[0], ys[1], ys[1]
+
+
+def outline(die, shape):
+    """Corners x0, xn, x1, y0, yn, y1 of a die of the given outline. The
+    die must have that outline."""
+    readers = {"L": l_shape, "rectangle": rectangle}
+    if shape not in readers:
+        raise ValueError(f"unknown outline {shape}")
+    try:
+        return readers[shape](die)
+    except ValueError as error:
+        raise ValueError(f"{error}, but the settings' outline is {shape}") from None
+
+
+def read_pin_list(path):
+    """Pins of a pin list (scripts/pin_list.py): {port: (layer, x0, y0, x1,
+    y1, status)}, corners in database units."""
+    pins = {}
+    for name, layer, x0, y0, x1, y1, status in re.findall(
+            r"^\s*\{\{(\S+)\} (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+) (\S+)\}\s*$", Path(path).read_text(), re.M):
+        pins[name] = (layer, int(x0), int(y0), int(x1), int(y1), status)
+    if not pins:
+        raise ValueError(f"{path}: no pins")
+    return pins
 
 
 def polygon_area(points):

@@ -7,6 +7,7 @@ same shapes; it prints the count of pins and shapes and every difference.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -36,9 +37,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference")
     parser.add_argument("candidate")
+    parser.add_argument("--ports", action="append", metavar="PATTERN",
+                        help="compare only the pins whose names match this pattern (repeatable)")
     args = parser.parse_args()
     reference = pins_of(args.reference)
     candidate = pins_of(args.candidate)
+    if args.ports:
+        def chosen(pins):
+            return {name: shapes for name, shapes in pins.items()
+                    if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.ports)}
+        reference = chosen(reference)
+        candidate = chosen(candidate)
+        if not reference:
+            raise SystemExit(f"lef_pins: no pin of {args.reference} matches {' '.join(args.ports)}")
     differences = 0
     for name in sorted(set(reference) | set(candidate)):
         if name not in candidate:

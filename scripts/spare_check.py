@@ -18,6 +18,7 @@ against the base's limit without failing on it.
 """
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter
@@ -61,18 +62,28 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--floor", required=True, help="floorplan DEF that the plan was made from")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True,
+                        help="spare settings; a file of the same name in a settings folder is read after it")
+    parser.add_argument("--settings-folders", default=os.environ.get("FLOW_SETTINGS", ""),
+                        help="folders of settings read after flow/settings, as FLOW_SETTINGS gives them")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--used", help="map of an ECO whose cells are spares of this layout")
     args = parser.parse_args()
     used = read_used(args.used) if args.used else {}
 
-    settings = layout_db.read_settings([args.settings])
-    limit = float(settings["spare_reach"])
-    plan = read_plan(args.plan)
-    masters = layout_db.read_lef(layout_db.kit_lefs(args.platform))
-    layout = layout_db.read_def(args.def_file)
-    rows = spares.Rows(args.floor, layout_db.read_def(args.floor), masters)
+    try:
+        folders = layout_db.settings_folders(args.settings_folders)
+        shape = layout_db.outline_of(layout_db.read_flow_settings(["floorplan"], folders))
+        name = Path(args.settings).name
+        settings = layout_db.read_settings([args.settings] + [folder / name for folder in folders
+                                                              if (folder / name).is_file()])
+        limit = float(settings["spare_reach"])
+        plan = read_plan(args.plan)
+        masters = layout_db.read_lef(layout_db.kit_lefs(args.platform))
+        layout = layout_db.read_def(args.def_file)
+        rows = spares.Rows(args.floor, layout_db.read_def(args.floor), masters, shape)
+    except ValueError as error:
+        raise SystemExit(f"spare check: {error}")
     units = rows.units
     failures = 0
 

@@ -13,6 +13,7 @@ orientation; the stage creates them there.
 
 import argparse
 import math
+import os
 import sys
 from pathlib import Path
 
@@ -271,7 +272,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="floorplan DEF with rows, macros, halos and fixed cells")
     parser.add_argument("--netlist", required=True, help="netlist whose cell use sets the cluster's mix")
-    parser.add_argument("--settings", required=True, nargs="+")
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="spare settings; a file of the same name in a settings folder is read after each")
+    parser.add_argument("--settings-folders", default=os.environ.get("FLOW_SETTINGS", ""),
+                        help="folders of settings read after flow/settings, as FLOW_SETTINGS gives them")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True, help="Tcl plan for the spare stage")
     parser.add_argument("--report", required=True)
@@ -279,10 +283,22 @@ def main():
                         help="try 24 phases of the grid and keep the one with the fewest clusters")
     args = parser.parse_args()
 
-    settings = Settings(args.settings)
+    try:
+        folders = layout_db.settings_folders(args.settings_folders)
+        shape = layout_db.outline_of(layout_db.read_flow_settings(["floorplan"], folders))
+    except ValueError as error:
+        raise SystemExit(f"spare_plan: {error}")
+    paths = []
+    for path in args.settings:
+        paths.append(path)
+        paths += [folder / Path(path).name for folder in folders if (folder / Path(path).name).is_file()]
+    settings = Settings(paths)
     masters = layout_db.read_lef(layout_db.kit_lefs(args.platform))
     layout = layout_db.read_def(args.def_file)
-    rows = spares.Rows(args.def_file, layout, masters)
+    try:
+        rows = spares.Rows(args.def_file, layout, masters, shape)
+    except ValueError as error:
+        raise SystemExit(f"spare_plan: {error}")
     counts = spares.netlist_functions(args.netlist)
     cells, doubled = template(settings, counts, masters)
     lines = arrange(cells, masters, settings.cluster_rows)
@@ -323,7 +339,7 @@ def main():
               f"area {len(clusters) * cell_area:.1f} um2"]
     for kind in ("grid", "channel", "fill"):
         report.append(f"kind {kind}: {sum(1 for c in clusters if c[0] == kind)}")
-    for region in ("north", "south_west", "south_east", "channel"):
+    for region in rows.regions + ("channel",):
         report.append(f"region {region}: {sum(1 for c in clusters if c[1] == region)}")
     report.append(f"free sites: {len(site_x)}")
     for function in types:

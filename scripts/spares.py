@@ -10,7 +10,7 @@ from pathlib import Path
 
 import numpy
 
-from layout_db import l_shape
+from layout_db import outline
 
 # Drive suffix of a kit cell name: x1, x2, xp33, x1p5, and an f for the
 # fast buffers.
@@ -37,7 +37,7 @@ class Rows:
     """Placement rows of a DEF, with the site grid and the parts that no
     standard cell may take (macros, their halos and fixed cells)."""
 
-    def __init__(self, def_path, layout, masters):
+    def __init__(self, def_path, layout, masters, shape="L"):
         text = Path(def_path).read_text()
         self.units = layout.units
         self.rows = []     # (y, orientation, x0, x1, step) in database units
@@ -58,16 +58,25 @@ class Rows:
             if kind == "PLACEMENT":
                 self.blocked.append(tuple(round(v * self.units) for v in (x0, y0, x1, y1)))
         self.fixed = []
+        macros = []
         for component in layout.components.values():
             master = masters.get(component.master)
             if master is None:
                 raise ValueError(f"no LEF for {component.master}")
             if master.cell_class.startswith("BLOCK"):
                 self.blocked.append(tuple(round(v * self.units) for v in layout.box(component, masters)))
+                macros.append(layout.box(component, masters))
             elif component.status == "FIXED":
                 self.fixed.append(tuple(round(v * self.units) for v in layout.box(component, masters)))
         self.die = layout.die
-        self.x0, self.xn, self.x1, self.y0, self.yn, self.y1 = l_shape(layout.die)
+        self.shape = shape
+        self.x0, self.xn, self.x1, self.y0, self.yn, self.y1 = outline(layout.die, shape)
+        if shape == "rectangle":
+            self.regions = ("band", "south_west", "south_east")
+            self.band_y0 = min((box[1] for box in macros), default=self.y1)
+            self.x_middle = (self.x0 + self.x1) / 2.0
+        else:
+            self.regions = ("north", "south_west", "south_east")
 
     def segments(self, y):
         """Free stretches of the row at y: the row less macros and halos."""
@@ -114,8 +123,14 @@ class Rows:
         return numpy.concatenate(xs) / self.units, numpy.concatenate(ys) / self.units
 
     def region(self, x, y):
-        """Region of a point in microns: the north arm of the L, or the south
-        bar west or east of the notch's corner."""
+        """Region of a point in microns. On an L: the north arm, or the south
+        bar west or east of the notch's corner. On a rectangle: the macro
+        band along the north edge, from its lowest macro edge up, or the
+        logic south of it, west or east of the core's middle."""
+        if self.shape == "rectangle":
+            if y >= self.band_y0:
+                return "band"
+            return "south_west" if x < self.x_middle else "south_east"
         if y >= self.yn:
             return "north"
         return "south_west" if x < self.xn else "south_east"

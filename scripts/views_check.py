@@ -177,9 +177,12 @@ def check_layout(args, report):
     notch = db.Region(bounding) - outline
     corners = [f"({point.x * scale:g} {point.y * scale:g})" for polygon in outline.each()
                for point in polygon.each_point_hull()]
-    report.add(f"     GDS die polygon {' '.join(corners)}; notch "
-               + " ".join(f"{box.left * scale:g} {box.bottom * scale:g} {box.right * scale:g} {box.top * scale:g}"
-                          for box in (polygon.bbox() for polygon in notch.each())))
+    if notch.is_empty():
+        report.add(f"     GDS die polygon {' '.join(corners)}; a rectangle, no notch")
+    else:
+        report.add(f"     GDS die polygon {' '.join(corners)}; notch "
+                   + " ".join(f"{box.left * scale:g} {box.bottom * scale:g} {box.right * scale:g} {box.top * scale:g}"
+                              for box in (polygon.bbox() for polygon in notch.each())))
     if not obstructions:
         report.verdict(False, "outline: the LEF has no obstructions")
     for layer, rects in obstructions.items():

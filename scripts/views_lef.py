@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Abstract LEF of the block with its obstructions cut to the L."""
+"""Abstract LEF of the block with its obstructions cut to the die outline, an L or a rectangle."""
 
 import argparse
 import sys
@@ -15,6 +15,13 @@ def read_outline(path):
     units = float(facts["units"][0])
     values = [int(value) / units for value in facts["die"]]
     points = list(zip(values[0::2], values[1::2]))
+    if len(points) > 2 and points[-1] == points[0]:
+        # The database closes a rectangle's ring with its first point again
+        points = points[:-1]
+    if len(points) == 2:
+        # A rectangle given by two corners, as in a DEF's DIEAREA
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
     return points, facts["top_layer"][0]
 
 
@@ -67,9 +74,10 @@ def main():
     end = next(i for i in range(start, len(lines)) if lines[i].strip() == "END")
 
     # OBSTRUCTIONS
-    # Each layer up to the top routing layer is closed over the L, and the
-    # notch and the layers above are left to the top. The tool closes the
-    # whole bounding box, which is checked here before it is cut.
+    # Each layer up to the top routing layer is closed over the die, and an
+    # L's notch and the layers above are left to the top. The tool closes
+    # the whole bounding box, which is checked here before it is cut. A
+    # rectangle is its own bounding box.
     layers = []
     layer = None
     for line in lines[start + 1:end]:
@@ -96,7 +104,7 @@ def main():
             obstruction.append(f"     RECT  {x0:g} {y0:g} {x1:g} {y1:g} ;")
     obstruction.append("  END")
 
-    # Every pin shape must lie on the L.
+    # Every pin shape must lie on the die.
     pin = None
     outside = []
     for line in lines[:start]:
@@ -114,7 +122,7 @@ def main():
 
     text = "\n".join(lines[:start] + obstruction + lines[end + 1:]) + "\n"
     Path(args.output).write_text(text)
-    print(f"{args.output}: outline {len(points)} corners in {len(boxes)} rectangles, "
+    print(f"{args.output}: outline {len(points)} corners in {len(boxes)} rectangle{'s' if len(boxes) != 1 else ''}, "
           f"obstructions on {' '.join(kept)}, left open {' '.join(layers[len(kept):]) or 'none'}")
     return 0
 

@@ -1,4 +1,7 @@
 # OUTLINE
+# L, or rectangle: a box of core_rows by core_sites with no notch, whose
+# code paths in the stages and scripts are chosen by this setting.
+set outline L
 # The core is an L: a bounding box of core_rows by core_sites with the
 # northeast notch of notch_rows by notch_sites cut away. A 189.0 by
 # 188.46 um box with a 92.99 by 92.88 um notch puts the cells, taps and

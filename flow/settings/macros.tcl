@@ -8,6 +8,14 @@ set translation_channel 13.5
 # Southeast quarter, a two by two block with one shared channel, set back
 # from the inner corner so that logic reaches the channel from the north.
 set digest_channel 16.0
+# Where the digest pairs go: by the inner corner (corner), or flush with
+# the north and east core edges beside the translation macros
+# (north_east), whose channel is then the width left, at least
+# digest_min_channel. A gap of 0.5 um holds no row once the row halos are
+# cut.
+set digest_plan corner
+set digest_min_channel 10.0
+set digest_translation_gap 0.5
 set digest_corner_gap_x 12.0
 set digest_corner_gap_y 8.0
 # The lowest and highest pins sit 0.05 um from a macro's edge, so stacked

@@ -18,6 +18,13 @@ set pin_strap_spacing 0.072
 # half only.
 set west_span {2.0 95.5}
 
+# MATCH OUTPUT EDGE
+# notch: the notch's two edges, as below; east: the die's east edge, from
+# east_span_low (um above the die's south edge) at east_pin_pitch.
+set match_edge notch
+set east_span_low 60.0
+set east_pin_pitch 0.192
+
 # NOTCH EDGES
 # Match output, from the inner corner outward. The router models the notch
 # as an obstruction on every layer, so pins stand back from it.

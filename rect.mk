@@ -1,0 +1,156 @@
+# THE RECTANGULAR DIE (release 3.0)
+# Release 2.3's function (its patched sources and its synthesis netlist) on
+# a rectangle of the L's height: a floorplan of its own in the settings
+# folder flow/settings/rect, read after release 2.3's, with release 2.1's
+# strap plan and spare rules, release 2.3's macro clock gates and tree step,
+# the ingress pins of release 1.1 and the grade's constraints and Vt plan.
+# Everything of it is built under build/rect.
+
+RECT_DIR := $(BUILD)/rect
+RECT_FLOW := $(RECT_DIR)/flow
+RECT_SETTINGS := $(POWER_SETTINGS) flow/settings/rect
+RECT_VARS := FLOW_DIR=$(RECT_FLOW) NETLIST=$(POWER_SYNTH)/acetate_pim.v FLOW_SDC=constraints/fast/flow.sdc \
+	MODE_SDCS="$(FAST_MODE_SDCS)" FLOW_SETTINGS="$(RECT_SETTINGS)" SPARES=1 SPARE_PLAN_FLOW=$(RECT_FLOW) \
+	CLOCK_CHECK_ARGS=--judge-macros
+RECT_MAKE := $(MAKE) --no-print-directory $(RECT_VARS)
+
+# LAYOUT
+.PHONY: rect-floorplan rect-place rect-cts rect-route rect-layout
+rect-floorplan: power-synth
+	@$(RECT_MAKE) $(RECT_FLOW)/4_pins.odb
+
+rect-place: power-synth
+	@$(RECT_MAKE) place-report
+
+rect-cts: power-synth
+	@$(RECT_MAKE) cts-report
+
+rect-route: power-synth
+	@$(RECT_MAKE) route-report
+
+rect-layout: power-synth
+	@$(RECT_MAKE) eco
+	@$(RECT_MAKE) spare-check SPARE_DEF=$(RECT_FLOW)/final.def
+
+
+# CI
+# The flow through global placement, scan stitching and spare creation, the
+# floorplan, scan and spare check on its DEF (rect_checks.mk), the
+# equivalence proof of that netlist, and the sign-off command's function
+# checks and early checks of both bins.
+.PHONY: rect-ci-place rect-equiv-ci rect-signoff-ci rect-signoff-early
+rect-ci-place: power-synth
+	@$(RECT_MAKE) $(RECT_FLOW)/7_spares.odb
+
+rect-equiv-ci: rect-ci-place
+	$(MAKE) --no-print-directory equiv $(POWER_SYNTH_VARS) EQUIV_NETLIST=$(RECT_FLOW)/7_spares.v
+
+rect-signoff-ci: power-src
+	signoff run signoff/acetate_pim_rect.toml --only lock,design,bench --out $(BUILD)/signoff-rect-ci
+	signoff run signoff/acetate_pim_rect_1000.toml --only lock,design,bench --out $(BUILD)/signoff-rect-1000-ci
+
+rect-signoff-early: rect-ci-place
+	signoff run signoff/acetate_pim_rect.toml --early $(RECT_FLOW)/7_spares.odb --out $(BUILD)/signoff-rect-early
+	signoff run signoff/acetate_pim_rect_1000.toml --early $(RECT_FLOW)/7_spares.odb --out $(BUILD)/signoff-rect-1000-early
+
+# MACRO CLOCKS AND PATHS
+.PHONY: rect-macro-paths
+rect-macro-paths:
+	@$(MAKE) --no-print-directory power-macro-paths MACRO_FLOW=$(RECT_FLOW)
+
+# REPORTS OF EACH BIN
+RECT_1000 := $(RECT_DIR)/bin_1000
+RECT_1000_MAKE := $(MAKE) --no-print-directory FLOW_STAGES=0 FLOW_DIR=$(RECT_1000) CLOCK_CHECK_ARGS=--judge-macros \
+	FLOW_SETTINGS="$(RECT_SETTINGS)"
+
+.PHONY: rect-1000-files rect-report rect-slack
+rect-1000-files:
+	@test -s $(RECT_FLOW)/final.odb || { echo "rect: no final layout; make rect-layout first"; exit 1; }
+	@mkdir -p $(RECT_1000)
+	@for file in final.odb final.def final.spef final.v final.gds; do \
+	  cmp -s $(RECT_FLOW)/$$file $(RECT_1000)/$$file || cp $(RECT_FLOW)/$$file $(RECT_1000)/$$file; \
+	done
+
+rect-report: rect-1000-files
+	@$(RECT_MAKE) FLOW_STAGES=0 final-report hold-report slack-report
+	@$(RECT_1000_MAKE) final-report hold-report slack-report
+
+rect-slack: rect-1000-files
+	@$(RECT_MAKE) FLOW_STAGES=0 slack-report hold-report
+	@$(RECT_1000_MAKE) slack-report hold-report
+
+# OUR SCRIPTS ON THE RECTANGULAR DIE, IN EACH BIN
+# As for release 2.3: skew and insertion with every macro pin judged, SLVT
+# share and utilization over the rectangle (the final report); the spare
+# check; the scan shift through every chain; the four-state check after
+# reset; and both clear runs of release 2.3's bench on the routed netlist,
+# at each bin's clk_hi period.
+.PHONY: rect-scripts rect-scripts-1000
+rect-scripts: rect-layout
+	@$(RECT_MAKE) FLOW_STAGES=0 final-report
+	@$(RECT_MAKE) spare-check SPARE_DEF=$(RECT_FLOW)/final.def
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RECT_FLOW)/final.v SCAN_WORK=$(RECT_DIR)/scan \
+	  SCAN_ARGS="--spare-prefix spare_" TB_PERIOD_NS=$(FAST_PERIOD_NS)
+	$(MAKE) --no-print-directory power-xprop-src
+	$(PYTHON) $(POWER_XPROP)/tree/tests/xprop/run_xprop.py --work $(RECT_DIR)/xprop_gate --netlist $(RECT_FLOW)/final.v \
+	  --beats tests/cases/encaps.beats --kit-models $(CELL_MODELS) --period-ns $(FAST_PERIOD_NS)
+	$(MAKE) --no-print-directory eco2-natclear-gate NATCLEAR_NETLIST=$(RECT_FLOW)/final.v NATCLEAR_PERIOD_NS=$(FAST_PERIOD_NS) \
+	  NATCLEAR_DESIGN=$(POWER_DESIGN) NATCLEAR_TB=$(POWER_TB) NATCLEAR_DIR=$(RECT_DIR)/bench-gate-natclear
+	$(MAKE) --no-print-directory rect-scripts-1000
+
+rect-scripts-1000: rect-1000-files
+	@$(RECT_1000_MAKE) final-report
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RECT_1000)/final.v SCAN_WORK=$(RECT_1000)/scan \
+	  SCAN_ARGS="--spare-prefix spare_"
+	$(MAKE) --no-print-directory power-xprop-src
+	$(PYTHON) $(POWER_XPROP)/tree/tests/xprop/run_xprop.py --work $(RECT_1000)/xprop_gate --netlist $(RECT_1000)/final.v \
+	  --beats tests/cases/encaps.beats --kit-models $(CELL_MODELS)
+	$(MAKE) --no-print-directory eco2-natclear-gate NATCLEAR_NETLIST=$(RECT_1000)/final.v NATCLEAR_PERIOD_NS=1 \
+	  NATCLEAR_DESIGN=$(POWER_DESIGN_1000) NATCLEAR_TB=$(POWER_TB) NATCLEAR_DIR=$(RECT_1000)/bench-gate-natclear
+
+# FORWARDED CLOCKS AND INTEGRATION TABLES
+# The forwarded clocks against the registers' mean in each rate mode and
+# corner, for release 3.0 in both bins and for release 2.3 in both bins.
+.PHONY: rect-forwarded-clocks rect-integration-tables power-forwarded-clocks
+rect-forwarded-clocks: rect-1000-files
+	@$(RECT_MAKE) FLOW_STAGES=0 forwarded-clocks INTEGRATION_DIR=$(RECT_DIR)/integration_1200
+	@$(RECT_1000_MAKE) forwarded-clocks INTEGRATION_DIR=$(RECT_DIR)/integration_1000
+
+power-forwarded-clocks: power-1000-files
+	@$(POWER_MAKE) FLOW_STAGES=0 forwarded-clocks INTEGRATION_DIR=$(POWER_DIR)/integration_1200
+	@$(POWER_1000_MAKE) forwarded-clocks INTEGRATION_DIR=$(POWER_DIR)/integration_1000
+
+rect-integration-tables:
+	@$(RECT_MAKE) FLOW_STAGES=0 integration-tables INTEGRATION_TABLES=$(RECT_DIR)/integration_tables.rst
+
+# HAND-OFF VIEWS OF RELEASE 3.0
+RECT_VIEWS_1200 := VIEWS_SOURCE=$(RECT_FLOW) VIEWS_DIR=$(RECT_DIR)/views/bin_1200 MODE_SDCS="$(FAST_MODE_SDCS)" \
+	FLOW_SETTINGS="$(RECT_SETTINGS)"
+RECT_VIEWS_1000 := VIEWS_SOURCE=$(RECT_FLOW) VIEWS_DIR=$(RECT_DIR)/views/bin_1000 \
+	FLOW_SETTINGS="$(RECT_SETTINGS)"
+
+.PHONY: rect-views rect-views-check rect-views-check-bad rect-lef-pins rect-picture
+rect-views:
+	@$(MAKE) --no-print-directory $(RECT_VIEWS_1200) views
+	@$(MAKE) --no-print-directory $(RECT_VIEWS_1000) views
+	@for file in $(SPARE_VIEWS_COMMON); do \
+	  cmp $(RECT_DIR)/views/bin_1200/$$file $(RECT_DIR)/views/bin_1000/$$file || exit 1; \
+	done; echo "rect-views: $(SPARE_VIEWS_COMMON) equal in both bins"
+
+rect-views-check:
+	@$(MAKE) --no-print-directory $(RECT_VIEWS_1200) views-check
+	@$(MAKE) --no-print-directory $(RECT_VIEWS_1000) views-check
+
+rect-views-check-bad:
+	@$(MAKE) --no-print-directory $(RECT_VIEWS_1200) views-check-bad
+	@$(MAKE) --no-print-directory $(RECT_VIEWS_1000) views-check-bad
+
+# The abstract's ingress pins against release 1.1's, shape by shape
+rect-lef-pins:
+	$(PYTHON) scripts/lef_pins.py --ports 's_axis_*' $(BUILD)/views/acetate_pim.lef $(RECT_DIR)/views/bin_1200/acetate_pim.lef
+
+# Small picture of the routed die for the README (doc/layout_rect.png)
+rect-picture: rect-layout
+	$(PYTHON) scripts/layout_picture.py --width 600 $(RECT_FLOW)/final.def $(RECT_DIR)/layout_rect.png
+
+include rect_checks.mk
