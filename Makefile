@@ -320,7 +320,7 @@ scripts-signoff: $(FLOW_DIR)/final.report
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory xprop-gate NETLIST=$(FLOW_DIR)/final.v
 
-# All nine configurations from a clean checkout, outside CI. Release 1.0:
+# All eleven configurations from a clean checkout, outside CI. Release 1.0:
 # every stage to GDS, its hold ECO and the final report, the whole sign-off
 # run and our own scripts. Release 1.1: ECO 1 on release 1.0's routed
 # database, its whole sign-off run and our scripts on its layout. Release
@@ -332,23 +332,46 @@ scripts-signoff: $(FLOW_DIR)/final.report
 # against its generator, ECO 2 on release 2.1's routed database, the whole
 # sign-off run of both bins and our scripts in each bin. Release 2.3: the
 # patched synthesis, the design files checked against release 2.2's, the
-# low-power die to GDS, the whole sign-off run of both bins with the
-# release bars, our scripts on its layout, and its hand-off views read back
-# with their pins compared to release 1.1's.
+# low-power die to GDS, the whole sign-off run of both bins, our scripts on
+# its layout, and its hand-off views read back with their pins compared to
+# release 1.1's. Release 3.0: the rectangular die to GDS from release 2.3's
+# netlist, the whole sign-off run of both bins with the release bars, our
+# scripts in each bin, and its hand-off views read back with the ingress
+# pins compared to release 1.1's.
 #
 # The patched sources and the synthesis of release 1.0 and of the grade are
 # built first, one after another. Layouts of independent releases are then
 # built side by side, at most three at a time, and SIGNOFF_JOBS sign-off
 # runs at a time, each with its peak memory measured. A step whose inputs
 # did not pass is not run, every other part runs on, and the target fails
-# if any step failed or was not run. Each step's log is in build/signoff_all.
+# if any step failed or was not run.
+#
+# A run that was cut short is resumed by running make signoff again in the
+# same clone. The layouts are keyed on the content of their inputs, each
+# sign-off run on the content of all that it reads (signoff.mk), and each
+# of our scripts on its layout's final files and every tracked file. A step
+# whose key is unchanged since it passed is reused, and a sign-off run only
+# where its kept verdict is SIGNOFF PASS. Each attempt logs to a folder of
+# its own under build/signoff_all, and its results.txt lists the steps that
+# were reused. scripts/signoff_all.py --dry-run prints what a resumed run
+# would redo.
+#
+# make signoff-current builds and signs off only the six configurations of
+# releases 2.2, 2.3 and 3.0, with their scripts and the steps they need, for
+# work between releases.
 #
 # A whole sign-off run of the low-power die peaked at 29.9 GB of the
 # machine's 47 GB, so the runs go one at a time.
 SIGNOFF_JOBS ?= 1
 
+.PHONY: signoff-current
 signoff:
 	$(PYTHON) scripts/signoff_all.py --signoff-jobs $(SIGNOFF_JOBS)
+
+signoff-current:
+	$(PYTHON) scripts/signoff_all.py --current --signoff-jobs $(SIGNOFF_JOBS)
+
+include signoff.mk
 
 include eco1.mk
 include fast.mk

@@ -132,3 +132,8 @@ reason = "command response and counter snapshot, held in core registers until th
 # POWER
 [power]
 mode = "full"
+
+# GOALS
+[[goal]]                       # release 2.3's power goal, in the workload
+figure = "power_mw"
+max = 38.5
