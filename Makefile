@@ -282,6 +282,25 @@ check-flow-gates:
 signoff-early: $(FLOW_DIR)/7_scan_stitch.odb
 	signoff run signoff/acetate_pim.toml --early $(FLOW_DIR)/7_scan_stitch.def
 
+# early_runs CONFIG:DATABASE:FOLDER ...
+# Sign-off's early checks of several configurations side by side, each in a
+# folder of its own with its log beside it. Every run must pass.
+early_runs = pids=""; \
+	for entry in $(1); do \
+	  config=$${entry%%:*}; rest=$${entry\#*:}; database=$${rest%%:*}; folder=$${rest\#*:}; \
+	  mkdir -p $$(dirname $$folder); \
+	  signoff run signoff/$$config.toml --early $$database --out $$folder > $$folder.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for entry in $(1); do grep -h '^SIGNOFF' $${entry\#\#*:}.log || echo "$${entry%%:*}: no verdict"; done; \
+	exit $$status
+
+# Release 1.1 is an ECO on release 1.0's layout, whose placed database CI
+# builds.
+.PHONY: eco1-signoff-early
+eco1-signoff-early: $(FLOW_DIR)/7_scan_stitch.odb
+	@$(call early_runs,acetate_pim_eco1:$(FLOW_DIR)/7_scan_stitch.def:$(BUILD)/signoff-eco1-early)
+
 # PICTURES
 pictures: $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/8_place.odb
 	$(PYTHON) scripts/layout_picture.py $(FLOW_DIR)/3_pdn.def $(FLOW_DIR)/pictures/power_grid.png

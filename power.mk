@@ -85,6 +85,11 @@ power-check-floorplan: power-ci-place
 power-equiv-ci: power-ci-place
 	$(MAKE) --no-print-directory equiv $(POWER_SYNTH_VARS) EQUIV_NETLIST=$(POWER_FLOW)/7_spares.v
 
+.PHONY: power-signoff-early
+power-signoff-early: power-ci-place
+	@$(call early_runs,acetate_pim_power:$(POWER_FLOW)/7_spares.def:$(BUILD)/signoff-power-early \
+	  acetate_pim_power_1000:$(POWER_FLOW)/7_spares.def:$(BUILD)/signoff-power-1000-early)
+
 power-signoff-ci: power-src
 	signoff run signoff/acetate_pim_power.toml --only lock,design,bench --out $(BUILD)/signoff-power-ci
 	signoff run signoff/acetate_pim_power_1000.toml --only lock,design,bench --out $(BUILD)/signoff-power-1000-ci

@@ -50,8 +50,8 @@ rect-signoff-ci: power-src
 	signoff run signoff/acetate_pim_rect_1000.toml --only lock,design,bench --out $(BUILD)/signoff-rect-1000-ci
 
 rect-signoff-early: rect-ci-place
-	signoff run signoff/acetate_pim_rect.toml --early $(RECT_FLOW)/7_spares.odb --out $(BUILD)/signoff-rect-early
-	signoff run signoff/acetate_pim_rect_1000.toml --early $(RECT_FLOW)/7_spares.odb --out $(BUILD)/signoff-rect-1000-early
+	@$(call early_runs,acetate_pim_rect:$(RECT_FLOW)/7_spares.def:$(BUILD)/signoff-rect-early \
+	  acetate_pim_rect_1000:$(RECT_FLOW)/7_spares.def:$(BUILD)/signoff-rect-1000-early)
 
 # MACRO CLOCKS AND PATHS
 .PHONY: rect-macro-paths
@@ -148,6 +148,17 @@ rect-views-check-bad:
 # The abstract's ingress pins against release 1.1's, shape by shape
 rect-lef-pins:
 	$(PYTHON) scripts/lef_pins.py --ports 's_axis_*' $(BUILD)/views/acetate_pim.lef $(RECT_DIR)/views/bin_1200/acetate_pim.lef
+
+# The comparison must fail with one ingress pin moved by 0.5 um.
+.PHONY: rect-lef-pins-bad
+rect-lef-pins-bad:
+	@mkdir -p $(RECT_DIR)/lef_bad
+	sed -E '/^  PIN s_axis_tdata\[100\]$$/,/^  END s_axis_tdata\[100\]$$/ s/RECT  0 19\.056 0\.144 19\.08 ;/RECT  0 19.556 0.144 19.58 ;/' \
+	  $(RECT_DIR)/views/bin_1200/acetate_pim.lef > $(RECT_DIR)/lef_bad/moved_pin.lef
+	! cmp -s $(RECT_DIR)/views/bin_1200/acetate_pim.lef $(RECT_DIR)/lef_bad/moved_pin.lef
+	! $(PYTHON) scripts/lef_pins.py --ports 's_axis_*' $(BUILD)/views/acetate_pim.lef $(RECT_DIR)/lef_bad/moved_pin.lef \
+	  > $(RECT_DIR)/lef_bad/moved_pin.txt
+	grep 'DIFF s_axis_tdata\[100\]' $(RECT_DIR)/lef_bad/moved_pin.txt
 
 # Small picture of the routed die for the README (doc/layout_rect.png)
 rect-picture: rect-layout

@@ -180,7 +180,15 @@ spare-signoff-ci: eco1-src
 	signoff run signoff/acetate_pim_spare_1000.toml --only lock,design,bench --out $(BUILD)/signoff-spare-1000-ci
 
 spare-signoff-early: spare-ci-place
-	signoff run signoff/acetate_pim_spare.toml --early $(SPARE_FLOW)/7_spares.def --out $(BUILD)/signoff-spare-early
+	@$(call early_runs,acetate_pim_spare:$(SPARE_FLOW)/7_spares.def:$(BUILD)/signoff-spare-early \
+	  acetate_pim_spare_1000:$(SPARE_FLOW)/7_spares.def:$(BUILD)/signoff-spare-1000-early)
+
+# Release 2.2 is an ECO on release 2.1's layout, whose placed database CI
+# builds.
+.PHONY: eco2-signoff-early
+eco2-signoff-early: spare-ci-place
+	@$(call early_runs,acetate_pim_eco2:$(SPARE_FLOW)/7_spares.def:$(BUILD)/signoff-eco2-early \
+	  acetate_pim_eco2_1000:$(SPARE_FLOW)/7_spares.def:$(BUILD)/signoff-eco2-1000-early)
 
 # VIEWS
 # 2.1's hand-off views, one folder for each bin, each with the GDS, LEF,

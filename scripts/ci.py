@@ -21,18 +21,14 @@ PREPARE = [
 # LANES
 # Each step is a make target; a target that cannot run exits non-zero and
 # counts as a failure. The lanes run side by side and share no build
-# folder: release 1.x's flow and the unit benches in the first; the
-# function checks of ECO 1, the grade and the ECO-ready base in the second;
-# the grade's and the ECO-ready base's flows, which share the grade's
-# synthesis, in the third; the function checks of ECO 2 and of the
-# low-power die, then the low-power die's flow, in the fourth. The steps of
-# a lane run in order.
+# folder, and the steps of a lane run in order. A step may also wait for a
+# step of another lane that builds what both read (the grade's synthesis,
+# release 2.3's synthesis); if that step failed, the waiting one fails
+# without running.
 LANES = [
     [
         ("model self-test", ["make", "model-check"]),
         ("unit benches", ["make", "unit"]),
-        ("low-power die: unit benches of the macro wrappers", ["make", "power-unit"]),
-        ("low-power die: the wrappers' unit benches fail on the unpatched sources", ["make", "power-unit-unpatched"]),
         ("sign-off lock, design, bench, coverage, mutants", ["make", "signoff-ci"]),
         ("four-state check on the RTL", ["make", "xprop-rtl"]),
         ("flow through global placement and scan stitching", ["make", "ci-place"]),
@@ -44,7 +40,7 @@ LANES = [
          ["make", "scan-shift", "SCAN_NETLIST=build/flow/7_scan_stitch.v"]),
         ("equivalence of the stitched netlist with the RTL", ["make", "equiv-ci"]),
         ("sign-off early on the placed design", ["make", "signoff-early"]),
-        ("path classes: the sorting fails on a wrong count and a cut path", ["make", "path-classes-bad"]),
+        ("ECO 1: sign-off early on release 1.0's placed design", ["make", "eco1-signoff-early"]),
     ],
     [
         ("ECO 1: every bench run in four states on the patched RTL", ["make", "eco1-bench"]),
@@ -53,6 +49,9 @@ LANES = [
         ("ECO 1 sign-off lock, design, bench, coverage, mutants", ["make", "eco1-signoff-ci"]),
         ("1.2 GHz grade: sign-off lock, design, bench", ["make", "fast-signoff-ci"]),
         ("ECO-ready base: sign-off lock, design, bench of both bins", ["make", "spare-signoff-ci"]),
+        ("low-power die: unit benches of the macro wrappers", ["make", "power-unit"]),
+        ("low-power die: the wrappers' unit benches fail on the unpatched sources", ["make", "power-unit-unpatched"]),
+        ("path classes: the sorting fails on a wrong count and a cut path", ["make", "path-classes-bad"]),
     ],
     [
         ("1.2 GHz grade: flow through global placement and scan stitching", ["make", "fast-ci-place"]),
@@ -61,25 +60,40 @@ LANES = [
         ("1.2 GHz grade: flow stops on a constraint that matches nothing", ["make", "fast-check-flow-gates"]),
         ("1.2 GHz grade: equivalence of the stitched netlist with the RTL", ["make", "fast-equiv-ci"]),
         ("1.2 GHz grade: sign-off early on the placed design", ["make", "fast-signoff-early"]),
+    ],
+    [
+        ("ECO 2: sign-off lock, design, bench of both bins", ["make", "eco2-signoff-ci"]),
+        ("ECO 2: the patched bench fails on release 2.1's sources", ["make", "eco2-bench-unpatched"]),
         ("ECO-ready base: flow through global placement, scan stitching and spare creation",
-         ["make", "spare-ci-place"]),
+         ["make", "spare-ci-place"], ["1.2 GHz grade: flow through global placement and scan stitching"]),
         ("ECO-ready base: floorplan, scan and spare targets", ["make", "spare-check-floorplan"]),
         ("ECO-ready base: floorplan check fails on a bad floorplan", ["make", "spare-check-floorplan-bad"]),
         ("ECO-ready base: spare check fails with one cluster removed", ["make", "spare-check-spares-bad"]),
         ("ECO-ready base: floorplan check fails on a spare flop on a chain", ["make", "spare-check-chain-bad"]),
         ("ECO-ready base: flow stops on a constraint that matches nothing", ["make", "spare-check-flow-gates"]),
         ("ECO-ready base: equivalence of the netlist with spares with the RTL", ["make", "spare-equiv-ci"]),
-        ("ECO-ready base: sign-off early on the placed design", ["make", "spare-signoff-early"]),
+        ("ECO-ready base: sign-off early of both bins on the placed design", ["make", "spare-signoff-early"]),
+        ("ECO 2: sign-off early of both bins on release 2.1's placed design", ["make", "eco2-signoff-early"]),
     ],
     [
-        ("ECO 2: sign-off lock, design, bench of both bins", ["make", "eco2-signoff-ci"]),
-        ("ECO 2: the patched bench fails on release 2.1's sources", ["make", "eco2-bench-unpatched"]),
-        ("low-power die: design files equal release 2.2's but for the source folder", ["make", "power-design-check"]),
-        ("low-power die: sign-off lock, design, bench of both bins", ["make", "power-signoff-ci"]),
         ("low-power die: flow through global placement, scan stitching and spare creation",
          ["make", "power-ci-place"]),
+        ("low-power die: design files equal release 2.2's but for the source folder", ["make", "power-design-check"]),
+        ("low-power die: sign-off lock, design, bench of both bins", ["make", "power-signoff-ci"]),
         ("low-power die: floorplan, scan and spare targets", ["make", "power-check-floorplan"]),
         ("low-power die: equivalence of the netlist with spares with the RTL", ["make", "power-equiv-ci"]),
+        ("low-power die: sign-off early of both bins on the placed design", ["make", "power-signoff-early"]),
+    ],
+    [
+        ("rectangular die: sign-off lock, design, bench of both bins", ["make", "rect-signoff-ci"]),
+        ("rectangular die: flow through global placement, scan stitching and spare creation",
+         ["make", "rect-ci-place"],
+         ["low-power die: flow through global placement, scan stitching and spare creation"]),
+        ("rectangular die: floorplan, scan and spare targets", ["make", "rect-check-floorplan"]),
+        ("rectangular die: floorplan check fails on an ingress pin moved by 0.5 um",
+         ["make", "rect-check-floorplan-bad"]),
+        ("rectangular die: equivalence of the netlist with spares with the RTL", ["make", "rect-equiv-ci"]),
+        ("rectangular die: sign-off early of both bins on the placed design", ["make", "rect-signoff-early"]),
     ],
 ]
 
@@ -106,13 +120,31 @@ def run_step(name, command, log):
     return False
 
 
+finished = {}
+outcome = {}
+
+
 def run_lane(index, steps, keep_going, results):
-    for number, (name, command) in enumerate(steps):
+    for number, (name, command, *waits) in enumerate(steps):
         log = LOGS / f"lane{index}_{number:02d}.log"
-        ok = run_step(name, command, log)
+        missing = []
+        for other in (waits[0] if waits else []):
+            finished[other].wait()
+            if not outcome.get(other):
+                missing.append(other)
+        if missing:
+            say(f"FAIL {name} (not run: {', '.join(missing)} did not pass)")
+            ok = False
+        else:
+            ok = run_step(name, command, log)
+        outcome[name] = ok
+        finished[name].set()
         results.append(ok)
         if not ok and not keep_going:
             break
+    # A step left out after a failure releases any step that waits for it.
+    for name, *_ in steps:
+        finished[name].set()
 
 
 def main():
@@ -123,6 +155,15 @@ def main():
                         help="run the lanes one after another, not side by side")
     args = parser.parse_args()
     LOGS.mkdir(parents=True, exist_ok=True)
+
+    for steps in LANES:
+        for name, *_ in steps:
+            finished[name] = threading.Event()
+    for steps in LANES:
+        for name, _command, *waits in steps:
+            for other in (waits[0] if waits else []):
+                if other not in finished:
+                    raise SystemExit(f"ci: {name} waits for {other}, which is no step")
 
     start = time.time()
     total = len(PREPARE) + sum(len(steps) for steps in LANES)
