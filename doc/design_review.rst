@@ -422,3 +422,82 @@ the translation table: it does, with ``ce`` high on 4.2 to 4.7 % of core edges a
 translation macro in release 2.2's workload. Mutants that release 2.2's bench caught only through
 unknown read data, and hold at the macro pins at FF once the tree is built, are answered in
 ``runs/power_die.rst``.
+
+Review of the rectangular die
+-----------------------------
+
+The plan of the rectangular die (release 3.0: release 2.3's function on a rectangle of the L's
+height, with the match output on the east edge) was reviewed in the same way, against release
+2.3's flow, scripts, make files, sign-off configurations and records. Five faults held, and each
+fix is in this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Release 2.3's ``make signoff`` took 216 min for nine configurations, and two more whole
+       runs add about an hour. Dropping the earlier configurations to save that time would leave
+       the release without proof that the flow changes keep releases 1.0 to 2.3, and a run cut
+       short had to start again from nothing.
+     - medium
+     - ``make signoff`` keeps all eleven configurations. Each configuration's whole sign-off run
+       is a make target keyed on the content of all that it reads (``signoff.mk``), with its
+       verdict kept, so that ``make signoff`` run again in the same clone redoes only what
+       changed or did not pass. ``make signoff-current`` runs the six configurations of releases
+       2.2, 2.3 and 3.0 for work between releases.
+     - The resume test (``tests/signoff/test_resume.py``, 14 cases: a pass reused, a run cut
+       short, one byte of an input changed, a failed or open verdict run again). The
+       fresh-clone ``make signoff`` of release 3.0, with eleven verdict lines and its time, has
+       not been run yet and is to be recorded in ``runs/release_3_0.rst``.
+   * - R2
+     - The shared scripts read the die as a six-point L. On the rectangle they stop (``die is
+       not an L with a northeast notch``, the trial placement's report), and a change that lets
+       them take any outline can change what they give on the L layouts.
+     - high
+     - The rectangle's code paths are chosen by its settings (``outline rectangle``,
+       ``digest_plan north_east``, ``match_edge east``, ``pin_list_ports``), and the L's keep
+       their behaviour. Every level keeps ``lock``, ``design``, ``bench`` and ``--early`` in CI.
+     - The earlier releases' final DEF and GDS checksums in the fresh clone, and CI's steps and
+       time, both still to come (``runs/release_3_0.rst``). So far the floorplan, macro and pin
+       databases of releases 1.0, 2.0, 2.1 and 2.3 rebuilt byte for byte after the change, and
+       every script output on the L layouts is unchanged.
+   * - R3
+     - ``[frozen] keep = ["ports"]`` holds the port list only. A west pin moved by 0.7 um would
+       pass it, and the capture block's wiring would no longer land on it.
+     - high
+     - Both configurations also keep ``pins`` and ``pin_order`` against release 2.3's final DEF,
+       with ``except`` naming the match-output ports and the south edge's ports one by one.
+     - Sign-off's frozen check in both bins (ports, pins and pin order 0 changes; ``except``
+       allows 259 pin and 28 pin-order changes); ``make rect-lef-pins`` (552 ``s_axis_*`` pins
+       and shapes equal to release 1.1's LEF) and its failing case ``make rect-lef-pins-bad``;
+       ``make rect-check-floorplan-bad``, which fails with ``s_axis_tdata[100]`` moved 0.5 um
+       (``FAIL s_axis_* pins exactly as release 1.1's: 551 of 552 in place``).
+   * - R4
+     - The power goals of 46.0 and 38.5 mW were bounded by no limit of any configuration, so
+       SIGNOFF PASS said nothing about them. Release 2.3's release runs judge two goals, cycles
+       per packet and die area.
+     - medium
+     - A ``power_mw`` goal in all four configurations of releases 2.3 and 3.0 (46.0 mW at
+       1.2 GHz, 38.5 mW at 1.0 GHz).
+     - The goal lines of the sign-off reports (``power_mw 31.72 (at most 46)`` in
+       ``acetate_pim_rect``'s run with ``--record``; release 2.3's in release 3.0's
+       ``make signoff``).
+   * - R5
+     - The plan sized the rectangle from release 1.0's content and an estimate of release 2.3's,
+       13,820 um2, that scaled the grade's synthesis area by cell count. The estimate leaves out
+       the taps and the difference between the synthesis and layout cell areas (314 um2 on the
+       L), and a width from it would start at 52.5 %. The 52.0 % that the documents gave for
+       every release was release 1.0's figure repeated.
+     - minor
+     - The width is derived from release 2.3's content, read by our utilization script on its
+       own floorplan database (14,000.7 um2), and the start of every release is measured the
+       same way. The die goal caps the width, so the start is 52.2 % (the specification, section
+       "Rectangular die (release 3.0)").
+     - Our utilization script on every release's floorplan database: 52.0 % for releases 1.0
+       and 1.1, 52.1 % for 2.0 to 2.2, 51.9 % for 2.3 and 52.2 % for 3.0.

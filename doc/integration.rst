@@ -413,7 +413,8 @@ macro clocked through a clock gate of its own (``runs/power_die.rst``). For the 
   2.2 is reused.
 - **Clocks and port timing.** The port budgets of each bin are release 2.1's. The core tree is
   new: insertion from ``clk_hi`` is 316.0 ps at SS and every macro pin arrives no later than the
-  registers' mean. The forwarded clocks were not measured again.
+  registers' mean. The forwarded clocks were measured later, with release 3.0 (section
+  "Forwarded clocks of releases 2.3 and 3.0").
 - **Driver.** Nothing changes: ``ID`` still reads 0x5049_4D02 and every register behaves as in
   release 2.2.
 - **Power.** 32.1 mW in the 1.2 GHz bin's workload against release 2.2's 56.5 mW, of which 23.04
@@ -423,6 +424,168 @@ macro clocked through a clock gate of its own (``runs/power_die.rst``). For the 
   cells, all free).
 - **Views.** ``make power-views`` writes both bins' views into ``build/power/views/`` in the same
   form as release 2.2's.
+
+Rectangular die (release 3.0)
+=============================
+
+Release 3.0 is release 2.3's function on a rectangle for the next appliance die, in which the
+flow-export block has a column of its own instead of the notch. For the top level it differs from
+release 2.3 in the outline, the pin map, the supply straps and the forwarded clocks. Everything
+else above holds for it, with the periods of its bin.
+
+- **Outline.** A rectangle of 143.964 by 190.62 um (27,442.4 um2), with the L's height and west
+  edge. The die polygon is (0, 0), (143.964, 0), (143.964, 190.62), (0, 190.62) um. The abstract
+  has no notch, and the top level must keep its own cells and wires out of the whole rectangle
+  below M8.
+- **Pins.** The west edge's pins are release 1.1's exactly. The match output leaves by the east edge, and
+  the south edge keeps release 1.1's order, centred on this floorplan's registers. The north edge
+  has no pins.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 10 8 10 22 50
+
+     * - Edge
+       - Pins
+       - Layers
+       - Span (um)
+       - Change against release 2.3
+     * - West
+       - 552
+       - M4, M6
+       - y 2.028 to 95.376
+       - none: every ``s_axis_*`` pin has release 1.1's shape, layer and order, so the capture
+         block's wiring stays as it is (``make rect-lef-pins``)
+     * - East
+       - 132
+       - M4, M6
+       - y 60.012 to 85.200
+       - new edge: ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_aclk``, then
+         ``m_axis_tdata[0]`` to ``[127]`` northward, a pin every 0.192 um (0.384 um on each
+         layer). On the L they were on the notch's edges.
+     * - South
+       - 127
+       - M5, M7
+       - x 45.756 to 101.964
+       - release 1.1's order and layers, centred on the rectangle's register centre (x 65.6 um)
+         instead of the L's
+     * - North
+       - 0
+       -
+       -
+       -
+
+  ``make rect-integration-tables`` writes the full tables of the routed layout (outline, every
+  pin group, supply straps and scan chains) to ``build/rect/integration_tables.rst``. The scan
+  chains keep their ports, and their lengths are 403 to 681 flops.
+- **Supply.** The M7 straps are release 2.1's width and pitch, 13 per net on the rectangle
+  against 18 on the L. The top level's grid must land on all 26.
+- **Clocks and port timing.** The budgets of each bin are release 2.1's (1.2 GHz: the grade's;
+  1.0 GHz: release 1.1's). The tree is new, and the forwarded clocks leave well ahead of the
+  registers' mean (table below).
+- **Driver, power and spares.** ``ID`` reads 0x5049_4D02 and every register behaves as in
+  release 2.3. The power goals are release 2.3's, 46.0 mW at 1.2 GHz and 38.5 mW at 1.0 GHz. The
+  spare plan has 69 clusters (1,242 cells, all free), which must be left as they are.
+- **Views.** ``make rect-views`` writes both bins' views into ``build/rect/views/`` in the same
+  form as release 2.3's. The LEF is a rectangle.
+
+Forwarded clocks of releases 2.3 and 3.0
+----------------------------------------
+
+The forwarded clocks were measured on each die's routed layout against the mean clock arrival at the
+core registers, each mode and corner in a session of its own, with the flow's extraction (``make
+power-forwarded-clocks`` and ``make rect-forwarded-clocks``). Figures are late arrivals in ps from
+the source clock's port. Each die is one layout for both bins, and the 1.0 GHz bin's figures equal
+the 1.2 GHz bin's to 0.1 ps. Release 2.3's are those of its final layout, which equals the release's
+(final DEF e7cf93e0...), and were not measured in its own release. Release 3.0's are those of its
+first routed layout (``runs/rect_die.rst``, run 4).
+
+.. list-table:: Release 2.3, final layout (9,695 core registers)
+   :header-rows: 1
+   :widths: 16 10 10 16 16 16 16
+
+   * - Mode
+     - Corner
+     - Register mean
+     - Register spread
+     - ``s_axis_aclk`` rise
+     - ``m_axis_aclk`` rise
+     - Port minus mean (s / m)
+   * - full
+     - SS
+     - 295.0
+     - 278.1 to 316.0
+     - 297.1
+     - 285.1
+     - +2.1 / -9.8
+   * - full
+     - FF
+     - 189.2
+     - 176.7 to 208.3
+     - 188.8
+     - 179.2
+     - -0.4 / -10.0
+   * - reduced
+     - SS
+     - 292.7
+     - 275.9 to 313.8
+     - 294.9
+     - 282.9
+     - +2.2 / -9.8
+   * - reduced
+     - FF
+     - 187.4
+     - 174.8 to 206.4
+     - 187.0
+     - 177.3
+     - -0.4 / -10.0
+
+.. list-table:: Release 3.0, first routed layout (9,667 core registers)
+   :header-rows: 1
+   :widths: 16 10 10 16 16 16 16
+
+   * - Mode
+     - Corner
+     - Register mean
+     - Register spread
+     - ``s_axis_aclk`` rise
+     - ``m_axis_aclk`` rise
+     - Port minus mean (s / m)
+   * - full
+     - SS
+     - 308.7
+     - 298.1 to 323.3
+     - 241.3
+     - 267.8
+     - -67.4 / -40.9
+   * - full
+     - FF
+     - 204.8
+     - 194.8 to 220.5
+     - 163.8
+     - 179.8
+     - -41.0 / -25.0
+   * - reduced
+     - SS
+     - 306.8
+     - 296.2 to 321.3
+     - 239.4
+     - 265.9
+     - -67.4 / -40.9
+   * - reduced
+     - FF
+     - 202.6
+     - 192.6 to 218.3
+     - 161.6
+     - 177.6
+     - -41.0 / -25.0
+
+On the rectangle ``s_axis_aclk`` leaves from the north end of the ingress span, beside the
+translation macros. No ungated net of the tree lies within 60 um of the pin there
+(``port_branch_reach``), so the port stays on a second-level net of the tree. A neighbour clocked
+from an early forwarded clock launches that much before our registers' edge, so its inputs to the
+block lose as much hold margin and its own captures lose as much setup. The top level must time both
+interfaces with the block's timing models, which carry these latencies.
 
 Generated tables
 ================

@@ -2,9 +2,10 @@
 Release history
 ===============
 
-Every release of Acetate-PIM so far is built on one die of 191.16 x 190.62 um (36,439 um2) with a
-notch of 92.99 x 92.88 um in the northeast. The SRAM macros have typical-only views, so the figures
-that rest on them are estimates.
+Releases 1.0 to 2.3 of Acetate-PIM are built on one die of 191.16 x 190.62 um (36,439 um2) with a
+notch of 92.99 x 92.88 um in the northeast. Release 3.0 is a rectangle of 143.964 x 190.62 um
+(27,442 um2) with the L's height and west edge, for the next appliance die. The SRAM macros have
+typical-only views, so the figures that rest on them are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +34,14 @@ that rest on them are estimates.
      - e9bb9a0
      - ``v2.2``
      - ``acetate_pim_eco2``, ``acetate_pim_eco2_1000``
+   * - 2.3
+     - c4d9b03 (release runs at 52d50cf)
+     - ``v2.3``
+     - ``acetate_pim_power``, ``acetate_pim_power_1000``
+   * - 3.0
+     - to be set by the release run
+     - ``v3.0`` to come
+     - ``acetate_pim_rect``, ``acetate_pim_rect_1000``
 
 
 Targets and measured results to release 2.2
@@ -45,7 +54,9 @@ come from the whole sign-off runs of both bins on the layout of commit 2436b5a
 (``runs/spare_base.rst``, ``runs/release_2_1.rst``) and our scripts on it. Release 2.0's come from
 the grade's whole sign-off run with ``--record`` at commit 8f6ff8c (``runs/fast_layout.rst``) and
 our scripts on the same layout. Release 1.1's come from the whole sign-off run of ECO 1 at commit
-5922093 (``runs/eco1_status.rst``).
+5922093 (``runs/eco1_status.rst``). The starting utilization of each release was measured by our
+utilization script on its floorplan database (stage ``2_macros``) in release 3.0's working tree.
+Earlier versions of this table gave release 1.0's 52.0 % for every release.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +103,13 @@ our scripts on the same layout. Release 1.1's come from the whole sign-off run o
      - 299.1 / 295.3 ps (both bins)
      - 299.1 / 295.3 ps (both bins)
      - ``scripts/clock_tree_check.py``
+   * - Macro clock pins at SS, full rate
+     - 350 ps and no later than the registers' mean (from release 2.3)
+     -
+     -
+     -
+     - 213 to 277 ps, mean 282.6 ps (both bins)
+     - ``scripts/clock_tree_check.py`` (``runs/power_die.rst``)
    * - SLVT share of cells
      - 25 %
      - 1.22 %
@@ -102,10 +120,11 @@ our scripts on the same layout. Release 1.1's come from the whole sign-off run o
    * - Utilization over the L
      - 52 % at the start
      - 52.0 % start, 57.9 % routed
-     - 52.0 % start, 59.4 % routed
-     - 52.0 % start, 59.9 % routed
-     - 52.0 % start, 59.9 % routed
-     - ``scripts/utilization.py``
+     - 52.1 % start, 59.4 % routed
+     - 52.1 % start, 59.9 % routed
+     - 52.1 % start, 59.9 % routed
+     - ``scripts/utilization.py``, the start on each release's floorplan database (release 1.1 and
+       2.2 on those of 1.0 and 2.1)
    * - Die bounding box
      - 36,550 um2
      - 36,439 um2
@@ -689,8 +708,109 @@ Open items
 - Seven of release 2.2's 52 sign-off mutants, all caught there, were not drawn for release 2.3 and
   were not run on it. The 45 drawn for both have the same verdicts.
 - Core skew rose from 24.6 to 37.9 ps with the new tree (limit 80 ps). The forwarded clocks were
-  not measured again.
+  not measured in this release. Measured since on its final layout (``make
+  power-forwarded-clocks``), ``s_axis_aclk`` leaves 2.1 ps after the registers' mean at SS and
+  ``m_axis_aclk`` 9.8 ps before it (the integration notes, section "Forwarded clocks of releases
+  2.3 and 3.0").
 - No LVT to RVT swap and no further clock gate was taken (the specification gives the reasons).
 - Release 2.2's items that concern the spares, the interlock's path through them and the
   ``clear_open`` flop off the chains do not apply to this die. The items shared with earlier
   releases hold.
+
+
+Release 3.0
+===========
+
+Release 3.0 is the rectangular die: release 2.3's function (``ID`` 0x5049_4D02), patched sources
+and synthesis netlist on a rectangle of 143.964 x 190.62 um (27,442.4 um2), for the next appliance
+die, whose flow-export blocks stand in a column of their own. The rectangle keeps the L's height
+and west edge, so the ingress pins and the capture block's wiring are release 1.1's. The eight
+macros stand in one band along the north edge, the match output leaves by the east edge, and the
+south edge keeps release 1.1's order, centred on the rectangle's registers (the specification,
+section "Rectangular die (release 3.0)", and ``runs/rect_die.rst``). Releases 2.2 and 2.3 stay the
+L of the current appliance.
+
+One netlist, DEF and GDS are signed off as ``acetate_pim_rect`` at 1.2 GHz and as
+``acetate_pim_rect_1000`` at 1.0 GHz, under locked limits of their own with a die goal of
+27,450 um2, both with ``[frozen] keep = ["ports", "pins", "pin_order"]`` against release 2.3's
+final DEF except the match-output and south-edge ports, and with ``power_mw`` goals of 46.0 and
+38.5 mW.
+
+Status: not released. In the working tree the whole sign-off runs with
+``--record`` gave **SIGNOFF PASS** in both bins (29 passed each, 30 min 11 s and 30 min 10 s),
+and our scripts, the views and their read-back passed in both bins (``runs/release_3_0.rst``). The
+fresh-clone ``make signoff`` of all eleven configurations, the ``--release`` runs of the two new
+ones, the release commit and the tag are still to come.
+
+Verification
+------------
+
+On the rectangle's layout, in both bins wherever a check depends on the bin:
+
+- our clock check with every macro pin judged against 350 ps and the registers' mean, the SLVT
+  share and the utilization over the rectangle,
+- the spare check after every stage, the scan shift through all sixteen chains, the four-state
+  check after reset, and both natclear runs on the routed netlist at each bin's period,
+- the floorplan check on the spare stage's DEF and its failure with one ingress pin moved 0.5 um,
+- the hand-off views read back, and the LEF's ingress pins against release 1.1's, with its failing
+  case.
+
+In both sign-off runs the bench passes, coverage is 100 % of 701 lines and 257 branches, and the
+mutants are caught 30 of 30 and 18 of 20.
+
+Hand-off views
+--------------
+
+``make rect-views`` writes both bins' views into ``build/rect/views/bin_1200/`` and ``bin_1000/``
+in release 2.3's form. The LEF is a rectangle with 811 signal pins and 13 M7 straps per supply
+net.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make rect-layout``
+     - release 3.0: release 2.3's netlist on the rectangle, the spare stage, every stage to GDS with
+       its ECO rounds and the spare check after each, in ``build/rect/flow/``
+   * - ``make rect-report``, ``make rect-scripts``
+     - the timing, clock, SLVT and utilization reports in both bins, and our scripts on the
+       layout in both bins
+   * - ``make rect-views``, ``make rect-views-check``, ``make rect-lef-pins``
+     - release 3.0's hand-off views of both bins in ``build/rect/views/``, read back, and the
+       LEF's ingress pins against release 1.1's (``make rect-lef-pins-bad`` shows it failing)
+   * - ``make rect-check-floorplan``
+     - the floorplan, scan and spare check on the spare stage's DEF (``make
+       rect-check-floorplan-bad`` shows it failing on a moved ingress pin)
+   * - ``make rect-forwarded-clocks``, ``make power-forwarded-clocks``, ``make
+       rect-integration-tables``
+     - the forwarded clocks of releases 3.0 and 2.3 in both bins, and the rectangle's
+       integration tables
+   * - ``make signoff``
+     - every layout and all eleven whole sign-off runs from a clean checkout, with our scripts on
+       each layout. A run cut short resumes when ``make signoff`` is run again in the same clone:
+       each step is keyed on the content of its inputs and reused if it passed.
+   * - ``make signoff-current``
+     - the same for the six configurations of releases 2.2, 2.3 and 3.0
+
+Open items
+----------
+
+- The fresh-clone ``make signoff`` with eleven verdicts, the earlier releases' checksums and CI's
+  steps and time, the ``--release`` runs of both new configurations, and the tag ``v3.0`` are
+  still to come.
+- The start is 52.2 %, not the plan's 52.0 %: the locked die goal caps the width at 2,626 sites.
+- The forwarded clocks of the first layout leave 67.4 ps (``s_axis_aclk``) and 40.9 ps
+  (``m_axis_aclk``) before the registers' mean at SS, against release 2.3's +2.1 and -9.8 ps. The
+  top level must close both interfaces with the block's timing models.
+- Setup at 1.2 GHz in ``full`` is +47.1 ps at SS against release 2.3's +68.0 ps, on the port path
+  from ``m_axis_tready`` through three hold buffers.
+- The SLVT share rose from 3.75 to 7.06 % of the functional cells (limit 25 %).
+- CI's time with the rectangle's steps has not been measured on an idle machine.
+- Release 2.3's items hold for it too: the SRAM estimates and fixed ``macro_mw``, the hold at the
+  macro inputs on typical views, the two surviving control mutants, the test-mode mask shown by
+  simulation only, the timing models without the clk_sel, rst_n and hresetn bounds, DRC on part
+  of the die (60 of the rectangle's 300 windows) and the switchover figures from RTL simulation.

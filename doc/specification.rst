@@ -13,7 +13,9 @@ The block is one flat level in ASAP7 with eight SRAM macros, about 44,000 placed
 L-shaped outline. It runs at 1.0 GHz (``clk_hi``, mode ``full``) or 625 MHz (``clk_lo``, mode
 ``reduced``) at SS, 0.63 V, 100 C, and has a third mode ``shift`` for scan. Throughput is one packet
 per three core cycles in both rate modes (333 and 208 Mpps). A second grade (release 2.0) runs
-every clock 1.2 times as fast on the same outline (section "Speed grade at 1.2 GHz").
+every clock 1.2 times as fast on the same outline (section "Speed grade at 1.2 GHz"). Release
+3.0 puts release 2.3's function on a rectangle of the L's height (section "Rectangular die
+(release 3.0)").
 
 The ports and registers are specified in the Acetate-PIM interface document. Clock, reset and
 placement requirements for the neighbours are in the Acetate-PIM integration notes.
@@ -1523,13 +1525,252 @@ Both bins are signed off on one netlist, DEF and GDS: ``acetate_pim_power`` (the
 ``power/design_1000.json`` at 1.0 ns), each with ``[frozen] keep = ["ports", "pins", "pin_order",
 "outline"]`` against release 2.2's final DEF.
 
+Rectangular die (release 3.0)
+=============================
+
+Release 3.0 is release 2.3's function on a rectangle, for the next appliance die. There the
+flow-export blocks move out of the matchers' notches into a column of their own, so a notch would
+be empty area: 8,637 um2 of each 36,439 um2 bounding box. The rectangle keeps the L's height and
+west edge, so the capture blocks' wiring does not change. Every port and register behaves as in
+release 2.3, ``ID`` 0x5049_4D02 included. The layout is built from release 2.3's patched sources
+and synthesis netlist, with release 2.3's macro clock gates and tree step, release 2.1's strap plan
+and spare rules, and the grade's constraints and Vt plan. Releases 2.2 and 2.3 stay the L of the
+current appliance.
+
+The floorplan is chosen by the settings folder ``flow/settings/rect``, read after release 2.3's
+(``outline rectangle``, ``core_sites 2626``, ``digest_plan north_east``, ``pin_list_ports
+{s_axis_*}``, ``match_edge east``). Where these are not set, the shared stages and scripts keep
+the L's behaviour.
+
+Area and outline
+----------------
+
+The content is read by our utilization script on each die's floorplan database (stage
+``2_macros``), once taps and macros are placed:
+
+.. list-table:: Floorplan content (um2)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Release 2.3, L
+     - Release 3.0, rectangle
+   * - Standard cells (34,155 instances of release 2.3's netlist)
+     - 5,430.5
+     - 5,430.5
+   * - Tap cells
+     - 143.2 (4,912)
+     - 105.6 (3,621)
+   * - Macros (four of 16.72 x 84.0 um, four of 16.72 x 42.0 um)
+     - 8,426.9
+     - 8,426.9
+   * - Total
+     - 14,000.7
+     - 13,963.0
+   * - Core
+     - 26,982.2
+     - 26,724.4
+   * - Starting utilization
+     - 51.9 %
+     - 52.2 %
+
+The core keeps the L's 698 rows (188.46 um) and 1.08 um margin, so only the width is free. At
+52.0 % the rectangle's content needs 13,963.0 / 0.52 = 26,852 um2 of core, 142.48 um wide, which
+is 2,639 sites (142.506 um) and a die of 144.666 x 190.62 um = 27,576 um2. That is over the locked
+goal of 27,450 um2 for the die area. The die can be at most 27,450 / 190.62 = 144.004 um wide, so
+the core is the widest whole number of sites within it: 2,626 sites, 141.804 um. The core is then
+141.804 x 188.46 um = 26,724.4 um2, the die 143.964 x 190.62 um = 27,442.4 um2, and the floorplan
+starts at 13,963.0 / 26,724.4 = 52.2 %. The requirement of 52 % holds at its own precision, but
+52.0 % cannot be met together with the die goal for this content.
+
+The synthesis summary of release 2.3 gives 13,686.2 um2 with the macros, 314.5 um2 less than the
+floorplan database: the taps, and the difference between the summary's cell areas and the cells'
+sizes in the layout. Utilization over the rectangle is 51.9 % at the floorplan stage, before the
+taps, 52.2 % from the macro stage to the pin stage, 56.2 % after the spares, 59.4 % after the
+clock tree and 59.9 % routed.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 12 24 16 30
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span (um)
+     - Tracks per pin on a layer
+     - Content
+   * - West
+     - 552
+     - M4, M6
+     - y 2.028 to 95.376
+     - M4 7.0, M6 5.3
+     - ``s_axis_*``, release 1.1's shapes and order from the pin list
+       (``flow/settings/spare/pin_list.tcl``)
+   * - South
+     - 127
+     - M5, M7
+     - x 45.756 to 101.964
+     - M5 18.0, M7 14.2
+     - scan, ``test_mode``, the clocks, ``clk_sel``, ``rst_n``, AHB-Lite, in release 1.1's
+       order
+   * - East
+     - 132
+     - M4, M6
+     - y 60.012 to 85.200
+     - M4 8.0, M6 6.0
+     - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_aclk``, then
+       ``m_axis_tdata[0]`` to ``[127]`` northward
+   * - North
+     - 0
+     -
+     -
+     -
+     - the macro band
+
+The east pins start 60 um above the die's south edge (``east_span_low``) at a pitch of 0.192 um, next to the
+match logic and the record FIFO. The south edge is centred on the register centre of a trial
+placement (x 65.6 um). The clock pins are centred at 64.764 um against the registers' 64.904 um.
+
+Placement
+---------
+
+All eight macros stand in one band along the north edge, from y = 104.544 um to the core's top
+at 189.540 um. The logic takes the 141.8 um wide band south of it (y 1.08 to 104.5 um).
+
+- The four translation macros (``u_core.u_nat.g_way[0..3]``, fakeram_256x128) are where the L has
+  them: flush with the west and north edges, orientations MY, R0, MY, R0, with their pins facing
+  two channels of 13.5 um (x 17.80 to 31.30 and 64.74 to 78.24 um).
+- The four digest-table macros (fakeram_256x64) form a 2x2 block flush with the north and east
+  edges: the west pair MY at x 95.472 um and the east pair R0 at x 126.144 um, facing a channel of
+  13.952 um. The translated table (``u_core.u_translated``) is the lower row (y 104.54 to 146.54
+  um) and the inner table (``u_core.u_inner``) the upper row (147.50 to 189.50 um), 0.96 um apart.
+- The last translation macro's pinless east side and the digest block's pinless west side are
+  0.512 um apart (``digest_translation_gap`` 0.5, snapped to the site grid). The gap holds no row
+  once the 0.5 um row halos are cut, so no cell or spare cluster can land in it.
+- Halos are as in the L: 3 um soft on the pin sides, 0.5 um for rows.
+
+The tool places the logic from the data flow. In the trial placement without spares
+(``build/rect/trial``) the cells of each unit lie within these boxes (10th to 90th percentile):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - x (um)
+     - y (um)
+   * - Ingress (``u_core.u_front.u_ingress``), along the west pins
+     - 4 to 58
+     - 9 to 93
+   * - Aligner
+     - 37 to 68
+     - 38 to 88
+   * - Normalizer
+     - 53 to 74
+     - 59 to 91
+   * - Translation compare (``u_core.u_nat``), in and under the translation channels
+     - 70 to 102
+     - 83 to 137
+   * - Digest
+     - 63 to 115
+     - 62 to 99
+   * - Digest tables' logic, under the digest channel
+     - 105 to 121
+     - 92 to 175
+   * - Match logic and record FIFO (``u_core.u_match``), by the east edge
+     - 115 to 141
+     - 47 to 87
+   * - Host registers (``u_regs``)
+     - 85 to 101
+     - 29 to 75
+
+The chain's two macro stages now lie side by side. From each translation macro to each
+digest-table macro, between the centres of their pin edges (Manhattan), the distance is 55.0 to
+130.3 um, 92.6 um on average, against 127.4 to 246.8 um and 187.1 um on the L.
+
+Spare cells
+-----------
+
+Release 2.1's rules are derived again for the rectangle: a 15 um reach, and a cluster every 30 um
+along each macro channel. The grid keeps the L's phase (rows 36, columns 0.00), which a search of
+all 24 phases found tied for the fewest clusters.
+
+.. list-table:: Spare clusters of release 3.0 (plan of ``make rect-layout``)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Region or kind
+     - Clusters
+     - Note
+   * - Grid
+     - 35
+     - the staggered grid of release 2.1
+   * - Macro channels
+     - 9
+     - three in each of the three channels
+   * - Fill
+     - 25
+     - die edges and macro sides
+   * - By region: macro band, south-west, south-east, channels
+     - 10, 24, 26, 9
+     -
+   * - Total
+     - 69
+     - 1,242 cells, 160.0 um2 (L: 84 clusters, 1,512 cells)
+
+The reach is 14.607 um (XOR2) to 14.877 um (AND2, OAI21), against 15 um. The 138 spare flops are
+on no scan chain.
+
+Power grid and feed
+-------------------
+
+The strap plan of release 2.1 (``flow/settings/pdn.tcl``) is kept: M1 and M2 rails, M5 and M6
+straps, M7 straps of 0.544 um at a 10.8 um pitch, and macro grids on M4 and M5. The M7 straps are
+the supply pins, 13 per net on the rectangle against 18 on the L. Sign-off's IR check feeds VDD
+and VSS over those 13 M7 pin shapes each, with ideal supplies, as for the L.
+
+Sign-off
+--------
+
+One netlist, DEF and GDS are signed off in two configurations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.2 GHz bin (``acetate_pim_rect``)
+     - 1.0 GHz bin (``acetate_pim_rect_1000``)
+   * - Locked limits
+     - ``signoff/acetate_pim_rect.limits.toml``, the grade's clocks
+     - ``signoff/acetate_pim_rect_1000.limits.toml``, release 1.x's clocks
+   * - Design file and constraints
+     - ``power/design.json``, ``constraints/fast``
+     - ``power/design_1000.json``, ``constraints``
+   * - ``clk_hi``
+     - 0.8333 ns
+     - 1.0 ns
+   * - Die area goal
+     - 27,450 um2
+     - 27,450 um2
+   * - Power goal (``power_mw``, workload in ``full``)
+     - 46.0 mW
+     - 38.5 mW
+
+Both hold ``[frozen] keep = ["ports", "pins", "pin_order"]`` against release 2.3's final DEF,
+with ``except`` naming the match-output ports (``m_axis_*``) and the south edge's ports one by
+one, so that no pattern can take in an ingress pin. The outline is not kept, since it is new.
+
 Floorplan
 =========
 
-The die and core are an L: a bounding box of 191.16 by 190.62 um with a notch of 92.99 by 92.88 um
-in the northeast quarter, where the flow-export block sits. The die polygon is (0, 0), (0, 190.62),
-(98.17, 190.62), (98.17, 97.74), (191.16, 97.74), (191.16, 0) um, and the core is the same L set in
-by 1.08 um.
+In releases 1.0 to 2.3 the die and core are an L: a bounding box of 191.16 by 190.62 um with a
+notch of 92.99 by 92.88 um in the northeast quarter, where the flow-export block sits. The die
+polygon is (0, 0), (0, 190.62), (98.17, 190.62), (98.17, 97.74), (191.16, 97.74), (191.16, 0) um,
+and the core is the same L set in by 1.08 um.
 
 Area
 ----

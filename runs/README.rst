@@ -425,3 +425,91 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 47,642
      - 7,456
+   * - ``rect_die`` trial placement of the rectangle, no spares, digest block abutting the translation macros
+     - c4d9b03+
+     - placement; our utilization script stopped (die read as an L)
+     - 123.2 (placed, ideal clocks)
+     -
+     - 257.3 (placed)
+     - 16.7 (placed)
+     -
+     -
+     -
+     -
+   * - ``rect_die`` first full run (digest block 0.026 um from the last translation macro)
+     - c4d9b03+
+     - detailed route, 2 markers (M4 spacing between the macro blocks)
+     - 10.3 (flow, global route)
+     -
+     -
+     -
+     -
+     - 2
+     -
+     -
+   * - ``rect_die`` gap of 1.0 um between the macro blocks
+     - c4d9b03+
+     - spare plan stopped (the gap read as a macro channel)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``rect_die`` routed layout (gap 0.5 um; hold ECO buffers an output port after its driver)
+     - 5222cc3+
+     - GDS, one ECO round; spare, scan, four-state, natclear, floorplan and view checks pass in both bins
+     - 49.6 (flow, extracted)
+     - 0.0
+     - 270.3 (flow, extracted)
+     - 5.4 (one corner a session)
+     - 0
+     - 0
+     - 47,626
+     -
+   * - ``rect_die`` sign-off of the 1.2 GHz bin with --record (whole run)
+     - 5222cc3+
+     - SIGNOFF PASS, 29 passed; power 31.72 mW, IR 0.42 %; 30 min 11 s
+     - 47.1
+     - 0.0
+     - 272.2
+     - 5.7
+     - 0
+     - 0
+     - 47,626
+     - 7,471
+   * - ``rect_die`` sign-off of the 1.0 GHz bin with --record (whole run)
+     - 5222cc3+
+     - SIGNOFF PASS, 29 passed; power 26.63 mW, IR 0.35 %; 30 min 10 s
+     - 125.5
+     - 0.0
+     - 350.6
+     - 5.7
+     - 0
+     - 0
+     - 47,626
+     - 7,471
+   * - ``rect_die`` run 6, port branch reach 120 um for the forwarded clocks (not adopted)
+     - 5222cc3+
+     - final layout and ECO in ``build/rect/try``; forwarded clocks -55.0 / -34.4 ps at SS (run 4: -67.4 / -40.9)
+     - 39.1 (flow, global route)
+     - 0.0
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - CI (``.ci/run``, HOME unset, fresh clone on an otherwise idle machine)
+     - a8b3018
+     - 52 steps passed in 29 min 24 s, over the 20 minutes aimed at
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -99,10 +99,18 @@ Power of both bins
 
 To be recorded from the release runs.
 
+These tables will come from the whole sign-off runs of ``acetate_pim_power`` and
+``acetate_pim_power_1000`` in release 3.0's fresh-clone ``make signoff``, which has not run yet.
+No other run is used for them.
+
 Timing per mode and corner
 --------------------------
 
 To be recorded from the release runs.
+
+These tables will come from the whole sign-off runs of ``acetate_pim_power`` and
+``acetate_pim_power_1000`` in release 3.0's fresh-clone ``make signoff``, which has not run yet.
+No other run is used for them.
 
 CI
 --

@@ -7,50 +7,56 @@ survive encapsulation, restores the pre-NAT address and port from a 1,024-entry 
 and looks both digests up in two tables of recent packets. A hit from another tap leaves the block
 as a 128-bit match record on AXI4-Stream.
 
-The block is one flat level in ASAP7, from SystemVerilog to a routed GDS, with eight SRAM macros in
-an L-shaped outline. It is built in two speed bins, 1.0 GHz and 1.2 GHz
-`clk_hi`, and has three modes: `full` on `clk_hi`, `reduced` on `clk_lo` and `shift` for scan. It
-takes one packet every three core cycles. The function is defined in the Acetate-PIM specification
-(`doc/specification.rst`), the ports and registers in the interface document (`doc/interface.rst`)
-and the top level's requirements in the integration notes (`doc/integration.rst`).
+The block is one flat level in ASAP7, from SystemVerilog to a routed GDS, with eight SRAM macros.
+Releases 1.0 to 2.3 have an L-shaped outline, and release 3.0 is a rectangle of the L's height. It
+is built in two speed bins, 1.0 GHz and 1.2 GHz `clk_hi`, and has three modes: `full` on `clk_hi`,
+`reduced` on `clk_lo` and `shift` for scan. It takes one packet every three core cycles. The
+function is defined in the Acetate-PIM specification (`doc/specification.rst`), the ports and
+registers in the interface document (`doc/interface.rst`) and the top level's requirements in the
+integration notes (`doc/integration.rst`).
 
-![Routed layout of release 2.3](doc/layout_power.png)
+![Routed layout of release 3.0](doc/layout_rect.png)
 
-Routed layout of release 2.3, the low-power die.
+Routed layout of release 3.0, the rectangular die (its first routed layout, run 4 of
+`runs/rect_die.rst`).
 
 ## Targets and results
 
-| Target (limit) | Release 1.1 | Release 2.2 at 1.2 GHz | Release 2.2 at 1.0 GHz | Release 2.3 at 1.2 GHz | Release 2.3 at 1.0 GHz |
+| Target (limit) | Release 1.1 | Release 2.3 at 1.2 GHz | Release 2.3 at 1.0 GHz | Release 3.0 at 1.2 GHz | Release 3.0 at 1.0 GHz |
 | --- | --- | --- | --- | --- | --- |
-| Setup at SS, full rate (0 ps or more) | +111.0 ps | +51.3 ps | +149.3 ps | +68.0 ps | +166.3 ps |
-| Setup at SS, reduced rate and shift (0 ps or more) | +347.1 ps | +271.7 ps | +350.1 ps | +271.8 ps | +350.2 ps |
-| Hold at FF and SS, every mode (0 ps or more) | +3.8 ps (FF, shift) | +4.8 ps (FF, shift, an ingress input) | +4.8 ps (FF, shift, an ingress input) | +4.9 ps (FF, a macro data input) | +4.9 ps (FF, a macro data input) |
-| Core skew, both rate modes (80 ps) | 39.3 ps | 24.6 ps | 24.6 ps | 37.9 ps | 37.9 ps |
-| Insertion from clk_hi / clk_lo, mux included (350 ps) | 304.3 / 303.0 ps | 299.1 / 295.3 ps | 299.1 / 295.3 ps | 316.0 / 313.8 ps | 316.0 / 313.8 ps |
-| Macro clock pins at SS, full rate (350 ps and no later than the registers' mean) | | 213 to 277 ps (mean 282.6) | as at 1.2 GHz | 237 to 283 ps (mean 295.0) | as at 1.2 GHz |
-| SLVT share of cells (25 %) | 1.22 % | 4.94 % of functional cells | 4.94 % of functional cells | 3.75 % of functional cells | 3.75 % of functional cells |
-| Utilization over the L (52 % at the start) | 52.0 % start, 57.9 % routed | 52.0 % start, 59.9 % routed | 52.0 % start, 59.9 % routed | 52.0 % start, 59.4 % routed | 52.0 % start, 59.4 % routed |
-| Die bounding box (36,550 um2) | 36,439 um2 | 36,439 um2 | 36,439 um2 | 36,439 um2 | 36,439 um2 |
-| Static IR drop per rail (3 %) | 0.62 % | 0.90 % | 0.75 % | 0.66 % | 0.55 % |
+| Setup at SS, full rate (0 ps or more) | +111.0 ps | +68.0 ps | +166.3 ps | +47.1 ps | +125.5 ps |
+| Setup at SS, reduced rate and shift (0 ps or more) | +347.1 ps | +271.8 ps | +350.2 ps | +272.2 ps | +350.6 ps |
+| Hold at FF and SS, every mode (0 ps or more) | +3.8 ps (FF, shift) | +4.9 ps (FF, a macro data input) | +4.9 ps (FF, a macro data input) | +5.7 ps (FF, shift, an ingress input) | +5.7 ps (FF, shift, an ingress input) |
+| Core skew, both rate modes (80 ps) | 39.3 ps | 37.9 ps | 37.9 ps | 25.2 ps | 25.2 ps |
+| Insertion from clk_hi / clk_lo, mux included (350 ps) | 304.3 / 303.0 ps | 316.0 / 313.8 ps | 316.0 / 313.8 ps | 323.3 / 321.3 ps | 323.3 / 321.3 ps |
+| Macro clock pins at SS, full rate (350 ps and no later than the registers' mean) | | 237 to 283 ps (mean 295.0) | as at 1.2 GHz | 218 to 293 ps (mean 308.7) | as at 1.2 GHz |
+| SLVT share of cells (25 %) | 1.22 % | 3.75 % of functional cells | 3.75 % of functional cells | 7.06 % of functional cells | 7.06 % of functional cells |
+| Utilization over the outline (52 % at the start) | 52.0 % start, 57.9 % routed | 51.9 % start, 59.4 % routed | 51.9 % start, 59.4 % routed | 52.2 % start, 59.9 % routed | 52.2 % start, 59.9 % routed |
+| Die area (release 3.0: 27,450 um2; the L's bounding box: 36,550 um2) | 36,439 um2 | 36,439 um2 | 36,439 um2 | 27,442 um2 | 27,442 um2 |
+| Static IR drop per rail (3 %) | 0.62 % | 0.66 % | 0.55 % | 0.42 % | 0.35 % |
 | Throughput (3.0 core cycles per packet) | 3.0 (333 Mpps) | 3.0 (400 Mpps) | 3.0 (333 Mpps) | 3.0 (400 Mpps) | 3.0 (333 Mpps) |
 | Switchover: shortest core clock pulse (500 ps at 1.0 GHz, 416.7 ps at 1.2 GHz) | 500 ps both ways | release 2.0's runs (clock mux unchanged) | release 2.0's runs (clock mux unchanged) | release 2.0's runs (clock mux unchanged) | release 2.0's runs (clock mux unchanged) |
-| Forwarded clocks minus register mean, SS (no limit) | -26.2 / -16.1 ps | not measured again | not measured again | not measured again | not measured again |
+| Forwarded clocks minus register mean, SS (no limit) | -26.2 / -16.1 ps | +2.1 / -9.8 ps | +2.1 / -9.8 ps | -67.4 / -40.9 ps | -67.4 / -40.9 ps |
 | Translation address to digest-table hit (7 cycles) | 7 | 7 | 7 | 7 | 7 |
-| Placed cells (about 50,000) | 44,008 | 48,487, of which 1,504 free spares | 48,487, of which 1,504 free spares | 47,642, of which 1,512 free spares | 47,642, of which 1,512 free spares |
-| Spare cell reach (15 um) | none | 14.61 to 14.88 um, but up to 29.40 um at clusters c032 and c033 | as at 1.2 GHz | 14.61 to 14.88 um | as at 1.2 GHz |
-| Pins against release 1.1's (no limit) |  | 0 changes | 0 changes | 0 changes | 0 changes |
+| Placed cells (about 50,000) | 44,008 | 47,642, of which 1,512 free spares | 47,642, of which 1,512 free spares | 47,626, of which 1,242 free spares | 47,626, of which 1,242 free spares |
+| Spare cell reach (15 um) | none | 14.61 to 14.88 um | as at 1.2 GHz | 14.61 to 14.88 um | as at 1.2 GHz |
+| Pins against release 1.1's (no limit) | | 0 changes | 0 changes | ingress 0 changes, match output and south edge moved | as at 1.2 GHz |
 | DRC, LVS, router violations (none) | none | none | none | none | none |
-| Total power in the workload, mode `full` (release 2.3: at most 46.0 mW at 1.2 GHz, 38.5 mW at 1.0 GHz) | 46.3 mW (41.8 mW macros) | 56.5 mW (50.0 mW macros) | 47.3 mW (41.8 mW macros) | 32.1 mW (25.7 mW macros, 1.6 mW of it clock pins) | 26.9 mW (21.6 mW macros) |
+| Total power in the workload, mode `full` | 46.3 mW (41.8 mW macros) | 32.1 mW (25.7 mW macros, 1.6 mW of it clock pins) | 26.9 mW (21.6 mW macros) | 31.7 mW (25.7 mW macros) | 26.6 mW (21.6 mW macros) |
+| Power goal, sign-off's `power_mw` (46.0 mW at 1.2 GHz, 38.5 mW at 1.0 GHz) | none | met; goal line to come from release 3.0's `make signoff` | met; goal line to come | goal line passes | goal line passes |
 | Mutants, all / control (85 % / 70 %) | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 |
 
 Release 1.1's figures come from the whole sign-off run of ECO 1 at commit 5922093
-(`runs/eco1_status.rst`). Release 2.2's come from the whole sign-off runs with `--record` at
-9c157cf (1.2 GHz) and 2503102 (1.0 GHz), on the layout that `make eco2-layout` builds from commit
-138262f on, and our scripts on it (`runs/eco2_metal.rst`). Release 2.3's come from the whole sign-off runs
-of `acetate_pim_power` and `acetate_pim_power_1000` with `--release` in a fresh clone
-(`runs/release_2_3.rst`) and our scripts on that layout (`runs/power_die.rst`). The SRAM macros have
+(`runs/eco1_status.rst`). Release 2.3's come from the whole sign-off runs of `acetate_pim_power`
+and `acetate_pim_power_1000` with `--release` in a fresh clone of 52d50cf (`runs/release_2_3.rst`)
+and our scripts on that layout (`runs/power_die.rst`). Release 3.0's come from the whole sign-off
+runs of `acetate_pim_rect` and `acetate_pim_rect_1000` with `--record` in the working tree after
+commit 5222cc3 and our scripts on that layout (`runs/rect_die.rst`). They are figures of the
+working tree, to be replaced by the release run's. The forwarded clocks of both
+dies were measured on their final layouts in the same working tree, and the starting utilization
+of every release by our utilization script on its floorplan database. The SRAM macros have
 typical-only views, so power, IR drop and the SRAM paths are estimates. The release history gives
-the source of each row and the figures of releases 2.0 and 2.1.
+the source of each row and the figures of releases 2.0 to 2.2.
 
 ## Releases
 
@@ -86,45 +92,48 @@ PASS for the seven earlier configurations; the two new ones, refused there (`--r
 `--record`), then gave SIGNOFF PASS in the same clone with `--record` (29 passed each) and with
 `--release` (30 passed each, nothing open) (`runs/release_2_3.rst`).
 
+**Release 3.0** (not released yet, tag `v3.0` to come) is the derivative for the next appliance
+die. Its outline differs from the L on purpose: in that die the flow-export blocks stand in a
+column of their own, so a notch would be empty area. The block is release 2.3's function and netlist
+on a rectangle of 143.964 x 190.62 um with the L's height and west edge, the macros in one band
+along the north edge and the match output on the east edge. The ingress pins are release 1.1's.
+It is signed off as `acetate_pim_rect` and `acetate_pim_rect_1000`. Releases 2.2 and 2.3 stay the
+L of the current appliance.
+
 ## Open items
 
-Release 2.2:
+Release 3.0:
 
-- The interlock's path through spares in clusters c033 and c028 keeps +107.0 ps of setup at
-  1.2 GHz, not the worst path but 119 ps less than the `nat_en` path that it replaces.
-- The `clear_open` flop is outside the scan chains, so scan does not test it. It has no reset and
-  is unknown until the first clear finishes.
-- The spares left near the register file and the command logic reach up to 29.40 um (AND2),
-  over the base's 15 um.
-- The natclear run covers full rate only, and an interlock late by a few core edges would not be
-  caught.
-- Hold at FF (+4.8 ps) and the 1.0 GHz bin's full-rate setup (+149.3 ps) moved on port paths, and
-  we did not trace why.
-- The reference model still gives `ID` as revision 1.
-- The items of release 2.1 and the earlier releases still hold, among them the SRAM estimates and
-  the two surviving control mutants.
+- The fresh-clone `make signoff` with eleven verdicts, and the release tag, are still to come. The
+  two new configurations have had no `--release` run yet.
+- The start is 52.2 % against the plan's 52.0 %, because the locked die goal caps the width.
+- The forwarded clocks leave 67.4 ps (`s_axis_aclk`) and 40.9 ps (`m_axis_aclk`) before the
+  registers' mean at SS (release 2.3: +2.1 and -9.8 ps). The tree stage aligns them on placement
+  estimates, and a trial with a longer reach reached only -55.0 / -34.4 ps, so it was not adopted.
+  The top level must balance to the views, which carry these latencies.
+- The SLVT share rose from 3.75 to 7.06 % of the functional cells.
+- Setup at 1.2 GHz in `full` is +47.1 ps against release 2.3's +68.0 ps, on `m_axis_tready`'s
+  port path through three hold buffers.
+- CI took 29 min 24 s on an otherwise idle machine (52 steps, fresh clone of a8b3018), over the 20
+  minutes aimed at. The early runs of all eleven configurations alone need about 11,900 CPU
+  seconds. Stopping the archived flows after their pin stage would save about 3 minutes, not
+  enough, so CI keeps them.
 
-Release 2.3:
+Kept from release 2.3:
 
 - Power, IR drop and the SRAM paths rest on the macros' typical-only views and the fixed
-  `macro_mw` of the limits (23.04 / 19.2 mW of the totals). The macros' part follows how often
-  the workload accesses them; at line rate the total would be about 41.5 mW at 1.2 GHz.
-- The worst hold is +4.9 ps at FF, into a translated-digest macro's write-data pin. It rests on the
-  macros' typical view, like every SRAM path.
+  `macro_mw` of the limits (23.04 / 19.2 mW of the totals). At line rate the total would be about
+  41.5 mW at 1.2 GHz.
+- The worst hold of release 2.3 is +4.9 ps at FF, into a translated-digest macro's write-data pin,
+  and rests on the macros' typical view.
 - Seven of release 2.2's sign-off mutants (all caught there) were not drawn for release 2.3 and
-  were not run on it. The 45 drawn for both have the same verdicts.
-- Core skew rose from 24.6 to 37.9 ps with the new tree, within the 80 ps limit. The forwarded
-  clocks were not measured again.
-- CI took 23 min 56 s (over the 20 minutes aimed at) beside `make signoff`.
+  were not run on it.
 - The items shared with earlier releases still hold: the two surviving control mutants, the
   test-mode mask of ECO 1 shown by simulation only, the timing models without the clk_sel, rst_n
-  and hresetn bounds, DRC on 80 of 400 windows, switchover figures from RTL simulation, and
-  47,642 placed cells against about 50,000.
+  and hresetn bounds, DRC on part of the die, switchover figures from RTL simulation, and fewer
+  placed cells than about 50,000.
 
-Release 2.2's items closed by release 2.3: the `clear_open` flop is on a scan chain, the natclear
-run covers reduced rate, and an interlock two core edges late fails it.
-
-The release history gives each item in full.
+The release history gives each item in full, release 2.2's among them.
 
 ## Building
 
@@ -140,13 +149,17 @@ versions and which tool runs each step.
 | `make synth` | netlist in `build/synth/` |
 | `make place` | placed, scan-stitched design in `build/flow/` |
 | `make layout` | routed design and GDS in `build/flow/` |
-| `make signoff` | every layout from a clean checkout, the whole sign-off run of every configuration, and our scripts on each layout |
-| `make eco1`, `make fast-layout`, `make spare-layout`, `make eco2-layout`, `make power-layout` | the layouts of releases 1.1, 2.0, 2.1, 2.2 and 2.3 in `build/eco1/flow/`, `build/fast/flow/`, `build/spare/flow/`, `build/eco2/flow/` and `build/power/flow/` |
-| `make views`, `make fast-views`, `make spare-views`, `make eco2-views`, `make power-views` | hand-off views of releases 1.1, 2.0, 2.1, 2.2 and 2.3, read back by `make views-check`, `make fast-views-check`, `make spare-views-check`, `make eco2-views-check` and `make power-views-check` |
+| `make signoff` | every layout from a clean checkout, the whole sign-off run of all eleven configurations, and our scripts on each layout. Run again in the same clone, it resumes and redoes only the steps whose inputs changed or that did not pass. |
+| `make signoff-current` | the same for the six configurations of releases 2.2, 2.3 and 3.0 |
+| `make eco1`, `make fast-layout`, `make spare-layout`, `make eco2-layout`, `make power-layout`, `make rect-layout` | the layouts of releases 1.1, 2.0, 2.1, 2.2, 2.3 and 3.0 in `build/eco1/flow/`, `build/fast/flow/`, `build/spare/flow/`, `build/eco2/flow/`, `build/power/flow/` and `build/rect/flow/` |
+| `make views`, `make fast-views`, `make spare-views`, `make eco2-views`, `make power-views`, `make rect-views` | hand-off views of releases 1.1, 2.0, 2.1, 2.2, 2.3 and 3.0, read back by `make views-check`, `make fast-views-check`, `make spare-views-check`, `make eco2-views-check`, `make power-views-check` and `make rect-views-check` |
 | `make power-scripts`, `make power-breakdown` | our checks on release 2.3's layout in both bins, and the power of release 2.2's and 2.3's sign-off runs by component |
+| `make rect-scripts`, `make rect-report` | our checks and the reports on release 3.0's layout in both bins |
 | `make bench BENCH_ARGS=+test=NAME`, `make switchover` | one run of the testbench in four-state simulation |
 
-Build outputs go to `build/`, which may be a link to a cache folder.
+A whole sign-off run of the rectangle took 30 min 11 s at 1.2 GHz and 30 min 10 s at 1.0 GHz. The
+full time of `make signoff` with eleven configurations will come from the release run. Build
+outputs go to `build/`, which may be a link to a cache folder.
 
 ## Further reading
 
