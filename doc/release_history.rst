@@ -738,9 +738,9 @@ final DEF except the match-output and south-edge ports, and with ``power_mw`` go
 
 Status: not released. In the working tree the whole sign-off runs with
 ``--record`` gave **SIGNOFF PASS** in both bins (29 passed each, 30 min 11 s and 30 min 10 s),
-and our scripts, the views and their read-back passed in both bins (``runs/release_3_0.rst``). The
-fresh-clone ``make signoff`` of all eleven configurations, the ``--release`` runs of the two new
-ones, the release commit and the tag are still to come.
+and with ``--release`` (30 passed each, nothing open), and our scripts, the views and their
+read-back passed in both bins (``runs/release_3_0.rst``). The fresh-clone ``make signoff`` of all
+eleven configurations, the release commit and the tag are still to come.
 
 Verification
 ------------
@@ -800,8 +800,7 @@ Open items
 ----------
 
 - The fresh-clone ``make signoff`` with eleven verdicts, the earlier releases' checksums and CI's
-  steps and time, the ``--release`` runs of both new configurations, and the tag ``v3.0`` are
-  still to come.
+  steps and time in that clone, and the tag ``v3.0`` are still to come.
 - The start is 52.2 %, not the plan's 52.0 %: the locked die goal caps the width at 2,626 sites.
 - The forwarded clocks of the first layout leave 67.4 ps (``s_axis_aclk``) and 40.9 ps
   (``m_axis_aclk``) before the registers' mean at SS, against release 2.3's +2.1 and -9.8 ps. The

@@ -513,3 +513,14 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      -
      -
      -
+   * - ``release_3_0`` release runs of both bins (``make signoff-NAME SIGNOFF_OPTIONS=--release``, working tree)
+     - 70fb314
+     - SIGNOFF PASS, 30 passed each, nothing open; 24 min 53 s and 25 min 24 s; run again: reused in 5 s
+     - 47.1 (1.2 GHz) / 125.5 (1.0 GHz)
+     - 0.0
+     - 272.2 / 350.6
+     - 5.7
+     - 0
+     - 0
+     - 47,626
+     - 7,471

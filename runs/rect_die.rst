@@ -346,8 +346,8 @@ Not run or not settled here
 - The setup loss at 1.2 GHz (+47.1 against +68.0 ps) is on a port path through hold buffers. We
   did not try to take the buffers off.
 - We did not trace which stage added the SLVT cells (7.06 % against 3.75 %).
-- Neither configuration has had a ``--release`` run, and the fresh-clone ``make signoff`` of
-  release 3.0 has not been run (``runs/release_3_0.rst``).
+- The fresh-clone ``make signoff`` of release 3.0 has not been run (``runs/release_3_0.rst``).
+  Both configurations passed their ``--release`` runs in the working tree.
 - CI with the rectangle's steps and an early run of every configuration took 29 min 24 s on an
   otherwise idle machine (fresh clone of a8b3018, 52 steps passed), over the 20 minutes aimed at.
   One early run takes 266 s and about 1,080 CPU seconds alone, so the eleven take about

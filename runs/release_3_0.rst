@@ -78,7 +78,18 @@ The two runs wrote the configurations' first rows of ``runs/signoff.csv``. Figur
 power 31.72 mW (macros 25.75 mW), setup +47.1 ps full and +272.2 ps reduced at SS, hold +5.7 ps at
 FF, IR 0.42 %; 1.0 GHz bin power 26.63 mW (macros 21.63 mW), setup +125.5 ps full and +350.6 ps
 reduced at SS, hold +5.7 ps at FF, IR 0.35 %. Both power goals (46.0 and 38.5 mW) and the die
-goal (27,442 against 27,450 um2) are met. Neither configuration has had a ``--release`` run yet.
+goal (27,442 against 27,450 um2) are met.
+
+Then with the release bars, through the make targets that keep the verdicts (``make
+signoff-acetate_pim_rect SIGNOFF_OPTIONS=--release`` and the same for the 1.0 GHz bin), on the
+same files after commit 70fb314::
+
+    SIGNOFF PASS acetate_pim_rect: 30 passed; not applicable: antenna, rebuilt, levels, faults   (24 min 53 s)
+    SIGNOFF PASS acetate_pim_rect_1000: 30 passed; not applicable: antenna, rebuilt, levels, faults   (25 min 24 s)
+
+Nothing was open. The goal lines read ``die_area_um2`` 27442 (at most 27450) in both,
+``power_mw`` 31.72 (at most 46) and 26.625 (at most 38.5). The first target run again printed
+``reused: inputs unchanged since SIGNOFF PASS acetate_pim_rect: 30 passed`` and took 5 s.
 
 Our scripts and views on release 3.0
 ------------------------------------
@@ -104,5 +115,12 @@ recorded: the same in the fresh clone.
 CI
 --
 
-To be recorded: CI's steps and time in the fresh clone. CI on an idle machine has not been
-measured.
+``.ci/run`` with HOME unset, in a fresh clone of a8b3018 on an otherwise idle machine: 52 steps
+passed in 29 min 24 s, over the 20 minutes aimed at. Every configuration has its ``lock,design,bench``
+and ``--early`` run, and the rectangle's flow runs through spare creation with its floorplan,
+scan and spare check, the check's failing case and the equivalence proof. The six lanes took
+1,629, 1,177, 587, 1,764, 1,386 and 1,337 s of step time. One early run takes 266 s and about
+1,080 CPU seconds alone (``acetate_pim_rect``), so the eleven need about 11,900 CPU seconds, more
+than 13 minutes of the machine's 15 cores, and under load each took 335 to 635 s. Stopping the
+flows of releases 1.0, 2.0 and 2.1 after their pin stage would save about 3 minutes, so CI keeps
+them. To be recorded: CI in the release's fresh clone.

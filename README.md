@@ -104,8 +104,10 @@ L of the current appliance.
 
 Release 3.0:
 
-- The fresh-clone `make signoff` with eleven verdicts, and the release tag, are still to come. The
-  two new configurations have had no `--release` run yet.
+- The fresh-clone `make signoff` with eleven verdicts, and the release tag, are still to come. In
+  the working tree both new configurations gave SIGNOFF PASS with `--release` through
+  `make signoff-NAME` (30 passed each, nothing open, every goal line met), and the same target run
+  again was reused in 5 s.
 - The start is 52.2 % against the plan's 52.0 %, because the locked die goal caps the width.
 - The forwarded clocks leave 67.4 ps (`s_axis_aclk`) and 40.9 ps (`m_axis_aclk`) before the
   registers' mean at SS (release 2.3: +2.1 and -9.8 ps). The tree stage aligns them on placement
