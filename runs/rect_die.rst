@@ -139,6 +139,24 @@ second-level net grows far less. The alignment judges placement estimates, so a 
 more whole sign-off runs. A real fix needs the alignment judged on the routed layout, for example
 a delay chain ahead of each forwarded port in the ECO stage.
 
+**7. The layout rebuilt from the committed files.** A fresh clone of 85ec00b rebuilt every stage
+of run 4 to the same DEFs up to ``12_fill``, but not the final one (final DEF 2dd3c215... against
+434ae45d...). In run 4 the first ECO round had run the script before its fix: it buffered
+``u_core.u_front.u_ingress.hold_data[1389]$_DFF_P_/D`` (4.84 ps), stopped on ``hrdata[12]`` after
+writing the final files, and the fixed round then added the port's buffer alone. From the
+committed files one round buffers both endpoints::
+
+    eco: hrdata[12] at 4.18 ps, 1 hold buffers
+    eco: u_core.u_front.u_ingress.hold_data[1389]$_DFF_P_/D at 4.84 ps, 1 hold buffers
+    eco: nothing misses after 1 rounds
+
+We rebuilt the working tree's final stage from the committed files, which gave the fresh clone's
+final DEF and GDS (2dd3c215..., d88a9925...) byte for byte, and signed that layout off again in
+both bins with ``--record``. At 1.2 GHz it gave SIGNOFF PASS, 29 passed, in 30 min 52 s, with
+every figure of run 4's run equal at the precision of ``runs/signoff.csv`` (setup +47.1 ps, hold
++5.7 ps, 31.72 mW, 385,456 um of wire), and our reports, scripts, forwarded clocks and views gave
+the same lines as on run 4. The tables below hold for both.
+
 Picture
 -------
 

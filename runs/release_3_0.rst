@@ -80,7 +80,12 @@ FF, IR 0.42 %; 1.0 GHz bin power 26.63 mW (macros 21.63 mW), setup +125.5 ps ful
 reduced at SS, hold +5.7 ps at FF, IR 0.35 %. Both power goals (46.0 and 38.5 mW) and the die
 goal (27,442 against 27,450 um2) are met.
 
-Then with the release bars, through the make targets that keep the verdicts (``make
+The release's layout is the one that the committed files rebuild (run 7 in ``runs/rect_die.rst``,
+final DEF 2dd3c215..., GDS d88a9925...). It was signed off again with ``--record``, with the same
+figures: SIGNOFF PASS acetate_pim_rect, 29 passed (30 min 52 s); the 1.0 GHz bin's line is in the
+runs table.
+
+Before that, on run 4's layout (final DEF 434ae45d...), with the release bars, through the make targets that keep the verdicts (``make
 signoff-acetate_pim_rect SIGNOFF_OPTIONS=--release`` and the same for the 1.0 GHz bin), on the
 same files after commit 70fb314::
 

@@ -51,8 +51,9 @@ Release 1.1's figures come from the whole sign-off run of ECO 1 at commit 592209
 and `acetate_pim_power_1000` with `--release` in a fresh clone of 52d50cf (`runs/release_2_3.rst`)
 and our scripts on that layout (`runs/power_die.rst`). Release 3.0's come from the whole sign-off
 runs of `acetate_pim_rect` and `acetate_pim_rect_1000` with `--record` in the working tree after
-commit 5222cc3 and our scripts on that layout (`runs/rect_die.rst`). They are figures of the
-working tree, to be replaced by the release run's. The forwarded clocks of both
+commit 5222cc3, repeated at 85ec00b on the layout that the committed files rebuild (final DEF
+2dd3c215..., the same figures), and our scripts on that layout (`runs/rect_die.rst`). They are
+figures of the working tree, to be replaced by the release run's. The forwarded clocks of both
 dies were measured on their final layouts in the same working tree, and the starting utilization
 of every release by our utilization script on its floorplan database. The SRAM macros have
 typical-only views, so power, IR drop and the SRAM paths are estimates. The release history gives
