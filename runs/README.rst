@@ -524,3 +524,14 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 47,626
      - 7,471
+   * - ``rect_die`` run 7, the layout rebuilt from the committed files, both bins with --record (whole runs)
+     - 85ec00b
+     - final DEF 2dd3c215... as in a fresh clone; SIGNOFF PASS, 29 passed each; 30 min 52 s and 28 min 10 s; figures equal run 4's
+     - 47.1 / 125.5
+     - 0.0
+     - 272.2 / 350.6
+     - 5.7
+     - 0
+     - 0
+     - 47,626
+     - 7,471

@@ -82,8 +82,10 @@ goal (27,442 against 27,450 um2) are met.
 
 The release's layout is the one that the committed files rebuild (run 7 in ``runs/rect_die.rst``,
 final DEF 2dd3c215..., GDS d88a9925...). It was signed off again with ``--record``, with the same
-figures: SIGNOFF PASS acetate_pim_rect, 29 passed (30 min 52 s); the 1.0 GHz bin's line is in the
-runs table.
+figures::
+
+    SIGNOFF PASS acetate_pim_rect: 29 passed; not applicable: antenna, rebuilt, levels, faults, record   (30 min 52 s)
+    SIGNOFF PASS acetate_pim_rect_1000: 29 passed; not applicable: antenna, rebuilt, levels, faults, record   (28 min 10 s)
 
 Before that, on run 4's layout (final DEF 434ae45d...), with the release bars, through the make targets that keep the verdicts (``make
 signoff-acetate_pim_rect SIGNOFF_OPTIONS=--release`` and the same for the 1.0 GHz bin), on the
