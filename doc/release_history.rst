@@ -807,7 +807,8 @@ Open items
   top level must close both interfaces with the block's timing models.
 - Setup at 1.2 GHz in ``full`` is +47.1 ps at SS against release 2.3's +68.0 ps, on the port path
   from ``m_axis_tready`` through three hold buffers.
-- The SLVT share rose from 3.75 to 7.06 % of the functional cells (limit 25 %).
+- The SLVT share rose from 3.75 to 7.06 % of the functional cells (limit 25 %). The placement
+  stage's repair added them (1.97 to 10.10 %, release 2.3 2.33 to 3.02 %); why, was not found.
 - CI's time with the rectangle's steps has not been measured on an idle machine.
 - Release 2.3's items hold for it too: the SRAM estimates and fixed ``macro_mw``, the hold at the
   macro inputs on typical views, the two surviving control mutants, the test-mode mask shown by

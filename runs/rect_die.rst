@@ -363,7 +363,34 @@ Not run or not settled here
   (run 6 gives the cause and the trial that was not adopted). Every figure above is run 4's.
 - The setup loss at 1.2 GHz (+47.1 against +68.0 ps) is on a port path through hold buffers. We
   did not try to take the buffers off.
-- We did not trace which stage added the SLVT cells (7.06 % against 3.75 %).
+- The SLVT cells come from the placement stage's timing repair. Our SLVT script on each stage's
+  DEF in the working tree (``scripts/slvt_share.py``, functional cells only) reads:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Stage
+       - Release 2.3
+       - Release 3.0
+     * - Spare creation (``7_spares``)
+       - 835 SLVT, 2.33 %
+       - 701 SLVT, 1.97 %
+     * - Placement with repair (``8_place``)
+       - 1,102 SLVT, 3.02 %
+       - 3,696 SLVT, 10.10 %
+     * - Clock tree (``9_cts``)
+       - 1,740 SLVT, 3.89 %
+       - 3,015 SLVT, 6.69 %
+     * - Final
+       - 1,732 SLVT, 3.75 %
+       - 3,276 SLVT, 7.06 %
+
+  In both logs of the placement stage, the repair finds one setup endpoint, the ``clk_hi`` gate's
+  enable ``u_clock_mux.u_hi_gate.g_x4.u_icg/ENA``, which it cannot meet under ideal clocks
+  (release 2.3 -220.3 to -215.4 ps, release 3.0 -210.3 to -204.5 ps), and then sizes all cells
+  together. On the rectangle it swapped 4,672 cells for threshold (7,161 on the L) and the RVT
+  count fell by 1,944, while on the L it rose. Why the same repair chose SLVT on the rectangle was
+  not found; the tree stage's repair gives about 700 of them back.
 - The fresh-clone ``make signoff`` of release 3.0 has not been run (``runs/release_3_0.rst``).
   Both configurations passed their ``--release`` runs in the working tree.
 - CI with the rectangle's steps and an early run of every configuration took 29 min 24 s on an

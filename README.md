@@ -114,7 +114,8 @@ Release 3.0:
   registers' mean at SS (release 2.3: +2.1 and -9.8 ps). The tree stage aligns them on placement
   estimates, and a trial with a longer reach reached only -55.0 / -34.4 ps, so it was not adopted.
   The top level must balance to the views, which carry these latencies.
-- The SLVT share rose from 3.75 to 7.06 % of the functional cells.
+- The SLVT share rose from 3.75 to 7.06 % of the functional cells. The placement stage's repair
+  added them (1.97 to 10.10 %); why it did so on the rectangle and not on the L was not found.
 - Setup at 1.2 GHz in `full` is +47.1 ps against release 2.3's +68.0 ps, on `m_axis_tready`'s
   port path through three hold buffers.
 - CI took 29 min 24 s on an otherwise idle machine (52 steps, fresh clone of a8b3018), over the 20
