@@ -809,7 +809,8 @@ Open items
   from ``m_axis_tready`` through three hold buffers.
 - The SLVT share rose from 3.75 to 7.06 % of the functional cells (limit 25 %). The placement
   stage's repair added them (1.97 to 10.10 %, release 2.3 2.33 to 3.02 %); why, was not found.
-- CI's time with the rectangle's steps has not been measured on an idle machine.
+- CI with the rectangle's steps and an early run of every configuration took 29 min 24 s on an
+  otherwise idle machine (fresh clone of a8b3018), over the 20 minutes aimed at.
 - Release 2.3's items hold for it too: the SRAM estimates and fixed ``macro_mw``, the hold at the
   macro inputs on typical views, the two surviving control mutants, the test-mode mask shown by
   simulation only, the timing models without the clk_sel, rst_n and hresetn bounds, DRC on part
