@@ -97,20 +97,100 @@ power-lef-pins``: 813 pins, every pin with release 1.1's shapes. ``make power-vi
 Power of both bins
 ------------------
 
-To be recorded from the release runs.
+From the whole sign-off runs of ``acetate_pim_power`` and ``acetate_pim_power_1000`` in release
+3.0's fresh-clone ``make signoff`` (clone of 960df22, ``runs/release_3_0.rst``), split by our
+``scripts/power_breakdown.py`` (``make power-breakdown``) from each run's figures, instances,
+activity and the macros' views. Power in the workload, mode ``full``, in mW. The lines marked
+sign-off are the run's own figures; internal, switching and leakage are those of the cells,
+without the macros.
 
-These tables will come from the whole sign-off runs of ``acetate_pim_power`` and
-``acetate_pim_power_1000`` in release 3.0's fresh-clone ``make signoff``, which has not run yet.
-No other run is used for them.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Component
+     - 1.2 GHz bin
+     - 1.0 GHz bin
+   * - total (sign-off)
+     - 32.08
+     - 26.93
+   * - macros (sign-off)
+     - 25.75
+     - 21.63
+   * - macros, fixed macro_mw
+     - 23.04
+     - 19.20
+   * - macros, clock pins
+     - 1.64
+     - 1.36
+   * - macros, input pins
+     - 0.02
+     - 0.02
+   * - macros, leakage
+     - 1.03
+     - 1.03
+   * - macros, read-data nets
+     - 0.01
+     - 0.01
+   * - cells on the read-data nets
+     - 0.03
+     - 0.03
+   * - macro clock gates
+     - 0.02
+     - 0.01
+   * - clock network (sign-off)
+     - 2.28
+     - 1.90
+   * - registers (sign-off)
+     - 2.72
+     - 2.27
+   * - combinational (sign-off)
+     - 1.35
+     - 1.13
+   * - internal (sign-off)
+     - 5.86
+     - 4.89
+   * - switching (sign-off)
+     - 2.07
+     - 1.72
+   * - leakage (sign-off)
+     - 1.12
+     - 1.12
+
+The goal lines read ``power_mw 32.084 (at most 46)`` and ``power_mw 26.926 (at most 38.5)``, and
+both passed. IR drop 0.66 % and 0.55 % of the supply. The figures equal those of release 2.3's own release runs
+in the fresh clone of 52d50cf (32.08 and 26.93 mW).
 
 Timing per mode and corner
 --------------------------
 
-To be recorded from the release runs.
+From the same two runs (worst slack of each mode and corner, sign-off's figures, in ps):
 
-These tables will come from the whole sign-off runs of ``acetate_pim_power`` and
-``acetate_pim_power_1000`` in release 3.0's fresh-clone ``make signoff``, which has not run yet.
-No other run is used for them.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check, SS / TT / FF
+     - 1.2 GHz bin
+     - 1.0 GHz bin
+   * - Setup, ``full``
+     - +68.0 / +170.4 / +217.0
+     - +166.3 / +248.7 / +295.3
+   * - Setup, ``reduced``
+     - +271.8 / +312.5 / +331.7
+     - +350.2 / +390.9 / +410.1
+   * - Setup, ``shift``
+     - +271.8 / +312.5 / +331.7
+     - +350.2 / +390.9 / +410.1
+   * - Hold, ``full``
+     - +22.3 / +14.7 / +4.9
+     - +22.3 / +14.7 / +4.9
+   * - Hold, ``reduced``
+     - +22.3 / +14.7 / +4.9
+     - +22.3 / +14.7 / +4.9
+   * - Hold, ``shift``
+     - +22.3 / +14.7 / +4.9
+     - +22.3 / +14.7 / +4.9
 
 CI
 --
@@ -136,5 +216,5 @@ The rows that the two ``--record`` runs wrote were copied into ``runs/signoff.cs
 the release runs: 1.2 GHz bin power 32.08 mW (macros 25.75 mW), setup +68.0 ps full and +271.8 ps
 reduced at SS, hold +4.9 ps at FF, IR 0.66 %; 1.0 GHz bin power 26.93 mW (macros 21.63 mW), setup
 +166.3 ps full and +350.2 ps reduced at SS, hold +4.9 ps at FF, IR 0.55 %. Both goals (46.0 and
-38.5 mW) are met. The power table and the timing table per mode and corner of the 1.0 GHz bin
-were not written out before the session ended; the figures above are the runs' own.
+38.5 mW) are met. The power table and the timing table per mode and corner of
+both bins are in the sections above, from release 3.0's fresh-clone ``make signoff``.
