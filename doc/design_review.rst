@@ -453,8 +453,8 @@ fix is in this release.
        2.2, 2.3 and 3.0 for work between releases.
      - The resume test (``tests/signoff/test_resume.py``, 14 cases: a pass reused, a run cut
        short, one byte of an input changed, a failed or open verdict run again). The
-       fresh-clone ``make signoff`` of release 3.0, with eleven verdict lines and its time, has
-       not been run yet and is to be recorded in ``runs/release_3_0.rst``.
+       fresh-clone ``make signoff`` of release 3.0 at 960df22: eleven SIGNOFF PASS lines in
+       326 min 25 s, one whole run at a time (``runs/release_3_0.rst``). No resume was needed in it.
    * - R2
      - The shared scripts read the die as a six-point L. On the rectangle they stop (``die is
        not an L with a northeast notch``, the trial placement's report), and a change that lets
@@ -463,10 +463,10 @@ fix is in this release.
      - The rectangle's code paths are chosen by its settings (``outline rectangle``,
        ``digest_plan north_east``, ``match_edge east``, ``pin_list_ports``), and the L's keep
        their behaviour. Every level keeps ``lock``, ``design``, ``bench`` and ``--early`` in CI.
-     - The earlier releases' final DEF and GDS checksums in the fresh clone, and CI's steps and
-       time, both still to come (``runs/release_3_0.rst``). So far the floorplan, macro and pin
-       databases of releases 1.0, 2.0, 2.1 and 2.3 rebuilt byte for byte after the change, and
-       every script output on the L layouts is unchanged.
+     - The earlier releases' final DEFs and release 2.3's GDS, all MD5-identical to the recorded
+       ones in the fresh clone of 960df22 (``runs/release_3_0.rst``); CI's 52 steps with every
+       level's ``lock,design,bench`` and ``--early`` (29 min 24 s on an idle machine, over the
+       20 minutes aimed at).
    * - R3
      - ``[frozen] keep = ["ports"]`` holds the port list only. A west pin moved by 0.7 um would
        pass it, and the capture block's wiring would no longer land on it.
@@ -487,7 +487,7 @@ fix is in this release.
        1.2 GHz, 38.5 mW at 1.0 GHz).
      - The goal lines of the sign-off reports (``power_mw 31.72 (at most 46)`` in
        ``acetate_pim_rect``'s run with ``--record``; release 2.3's in release 3.0's
-       ``make signoff``).
+       ``make signoff``: ``power_mw 32.084 (at most 46)`` and ``26.926 (at most 38.5)``).
    * - R5
      - The plan sized the rectangle from release 1.0's content and an estimate of release 2.3's,
        13,820 um2, that scaled the grade's synthesis area by cell count. The estimate leaves out

@@ -39,8 +39,8 @@ typical-only views, so the figures that rest on them are estimates.
      - ``v2.3``
      - ``acetate_pim_power``, ``acetate_pim_power_1000``
    * - 3.0
-     - to be set by the release run
-     - ``v3.0`` to come
+     - the commit tagged ``v3.0`` (release runs at 960df22)
+     - ``v3.0``
      - ``acetate_pim_rect``, ``acetate_pim_rect_1000``
 
 
@@ -736,11 +736,9 @@ One netlist, DEF and GDS are signed off as ``acetate_pim_rect`` at 1.2 GHz and a
 final DEF except the match-output and south-edge ports, and with ``power_mw`` goals of 46.0 and
 38.5 mW.
 
-Status: not released. In the working tree the whole sign-off runs with
-``--record`` gave **SIGNOFF PASS** in both bins (29 passed each, 30 min 11 s and 30 min 10 s),
-and with ``--release`` (30 passed each, nothing open), and our scripts, the views and their
-read-back passed in both bins (``runs/release_3_0.rst``). The fresh-clone ``make signoff`` of all
-eleven configurations, the release commit and the tag are still to come.
+Status: released. From a fresh clone of 960df22 beside the specification's locked limits,
+``make signoff`` rebuilt every release to its recorded checksums, and all eleven configurations gave SIGNOFF PASS (326 min 25 s; release 3.0's two with ``--release``, 30 passed each, nothing open)
+(``runs/release_3_0.rst``). The views and their read-back passed in that clone in both bins.
 
 Verification
 ------------
@@ -799,8 +797,9 @@ Make targets
 Open items
 ----------
 
-- The fresh-clone ``make signoff`` with eleven verdicts, the earlier releases' checksums and CI's
-  steps and time in that clone, and the tag ``v3.0`` are still to come.
+- CI was not run in the release's clone (the machine was busy with ``make signoff``).
+- Hold inside the block is +5.7 ps at FF; flat timing at a top level may read it a few ps worse
+  (reasoned, not measured).
 - The start is 52.2 %, not the plan's 52.0 %: the locked die goal caps the width at 2,626 sites.
 - The forwarded clocks of the first layout leave 67.4 ps (``s_axis_aclk``) and 40.9 ps
   (``m_axis_aclk``) before the registers' mean at SS, against release 2.3's +2.1 and -9.8 ps. The

@@ -535,3 +535,14 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 47,626
      - 7,471
+   * - ``release_3_0`` (make signoff in a fresh clone beside the locked limits: all eleven configurations)
+     - 960df22
+     - layouts of releases 1.0 to 3.0 at their recorded checksums, eleven whole sign-off runs SIGNOFF PASS (3.0's with --release, 30 passed each), own scripts and views passed; 326 min 25 s
+     - 47.1 / 125.5 (3.0)
+     - 0.0
+     - 272.2 / 350.6
+     - 5.7
+     - 0
+     - 0
+     - 47,626
+     - 7,471

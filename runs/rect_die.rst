@@ -391,8 +391,7 @@ Not run or not settled here
   together. On the rectangle it swapped 4,672 cells for threshold (7,161 on the L) and the RVT
   count fell by 1,944, while on the L it rose. Why the same repair chose SLVT on the rectangle was
   not found; the tree stage's repair gives about 700 of them back.
-- The fresh-clone ``make signoff`` of release 3.0 has not been run (``runs/release_3_0.rst``).
-  Both configurations passed their ``--release`` runs in the working tree.
+- The fresh-clone ``make signoff`` of release 3.0 is recorded in ``runs/release_3_0.rst``.
 - CI with the rectangle's steps and an early run of every configuration took 29 min 24 s on an
   otherwise idle machine (fresh clone of a8b3018, 52 steps passed), over the 20 minutes aimed at.
   One early run takes 266 s and about 1,080 CPU seconds alone, so the eleven take about

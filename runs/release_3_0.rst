@@ -5,27 +5,46 @@ Release 3.0 is the rectangular die: release 2.3's function, sources and netlist 
 of 143.964 x 190.62 um with the L's height and west edge, the match output on the east edge and
 the macros in one band along the north edge (``runs/rect_die.rst``). It is signed off at 1.2 GHz
 (``acetate_pim_rect``) and at 1.0 GHz (``acetate_pim_rect_1000``) on one netlist, DEF and GDS.
-The release run will clone the release commit into a fresh folder beside the specification's
-locked limits, so that the lock check runs, with an empty build folder, and run ``make signoff``
-there for all eleven configurations. None of that has been run yet. The sections below say what
-is to be recorded, and what the working tree shows so far.
+We cloned commit 960df22 into a fresh folder beside the specification's locked limits, so that
+the lock check runs, with an empty build folder linked to a cache folder, and ran ``make
+signoff`` there at the start of a session, for all eleven configurations. The commits after
+960df22 change only documents, run records and the README.
 
 Verdicts
 --------
 
-To be recorded: the eleven verdict lines of the fresh clone's ``make signoff``, its time and exit
-code, the time and peak memory of each whole run, and whether any step was reused on a resume.
-The configurations are ``acetate_pim``, ``acetate_pim_eco1``, ``acetate_pim_fast``,
-``acetate_pim_spare``, ``acetate_pim_spare_1000``, ``acetate_pim_eco2``,
-``acetate_pim_eco2_1000``, ``acetate_pim_power``, ``acetate_pim_power_1000``,
-``acetate_pim_rect`` and ``acetate_pim_rect_1000``. Release 2.3's two configurations now carry
-the ``power_mw`` goals, so their goal lines come from this run too.
+``make signoff`` (326 min 25 s, exit 0): the
+patched sources and both syntheses first, then the layouts of every release side by side (at most
+three at a time), the whole sign-off runs one at a time as their layouts were ready, and our
+scripts and the views after each layout. 44 of its 44 steps passed, and the largest peak memory of a whole run was 27.99 GB (``acetate_pim_spare_1000``). The eleven verdict lines, in the order the runs
+ended, with each run's time and peak memory as the target measured them::
+
+    SIGNOFF PASS acetate_pim_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (41 min 15 s, peak 24.34 GB)
+    SIGNOFF PASS acetate_pim: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (31 min 59 s, peak 24.60 GB)
+    SIGNOFF PASS acetate_pim_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults   (25 min 38 s, peak 27.00 GB)
+    SIGNOFF PASS acetate_pim_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults   (25 min 31 s, peak 27.87 GB)
+    SIGNOFF PASS acetate_pim_spare_1000: 30 passed; not applicable: antenna, rebuilt, levels, faults   (28 min 58 s, peak 27.99 GB)
+    SIGNOFF PASS acetate_pim_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults   (27 min 49 s, peak 26.60 GB)
+    SIGNOFF PASS acetate_pim_eco2_1000: 30 passed; not applicable: antenna, rebuilt, levels, faults   (30 min 41 s, peak 27.29 GB)
+    SIGNOFF PASS acetate_pim_power: 30 passed; not applicable: antenna, rebuilt, levels, faults   (24 min 26 s, peak 27.24 GB)
+    SIGNOFF PASS acetate_pim_power_1000: 30 passed; not applicable: antenna, rebuilt, levels, faults   (27 min 30 s, peak 26.30 GB)
+    SIGNOFF PASS acetate_pim_rect: 30 passed; not applicable: antenna, rebuilt, levels, faults   (27 min 23 s, peak 26.29 GB)
+    SIGNOFF PASS acetate_pim_rect_1000: 30 passed; not applicable: antenna, rebuilt, levels, faults   (25 min 49 s, peak 26.07 GB)
+
+The two configurations of release 3.0 ran with ``--release`` (the release bars: nothing may be
+open); the other nine ran without options. Release 2.3's two configurations now carry the
+``power_mw`` goals, and their goal lines read ``bench_core_cycles_per_packet`` 3 (at most 3), ``die_area_um2`` 36439 (at most 36550), ``power_mw`` 32.084 (at most 46) (``acetate_pim_power``); ``bench_core_cycles_per_packet`` 3 (at most 3), ``die_area_um2`` 36439 (at most 36550), ``power_mw`` 26.926 (at most 38.5) (``acetate_pim_power_1000``). Release 3.0's read ``bench_core_cycles_per_packet`` 3 (at most 3), ``die_area_um2`` 27442 (at most 27450), ``power_mw`` 31.72 (at most 46) (``acetate_pim_rect``); ``bench_core_cycles_per_packet`` 3 (at most 3), ``die_area_um2`` 27442 (at most 27450), ``power_mw`` 26.625 (at most 38.5) (``acetate_pim_rect_1000``).
+No step was resumed or reused: the target ran once from an empty build folder
+(``build/signoff_all/20261224_212404/results.txt`` in the clone). The first run took longer than
+the rest because it ran beside the layouts.
 
 Earlier releases
 ----------------
 
-To be compared: the final DEFs of releases 1.0 to 2.3 and release 2.3's GDS rebuilt in the fresh
-clone, against the recorded checksums.
+The clone built every release from an empty build folder with the flow as it stands at 960df22.
+Every final DEF and release 2.3's GDS are MD5-identical to the recorded ones, and release 3.0's
+equal the layout that the working tree rebuilt from the committed files (``runs/rect_die.rst``,
+run 7):
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +52,7 @@ clone, against the recorded checksums.
 
    * - Release
      - Recorded (MD5)
-     - Working tree's build folder (MD5)
+     - Fresh clone of 960df22 (MD5)
    * - 1.0 (``build/flow/final.def``)
      - 954353fd241e590c866ab2166b0c7550
      - 954353fd241e590c866ab2166b0c7550
@@ -55,15 +74,12 @@ clone, against the recorded checksums.
    * - 2.3 (``build/power/flow/final.gds``)
      - b720270472e9fa8a04d55fcc21aec91b
      - b720270472e9fa8a04d55fcc21aec91b
-   * - Fresh clone of release 3.0
-     - to be recorded
-     - to be recorded
-
-The working tree's files were not rebuilt after this release's changes to the shared stages and
-scripts, so their checksums show only that the build folder still holds the recorded layouts.
-What has been shown after the changes is that the floorplan, macro and pin databases of releases
-1.0, 2.0, 2.1 and 2.3 rebuild byte for byte, and that every script output on the L layouts is
-unchanged.
+   * - 3.0 (``build/rect/flow/final.def``)
+     - 2dd3c215d75e1b550c455785bbd77f06
+     - 2dd3c215d75e1b550c455785bbd77f06
+   * - 3.0 (``build/rect/flow/final.gds``)
+     - d88a992527405a6f1a3754731c4510a9
+     - d88a992527405a6f1a3754731c4510a9
 
 Runs of the new configurations
 ------------------------------
@@ -116,8 +132,13 @@ rect-views-check``, ``make rect-lef-pins``)::
     PASS views check, 0 failures    (bin_1200 and bin_1000)
 
 The views of both bins are in ``build/rect/views``. GDS, LEF, netlist and both SPEFs are equal
-between the bins. The LEF's 552 ``s_axis_*`` pins and their shapes equal release 1.1's. To be
-recorded: the same in the fresh clone.
+between the bins. The LEF's 552 ``s_axis_*`` pins and their shapes equal release 1.1's. The
+fresh clone's ``make signoff`` ran the same steps (``rect-scripts``, ``rect-views``,
+``rect-views-check``, ``rect-lef-pins``) on its own layout, and they passed with the same
+lines: insertion 323.3 / 321.3 ps, skew 25.2 ps, every macro pin before the registers' mean,
+SLVT 7.06 %, routed utilization 59.9 %, the spare check, SCAN PASS, XPROP PASS, both natclear
+runs in both bins, ``PASS views check, 0 failures`` in both bins, and ``PASS lef pins: every pin
+has the same shapes`` (552 pins).
 
 CI
 --
@@ -130,4 +151,6 @@ scan and spare check, the check's failing case and the equivalence proof. The si
 1,080 CPU seconds alone (``acetate_pim_rect``), so the eleven need about 11,900 CPU seconds, more
 than 13 minutes of the machine's 15 cores, and under load each took 335 to 635 s. Stopping the
 flows of releases 1.0, 2.0 and 2.1 after their pin stage would save about 3 minutes, so CI keeps
-them. To be recorded: CI in the release's fresh clone.
+them. CI was not run again in the release's clone: the machine was busy with ``make signoff`` all
+session. The repository's CI on commit 960df22 passed in 1,730 s (28 min 50 s), a figure of a
+machine we do not control, so CI under 20 minutes stays open.

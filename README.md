@@ -43,17 +43,17 @@ Routed layout of release 3.0, the rectangular die (its first routed layout, run 
 | Pins against release 1.1's (no limit) | | 0 changes | 0 changes | ingress 0 changes, match output and south edge moved | as at 1.2 GHz |
 | DRC, LVS, router violations (none) | none | none | none | none | none |
 | Total power in the workload, mode `full` | 46.3 mW (41.8 mW macros) | 32.1 mW (25.7 mW macros, 1.6 mW of it clock pins) | 26.9 mW (21.6 mW macros) | 31.7 mW (25.7 mW macros) | 26.6 mW (21.6 mW macros) |
-| Power goal, sign-off's `power_mw` (46.0 mW at 1.2 GHz, 38.5 mW at 1.0 GHz) | none | met; goal line to come from release 3.0's `make signoff` | met; goal line to come | goal line passes | goal line passes |
+| Power goal, sign-off's `power_mw` (46.0 mW at 1.2 GHz, 38.5 mW at 1.0 GHz) | none | goal line passes (32.08 mW) | goal line passes (26.93 mW) | goal line passes | goal line passes |
 | Mutants, all / control (85 % / 70 %) | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 |
 
 Release 1.1's figures come from the whole sign-off run of ECO 1 at commit 5922093
 (`runs/eco1_status.rst`). Release 2.3's come from the whole sign-off runs of `acetate_pim_power`
 and `acetate_pim_power_1000` with `--release` in a fresh clone of 52d50cf (`runs/release_2_3.rst`)
 and our scripts on that layout (`runs/power_die.rst`). Release 3.0's come from the whole sign-off
-runs of `acetate_pim_rect` and `acetate_pim_rect_1000` with `--record` in the working tree after
-commit 5222cc3, repeated at 85ec00b on the layout that the committed files rebuild (final DEF
-2dd3c215..., the same figures), and our scripts on that layout (`runs/rect_die.rst`). They are
-figures of the working tree, to be replaced by the release run's. The forwarded clocks of both
+runs of `acetate_pim_rect` and `acetate_pim_rect_1000` with `--release` in release 3.0's
+fresh-clone `make signoff` at commit 960df22 (`runs/release_3_0.rst`), on the same final DEF
+(2dd3c215...) as the working tree's runs with `--record` and with the same figures, and our
+scripts on that layout (`runs/rect_die.rst`). The forwarded clocks of both
 dies were measured on their final layouts in the same working tree, and the starting utilization
 of every release by our utilization script on its floorplan database. The SRAM macros have
 typical-only views, so power, IR drop and the SRAM paths are estimates. The release history gives
@@ -93,22 +93,19 @@ PASS for the seven earlier configurations; the two new ones, refused there (`--r
 `--record`), then gave SIGNOFF PASS in the same clone with `--record` (29 passed each) and with
 `--release` (30 passed each, nothing open) (`runs/release_2_3.rst`).
 
-**Release 3.0** (not released yet, tag `v3.0` to come) is the derivative for the next appliance
+**Release 3.0** (release runs at 960df22, tag `v3.0` on the commit that records them) is the derivative for the next appliance
 die. Its outline differs from the L on purpose: in that die the flow-export blocks stand in a
 column of their own, so a notch would be empty area. The block is release 2.3's function and netlist
 on a rectangle of 143.964 x 190.62 um with the L's height and west edge, the macros in one band
 along the north edge and the match output on the east edge. The ingress pins are release 1.1's.
 It is signed off as `acetate_pim_rect` and `acetate_pim_rect_1000`. Releases 2.2 and 2.3 stay the
-L of the current appliance.
+L of the current appliance. From a fresh clone of 960df22, `make signoff` rebuilt every release
+to its recorded checksums, and all eleven configurations gave SIGNOFF PASS (326 min 25 s; release 3.0's two with `--release`, 30 passed each, nothing open) (`runs/release_3_0.rst`).
 
 ## Open items
 
 Release 3.0:
 
-- The fresh-clone `make signoff` with eleven verdicts, and the release tag, are still to come. In
-  the working tree both new configurations gave SIGNOFF PASS with `--release` through
-  `make signoff-NAME` (30 passed each, nothing open, every goal line met), and the same target run
-  again was reused in 5 s.
 - The start is 52.2 % against the plan's 52.0 %, because the locked die goal caps the width.
 - The forwarded clocks leave 67.4 ps (`s_axis_aclk`) and 40.9 ps (`m_axis_aclk`) before the
   registers' mean at SS (release 2.3: +2.1 and -9.8 ps). The tree stage aligns them on placement
@@ -116,10 +113,13 @@ Release 3.0:
   The top level must balance to the views, which carry these latencies.
 - The SLVT share rose from 3.75 to 7.06 % of the functional cells. The placement stage's repair
   added them (1.97 to 10.10 %); why it did so on the rectangle and not on the L was not found.
+- Hold inside the block is +5.7 ps at FF. Flat timing at a top level can read a block's own hold
+  paths a few ps worse than the block alone; that was reasoned from tool notes, not measured here.
 - Setup at 1.2 GHz in `full` is +47.1 ps against release 2.3's +68.0 ps, on `m_axis_tready`'s
   port path through three hold buffers.
 - CI took 29 min 24 s on an otherwise idle machine (52 steps, fresh clone of a8b3018), over the 20
-  minutes aimed at. The early runs of all eleven configurations alone need about 11,900 CPU
+  minutes aimed at; the repository's CI on 960df22 took 28 min 50 s. It was not run again in the
+  release's clone. The early runs of all eleven configurations alone need about 11,900 CPU
   seconds. Stopping the archived flows after their pin stage would save about 3 minutes, not
   enough, so CI keeps them.
 
@@ -161,8 +161,9 @@ versions and which tool runs each step.
 | `make rect-scripts`, `make rect-report` | our checks and the reports on release 3.0's layout in both bins |
 | `make bench BENCH_ARGS=+test=NAME`, `make switchover` | one run of the testbench in four-state simulation |
 
-A whole sign-off run of the rectangle took 30 min 11 s at 1.2 GHz and 30 min 10 s at 1.0 GHz. The
-full time of `make signoff` with eleven configurations will come from the release run. Build
+`make signoff` took 326 min 25 s from an empty build folder at 960df22, one whole sign-off run at a
+time (24 to 41 minutes each, peak 28.0 GB). `make signoff-current` has not been timed
+on its own; its six whole runs took 160 minutes in that run. Build
 outputs go to `build/`, which may be a link to a cache folder.
 
 ## Further reading
