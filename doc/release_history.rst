@@ -39,7 +39,7 @@ typical-only views, so the figures that rest on them are estimates.
      - ``v2.3``
      - ``acetate_pim_power``, ``acetate_pim_power_1000``
    * - 3.0
-     - the commit tagged ``v3.0`` (release runs at 960df22)
+     - 968a43f (release runs at 960df22)
      - ``v3.0``
      - ``acetate_pim_rect``, ``acetate_pim_rect_1000``
 

@@ -93,7 +93,7 @@ PASS for the seven earlier configurations; the two new ones, refused there (`--r
 `--record`), then gave SIGNOFF PASS in the same clone with `--record` (29 passed each) and with
 `--release` (30 passed each, nothing open) (`runs/release_2_3.rst`).
 
-**Release 3.0** (release runs at 960df22, tag `v3.0` on the commit that records them) is the derivative for the next appliance
+**Release 3.0** (commit 968a43f, tag `v3.0`; release runs at 960df22) is the derivative for the next appliance
 die. Its outline differs from the L on purpose: in that die the flow-export blocks stand in a
 column of their own, so a notch would be empty area. The block is release 2.3's function and netlist
 on a rectangle of 143.964 x 190.62 um with the L's height and west edge, the macros in one band
