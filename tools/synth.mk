@@ -45,7 +45,7 @@ $(SYNTH_DIR)/inputs.stamp: FORCE
 $(SYNTH_DIR)/acetate_pim.v: $(SYNTH_DIR)/inputs.stamp $(SYNTH_DIR)/offset.txt
 	$(call synthesize,$(SYNTH_DIR),$(MAX_INNER_OFFSET))
 
-.PHONY: synth synth-sweep equiv-synth equiv sdc-early FORCE
+.PHONY: synth synth-sweep equiv-synth equiv FORCE
 FORCE:
 synth: $(SYNTH_DIR)/acetate_pim.v
 
@@ -72,12 +72,3 @@ equiv-synth: $(SYNTH_DIR)/acetate_pim.v
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/acetate_pim.v
 	$(PYTHON) tools/equiv.py --netlist $(EQUIV_NETLIST) --sources $(SYNTH_DIR)/files.txt --stages $(SYNTH_DIR)/stages \
 	  --offset $$(cat $(SYNTH_DIR)/offset.txt) --work $(SYNTH_DIR)/equiv_flow --wall $(EQUIV_WALL)
-
-# EARLY SIGN-OFF
-# Constraints of all three modes against a placed DEF, or the synthesized
-# netlist before there is one.
-EARLY_INPUT ?= $(SYNTH_DIR)/acetate_pim.v
-EARLY_DIR ?= build/signoff-early
-
-sdc-early: $(EARLY_INPUT)
-	signoff run signoff/acetate_pim.toml --early $(EARLY_INPUT) --out $(EARLY_DIR) -j 4
