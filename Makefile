@@ -252,7 +252,7 @@ check-clock-bad: $(FLOW_DIR)/9_cts.report
 # CI
 # The flow through global placement and scan stitching, the netlist of which
 # the equivalence check takes, and the floorplan and scan check on its DEF.
-.PHONY: ci ci-place check-floorplan check-place check-floorplan-bad check-flow-gates pictures signoff-early clean-flow
+.PHONY: ci ci-place check-floorplan check-place check-floorplan-bad check-flow-gates pictures clean-flow
 ci:
 	$(PYTHON) scripts/ci.py
 
@@ -279,9 +279,6 @@ check-flow-gates:
 	  FLOW_SDC=tests/cases/unmatched_port.sdc > $(BUILD)/flow_gates.log 2>&1 \
 	  && grep -q "constraint faults" $(BUILD)/flow_gates.log
 
-signoff-early: $(FLOW_DIR)/7_scan_stitch.odb
-	signoff run signoff/acetate_pim.toml --early $(FLOW_DIR)/7_scan_stitch.def
-
 # early_runs CONFIG:DATABASE:FOLDER ...
 # Sign-off's early checks of several configurations side by side, each in a
 # folder of its own with its log beside it. Every run must pass.
@@ -294,12 +291,6 @@ early_runs = pids=""; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for entry in $(1); do grep -h '^SIGNOFF' $${entry\#\#*:}.log || echo "$${entry%%:*}: no verdict"; done; \
 	exit $$status
-
-# Release 1.1 is an ECO on release 1.0's layout, whose placed database CI
-# builds.
-.PHONY: eco1-signoff-early
-eco1-signoff-early: $(FLOW_DIR)/7_scan_stitch.odb
-	@$(call early_runs,acetate_pim_eco1:$(FLOW_DIR)/7_scan_stitch.def:$(BUILD)/signoff-eco1-early)
 
 # PICTURES
 pictures: $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/8_place.odb
@@ -315,7 +306,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # CHECKS OF THE TEAM
-.PHONY: model-check unit signoff-ci equiv-ci signoff scripts-signoff
+.PHONY: model-check unit equiv-ci signoff scripts-signoff
 model-check:
 	$(PYTHON) -m model.selftest
 
@@ -323,10 +314,6 @@ unit:
 	$(MAKE) --no-print-directory -C tests/unit/clocking
 	bash tests/unit/front/run_bench.sh $(MAX_INNER_OFFSET) 1500 1
 	$(PYTHON) tests/unit/back/run_back.py --front
-
-# The sign-off command's function checks, which need only the sources.
-signoff-ci:
-	signoff run signoff/acetate_pim.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # The equivalence check of the netlist that CI's flow ends with.
 equiv-ci: $(FLOW_DIR)/7_scan_stitch.odb
@@ -339,24 +326,24 @@ scripts-signoff: $(FLOW_DIR)/final.report
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory xprop-gate NETLIST=$(FLOW_DIR)/final.v
 
-# All eleven configurations from a clean checkout, outside CI. Release 1.0:
-# every stage to GDS, its hold ECO and the final report, the whole sign-off
-# run and our own scripts. Release 1.1: ECO 1 on release 1.0's routed
-# database, its whole sign-off run and our scripts on its layout. Release
-# 2.0: the 1.2 GHz grade's synthesis, layout and ECO rounds, its whole
-# sign-off run and our scripts on its layout. Release 2.1: the pin list
-# checked against release 1.1's final DEF, the layout with spare cells, the
-# whole sign-off run of both bins on it and our scripts in each bin.
-# Release 2.2: the patched synthesis, the committed spare map checked
-# against its generator, ECO 2 on release 2.1's routed database, the whole
-# sign-off run of both bins and our scripts in each bin. Release 2.3: the
-# patched synthesis, the design files checked against release 2.2's, the
-# low-power die to GDS, the whole sign-off run of both bins, our scripts on
-# its layout, and its hand-off views read back with their pins compared to
-# release 1.1's. Release 3.0: the rectangular die to GDS from release 2.3's
-# netlist, the whole sign-off run of both bins with the release bars, our
-# scripts in each bin, and its hand-off views read back with the ingress
-# pins compared to release 1.1's.
+# The six configurations of releases 2.2, 2.3 and 3.1 from a clean
+# checkout, outside CI. The earlier releases that they start from or
+# compare with are built without a sign-off run, and each must come out
+# with the MD5 it was released with: release 1.0's layout and hold ECO,
+# ECO 1 on it (release 1.1) and its hand-off views, release 2.0's
+# synthesis, and release 2.1's layout with spare cells, whose pin list is
+# checked against release 1.1's final DEF. Release 2.2: the patched
+# synthesis, the committed spare map checked against its generator, ECO 2
+# on release 2.1's routed database, the whole sign-off run of both bins and
+# our scripts in each bin. Release 2.3: the patched synthesis, the design
+# files checked against release 2.2's, the low-power die to GDS, the whole
+# sign-off run of both bins, our scripts on its layout, and its hand-off
+# views read back with their pins compared to release 1.1's. Release 3.1:
+# the rectangle's pin stage held to release 3.0's (make rect-pins-gate),
+# then the rectangular die to GDS from release 2.3's netlist, the whole
+# sign-off run of both bins with the release bars, our scripts in each bin,
+# and its hand-off views read back with the ingress pins compared to
+# release 1.1's.
 #
 # The patched sources and the synthesis of release 1.0 and of the grade are
 # built first, one after another. Layouts of independent releases are then
@@ -375,20 +362,12 @@ scripts-signoff: $(FLOW_DIR)/final.report
 # were reused. scripts/signoff_all.py --dry-run prints what a resumed run
 # would redo.
 #
-# make signoff-current builds and signs off only the six configurations of
-# releases 2.2, 2.3 and 3.0, with their scripts and the steps they need, for
-# work between releases.
-#
-# A whole sign-off run of the low-power die peaked at 29.9 GB of the
-# machine's 47 GB, so the runs go one at a time.
+# A whole sign-off run peaks at 26 to 30 GB of the machine's 47 GB, so the
+# runs go one at a time.
 SIGNOFF_JOBS ?= 1
 
-.PHONY: signoff-current
 signoff:
 	$(PYTHON) scripts/signoff_all.py --signoff-jobs $(SIGNOFF_JOBS)
-
-signoff-current:
-	$(PYTHON) scripts/signoff_all.py --current --signoff-jobs $(SIGNOFF_JOBS)
 
 include signoff.mk
 

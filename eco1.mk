@@ -25,7 +25,7 @@ ECO1_SYNTH_VARS := SYNTH_DIR=$(ECO1_SYNTH) SYNTH_RTL="$(ECO1_RTL)"
 # adding hold buffers for it.
 ECO1_GUARD := 2
 
-.PHONY: eco1 eco1-src eco1-synth eco1-layout eco1-report eco1-bench eco1-mask-mutants eco1-scripts eco1-bench-unpatched eco1-chains-bad eco1-signoff-ci
+.PHONY: eco1 eco1-src eco1-synth eco1-layout eco1-report eco1-bench eco1-mask-mutants eco1-scripts eco1-bench-unpatched eco1-chains-bad
 
 # PATCHED SOURCES
 # The copy is rewritten file by file, and only where its content changes, so
@@ -147,8 +147,3 @@ eco1-chains-bad: $(ECO1_CHAINS_BEFORE)
 	@mkdir -p $(ECO1_DIR)
 	@awk '!/^#/ && !done { $$2 = $$2 + 1; done = 1 } { print }' $(ECO1_CHAINS_BEFORE) > $(ECO1_DIR)/chains_bad.txt
 	! $(PYTHON) tests/scan/compare_lengths.py $(ECO1_CHAINS_BEFORE) $(ECO1_DIR)/chains_bad.txt
-
-# The sign-off command's function checks of the ECO, which need only the
-# patched sources.
-eco1-signoff-ci: eco1-src
-	signoff run signoff/acetate_pim_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-eco1-ci

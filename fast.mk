@@ -17,7 +17,7 @@ FAST_MAKE := $(MAKE) --no-print-directory $(FAST_VARS)
 
 .PHONY: fast-synth fast-place fast-cts fast-route fast-layout fast-report fast-baseline fast-scripts \
 	fast-switchover fast-ci-place fast-check-floorplan fast-check-floorplan-bad fast-check-flow-gates \
-	fast-equiv-ci fast-signoff-ci fast-signoff-early fast-slvt-bad
+	fast-equiv-ci fast-slvt-bad
 
 fast-synth: eco1-src
 	@$(MAKE) --no-print-directory synth $(FAST_SYNTH_VARS)
@@ -92,8 +92,7 @@ fast-switchover: eco1-src
 
 # CI
 # The grade's flow through global placement and scan stitching, with the
-# same checks as release 1.0's, the equivalence proof of that netlist, and
-# sign-off's function checks and early run.
+# same checks as release 1.0's, and the equivalence proof of that netlist.
 fast-ci-place: fast-synth
 	@$(FAST_MAKE) ci-place
 
@@ -111,12 +110,6 @@ fast-check-flow-gates: fast-synth
 
 fast-equiv-ci: fast-ci-place
 	$(MAKE) --no-print-directory equiv $(FAST_SYNTH_VARS) EQUIV_NETLIST=$(FAST_FLOW)/7_scan_stitch.v
-
-fast-signoff-ci: eco1-src
-	signoff run signoff/acetate_pim_fast.toml --only lock,design,bench --out $(BUILD)/signoff-fast-ci
-
-fast-signoff-early: fast-ci-place
-	signoff run signoff/acetate_pim_fast.toml --early $(FAST_FLOW)/7_scan_stitch.def --out $(BUILD)/signoff-fast-early
 
 # VIEWS
 # The hand-off views of the grade's final layout, in a folder of their own,

@@ -72,9 +72,9 @@ power-layout: power-synth
 # CI
 # The flow through global placement, scan stitching and spare creation, the
 # floorplan, scan and spare check on its DEF, the equivalence proof of that
-# netlist, and the sign-off command's function checks of both bins, which
+# netlist, and the sign-off command's function checks of each bin, which
 # need only the patched sources.
-.PHONY: power-ci-place power-check-floorplan power-equiv-ci power-signoff-ci
+.PHONY: power-ci-place power-check-floorplan power-equiv-ci power-signoff-ci power-signoff-ci-1000
 power-ci-place: power-synth
 	@$(POWER_MAKE) $(POWER_FLOW)/7_spares.odb
 
@@ -90,8 +90,12 @@ power-signoff-early: power-ci-place
 	@$(call early_runs,acetate_pim_power:$(POWER_FLOW)/7_spares.def:$(BUILD)/signoff-power-early \
 	  acetate_pim_power_1000:$(POWER_FLOW)/7_spares.def:$(BUILD)/signoff-power-1000-early)
 
+# Coverage and mutants run in this bin only: the 1.0 GHz bin and the
+# rectangle sign off the same sources.
 power-signoff-ci: power-src
-	signoff run signoff/acetate_pim_power.toml --only lock,design,bench --out $(BUILD)/signoff-power-ci
+	signoff run signoff/acetate_pim_power.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-power-ci
+
+power-signoff-ci-1000: power-src
 	signoff run signoff/acetate_pim_power_1000.toml --only lock,design,bench --out $(BUILD)/signoff-power-1000-ci
 
 # BENCHES OF THE PATCHED SOURCES

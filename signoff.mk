@@ -9,8 +9,7 @@
 # in build/signoff_verdicts. The run is skipped only where the key is
 # unchanged, the kept verdict is SIGNOFF PASS and that run's report is
 # still in build/signoff/NAME. A FAIL, ERROR or OPEN is run again.
-SIGNOFF_CONFIGS := acetate_pim acetate_pim_eco1 acetate_pim_fast acetate_pim_spare acetate_pim_spare_1000 \
-	acetate_pim_eco2 acetate_pim_eco2_1000 acetate_pim_power acetate_pim_power_1000 \
+SIGNOFF_CONFIGS := acetate_pim_eco2 acetate_pim_eco2_1000 acetate_pim_power acetate_pim_power_1000 \
 	acetate_pim_rect acetate_pim_rect_1000
 SIGNOFF_VERDICTS := $(BUILD)/signoff_verdicts
 SIGNOFF_OPTIONS ?=

@@ -136,10 +136,10 @@ spare-forwarded-clocks: spare-1000-files
 # CI
 # 2.1's flow through global placement, scan stitching and spare creation,
 # with the checks of the other layouts, the spare check and its failure on
-# a layout with one cluster removed, the equivalence proof of that
-# netlist, and sign-off's function checks of both bins and its early run.
+# a layout with one cluster removed, and the equivalence proof of that
+# netlist.
 .PHONY: spare-ci-place spare-check-floorplan spare-check-floorplan-bad spare-check-spares-bad \
-	spare-check-flow-gates spare-equiv-ci spare-signoff-ci spare-signoff-early
+	spare-check-flow-gates spare-equiv-ci
 spare-ci-place: fast-synth
 	@$(SPARE_MAKE) $(SPARE_FLOW)/7_spares.odb
 
@@ -174,14 +174,6 @@ spare-check-flow-gates: fast-synth
 
 spare-equiv-ci: spare-ci-place
 	$(MAKE) --no-print-directory equiv $(FAST_SYNTH_VARS) EQUIV_NETLIST=$(SPARE_FLOW)/7_spares.v
-
-spare-signoff-ci: eco1-src
-	signoff run signoff/acetate_pim_spare.toml --only lock,design,bench --out $(BUILD)/signoff-spare-ci
-	signoff run signoff/acetate_pim_spare_1000.toml --only lock,design,bench --out $(BUILD)/signoff-spare-1000-ci
-
-spare-signoff-early: spare-ci-place
-	@$(call early_runs,acetate_pim_spare:$(SPARE_FLOW)/7_spares.def:$(BUILD)/signoff-spare-early \
-	  acetate_pim_spare_1000:$(SPARE_FLOW)/7_spares.def:$(BUILD)/signoff-spare-1000-early)
 
 # Release 2.2 is an ECO on release 2.1's layout, whose placed database CI
 # builds.

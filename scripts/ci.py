@@ -22,78 +22,63 @@ PREPARE = [
 # Each step is a make target; a target that cannot run exits non-zero and
 # counts as a failure. The lanes run side by side and share no build
 # folder, and the steps of a lane run in order. A step may also wait for a
-# step of another lane that builds what both read (the grade's synthesis,
-# release 2.3's synthesis); if that step failed, the waiting one fails
-# without running.
+# step of another lane that builds what both read or works in the same
+# folder (release 2.3's synthesis); if that step failed, the waiting one
+# fails without running.
 LANES = [
     [
+        ("low-power die: sign-off lock, design, bench, coverage, mutants of the 1.2 GHz bin",
+         ["make", "power-signoff-ci"]),
         ("model self-test", ["make", "model-check"]),
         ("unit benches", ["make", "unit"]),
-        ("sign-off lock, design, bench, coverage, mutants", ["make", "signoff-ci"]),
         ("four-state check on the RTL", ["make", "xprop-rtl"]),
-        ("flow through global placement and scan stitching", ["make", "ci-place"]),
-        ("four-state check on the synthesized netlist", ["make", "xprop-gate"]),
-        ("floorplan and scan targets", ["make", "check-floorplan"]),
-        ("floorplan check fails on a bad floorplan", ["make", "check-floorplan-bad"]),
-        ("flow stops on a constraint that matches nothing", ["make", "check-flow-gates"]),
-        ("scan shift through every chain of the stitched netlist",
-         ["make", "scan-shift", "SCAN_NETLIST=build/flow/7_scan_stitch.v"]),
-        ("equivalence of the stitched netlist with the RTL", ["make", "equiv-ci"]),
-        ("sign-off early on the placed design", ["make", "signoff-early"]),
-        ("ECO 1: sign-off early on release 1.0's placed design", ["make", "eco1-signoff-early"]),
-    ],
-    [
-        ("ECO 1: every bench run in four states on the patched RTL", ["make", "eco1-bench"]),
-        ("ECO 1: every mutant of the mask fails a bench run", ["make", "eco1-mask-mutants"]),
-        ("ECO 1: the patched testmode run fails on the unpatched RTL", ["make", "eco1-bench-unpatched"]),
-        ("ECO 1 sign-off lock, design, bench, coverage, mutants", ["make", "eco1-signoff-ci"]),
-        ("1.2 GHz grade: sign-off lock, design, bench", ["make", "fast-signoff-ci"]),
-        ("ECO-ready base: sign-off lock, design, bench of both bins", ["make", "spare-signoff-ci"]),
         ("low-power die: unit benches of the macro wrappers", ["make", "power-unit"]),
         ("low-power die: the wrappers' unit benches fail on the unpatched sources", ["make", "power-unit-unpatched"]),
         ("path classes: the sorting fails on a wrong count and a cut path", ["make", "path-classes-bad"]),
     ],
     [
-        ("1.2 GHz grade: flow through global placement and scan stitching", ["make", "fast-ci-place"]),
-        ("1.2 GHz grade: floorplan and scan targets", ["make", "fast-check-floorplan"]),
-        ("1.2 GHz grade: floorplan check fails on a bad floorplan", ["make", "fast-check-floorplan-bad"]),
-        ("1.2 GHz grade: flow stops on a constraint that matches nothing", ["make", "fast-check-flow-gates"]),
-        ("1.2 GHz grade: equivalence of the stitched netlist with the RTL", ["make", "fast-equiv-ci"]),
-        ("1.2 GHz grade: sign-off early on the placed design", ["make", "fast-signoff-early"]),
-    ],
-    [
+        ("ECO 1: every bench run in four states on the patched RTL", ["make", "eco1-bench"]),
+        ("ECO 1: every mutant of the mask fails a bench run", ["make", "eco1-mask-mutants"]),
+        ("ECO 1: the patched testmode run fails on the unpatched RTL", ["make", "eco1-bench-unpatched"]),
         ("ECO 2: sign-off lock, design, bench of both bins", ["make", "eco2-signoff-ci"]),
         ("ECO 2: the patched bench fails on release 2.1's sources", ["make", "eco2-bench-unpatched"]),
+    ],
+    [
         ("ECO-ready base: flow through global placement, scan stitching and spare creation",
-         ["make", "spare-ci-place"], ["1.2 GHz grade: flow through global placement and scan stitching"]),
+         ["make", "spare-ci-place"]),
         ("ECO-ready base: floorplan, scan and spare targets", ["make", "spare-check-floorplan"]),
         ("ECO-ready base: floorplan check fails on a bad floorplan", ["make", "spare-check-floorplan-bad"]),
         ("ECO-ready base: spare check fails with one cluster removed", ["make", "spare-check-spares-bad"]),
         ("ECO-ready base: floorplan check fails on a spare flop on a chain", ["make", "spare-check-chain-bad"]),
         ("ECO-ready base: flow stops on a constraint that matches nothing", ["make", "spare-check-flow-gates"]),
         ("ECO-ready base: equivalence of the netlist with spares with the RTL", ["make", "spare-equiv-ci"]),
-        ("ECO-ready base: sign-off early of both bins on the placed design", ["make", "spare-signoff-early"]),
         ("ECO 2: sign-off early of both bins on release 2.1's placed design", ["make", "eco2-signoff-early"]),
     ],
     [
         ("low-power die: flow through global placement, scan stitching and spare creation",
          ["make", "power-ci-place"]),
         ("low-power die: design files equal release 2.2's but for the source folder", ["make", "power-design-check"]),
-        ("low-power die: sign-off lock, design, bench of both bins", ["make", "power-signoff-ci"]),
         ("low-power die: floorplan, scan and spare targets", ["make", "power-check-floorplan"]),
         ("low-power die: equivalence of the netlist with spares with the RTL", ["make", "power-equiv-ci"]),
         ("low-power die: sign-off early of both bins on the placed design", ["make", "power-signoff-early"]),
     ],
     [
-        ("rectangular die: sign-off lock, design, bench of both bins", ["make", "rect-signoff-ci"]),
         ("rectangular die: flow through global placement, scan stitching and spare creation",
          ["make", "rect-ci-place"],
          ["low-power die: flow through global placement, scan stitching and spare creation"]),
+        ("rectangular die: pin stage equals release 3.0's", ["make", "rect-pins-gate"]),
+        ("rectangular die: pin gate refuses an ingress pin moved by 0.5 um", ["make", "rect-pins-gate-bad"]),
         ("rectangular die: floorplan, scan and spare targets", ["make", "rect-check-floorplan"]),
         ("rectangular die: floorplan check fails on an ingress pin moved by 0.5 um",
          ["make", "rect-check-floorplan-bad"]),
-        ("rectangular die: equivalence of the netlist with spares with the RTL", ["make", "rect-equiv-ci"]),
+        # The proof waits for the low-power die's: both work in release 2.3's synthesis folder and clear it first.
+        ("rectangular die: equivalence of the netlist with spares with the RTL", ["make", "rect-equiv-ci"],
+         ["low-power die: equivalence of the netlist with spares with the RTL"]),
         ("rectangular die: sign-off early of both bins on the placed design", ["make", "rect-signoff-early"]),
+    ],
+    [
+        ("rectangular die: sign-off lock, design, bench of both bins", ["make", "rect-signoff-ci"]),
+        ("low-power die: sign-off lock, design, bench of the 1.0 GHz bin", ["make", "power-signoff-ci-1000"]),
     ],
 ]
 

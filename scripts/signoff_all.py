@@ -24,18 +24,30 @@ METER = ROOT / "scripts" / "peak_memory.py"
 # POOLS
 FIRST = "first"
 LAYOUT = "layout"
+CHECKSUM = "checksum"
 SIGNOFF = "signoff"
 SCRIPTS = "scripts"
 LAYOUT_JOBS = 3
+CHECKSUM_JOBS = 2
 # Each of our reports opens the router at 8 threads, as a layout does, so
 # the scripts run two at a time beside the layouts and sign-off runs.
 SCRIPT_JOBS = 2
 
-# The configurations of releases 2.2, 2.3 and 3.0
-CURRENT = ["acetate_pim_eco2", "acetate_pim_eco2_1000", "acetate_pim_power", "acetate_pim_power_1000",
-           "acetate_pim_rect", "acetate_pim_rect_1000"]
-CURRENT_SCRIPTS = ["eco2-scripts", "power-design-check", "power-scripts", "power-views", "power-views-check",
-                   "power-lef-pins", "rect-scripts", "rect-views", "rect-views-check", "rect-lef-pins"]
+# EARLIER RELEASES
+# The head builds these without signing them off, because a kept level
+# starts from them or a check compares with them, and each must come out
+# as it was released (MD5 of the release records).
+RELEASED = {
+    "release 1.0": ("build/flow/final.def", "954353fd241e590c866ab2166b0c7550"),
+    "release 1.1": ("build/eco1/flow/final.def", "2b3b704e307e325b00bfc6f9d5a68ff2"),
+    "release 2.0 synthesis": ("build/fast/synth/acetate_pim.v", "27246267dc841c09116de49cc007850f"),
+    "release 2.1": ("build/spare/flow/final.def", "c14ef24fc64d382f6473d96a7ebe6196"),
+    "release 2.1 GDS": ("build/spare/flow/final.gds", "d900e6cb0319f6bbe077ccf03ecae5c5"),
+    "release 2.2": ("build/eco2/flow/final.def", "13c4e22366b040d4d24b4e314e51d649"),
+    "release 2.2 GDS": ("build/eco2/flow/final.gds", "40f02f56a640e65b1b976b4d9bad1053"),
+    "release 2.3": ("build/power/flow/final.def", "e7cf93e0fb031c03b5d501e44db35431"),
+    "release 2.3 GDS": ("build/power/flow/final.gds", "b720270472e9fa8a04d55fcc21aec91b"),
+}
 
 FINAL_FILES = ["final.def", "final.gds", "final.v", "final.odb", "final.spef"]
 REUSED = "reused:"
@@ -69,6 +81,12 @@ def script(name, command, layouts, **links):
     return Step(name, SCRIPTS, command, layouts=layouts, **links)
 
 
+def released(label, needs):
+    path, recorded = RELEASED[label]
+    return Step(f"md5 {label}", CHECKSUM, [sys.executable, "scripts/signoff_all.py", "--md5", path, recorded],
+                needs=needs)
+
+
 # The run's make target keeps the verdict and skips a run whose inputs are
 # unchanged since SIGNOFF PASS (signoff.mk).
 def signoff(config, *options, needs):
@@ -79,7 +97,6 @@ def signoff(config, *options, needs):
 
 
 def steps():
-    flow = "build/flow"
     eco1 = "build/eco1/flow"
     power = "build/power/flow"
     rect = "build/rect/flow"
@@ -91,38 +108,30 @@ def steps():
         Step("power-src", FIRST, make("power-src")),
         Step("fast-synth", FIRST, make("fast-synth"), needs=["eco1-src"]),
 
-        # RELEASE 1.0
+        # RELEASES 1.0 AND 1.1
+        # Release 1.1's final DEF is the reference of 2.1's pin list, and
+        # its abstract that of the LEF pin comparisons.
         Step("layout", LAYOUT, make("layout"), needs=["synth"]),
         Step("eco", LAYOUT, make("eco"), needs=["layout"]),
-        signoff("acetate_pim", needs=["eco"]),
-        script("final-report", make("final-report", "build/flow/final.odb"), [flow], needs=["eco"]),
-        script("scripts-signoff", make("scripts-signoff", "build/flow/final.odb"), [flow], needs=["final-report"]),
+        released("release 1.0", needs=["eco"]),
+        Step("eco1-layout", LAYOUT, make("eco1-layout"), needs=["md5 release 1.0", "eco1-src"]),
+        released("release 1.1", needs=["eco1-layout"]),
+        script("views", make("views", "eco1-layout"), [eco1], needs=["md5 release 1.1"]),
 
-        # RELEASE 1.1
-        Step("eco1-layout", LAYOUT, make("eco1-layout"), needs=["eco", "eco1-src"]),
-        signoff("acetate_pim_eco1", needs=["eco1-layout"]),
-        # scripts-signoff writes release 1.0's chain table (build/scan/run),
-        # which eco1-scripts writes itself where it is missing.
-        script("eco1-scripts", make("eco1-scripts", "eco1-layout"), [eco1], needs=["eco1-layout"],
-               after=["scripts-signoff"]),
-
-        # RELEASE 2.0
-        Step("fast-layout", LAYOUT, make("fast-layout", "fast-synth"), needs=["fast-synth"]),
-        signoff("acetate_pim_fast", needs=["fast-layout"]),
-        script("fast-scripts", make("fast-scripts"), ["build/fast/flow"], needs=["fast-layout"]),
-
-        # RELEASE 2.1
-        script("spare-pin-list-check", make("spare-pin-list-check", "eco1-layout"), [eco1], needs=["eco1-layout"]),
-        Step("spare-layout", LAYOUT, make("spare-layout", "fast-synth"), needs=["fast-synth"]),
-        # Sign-off compares the pins with release 1.1's final DEF.
-        signoff("acetate_pim_spare", needs=["spare-layout", "eco1-layout"]),
-        signoff("acetate_pim_spare_1000", needs=["spare-layout", "eco1-layout"]),
-        script("spare-scripts", make("spare-scripts"), ["build/spare/flow"], needs=["spare-layout"]),
+        # RELEASES 2.0 AND 2.1
+        released("release 2.0 synthesis", needs=["fast-synth"]),
+        script("spare-pin-list-check", make("spare-pin-list-check", "eco1-layout"), [eco1],
+               needs=["md5 release 1.1"]),
+        Step("spare-layout", LAYOUT, make("spare-layout", "fast-synth"), needs=["md5 release 2.0 synthesis"]),
+        released("release 2.1", needs=["spare-layout"]),
+        released("release 2.1 GDS", needs=["spare-layout"]),
 
         # RELEASE 2.2
         Step("eco2-synth", LAYOUT, make("eco2-synth"), needs=["eco2-src"]),
-        Step("eco2-map-check", LAYOUT, make("eco2-map-check"), needs=["spare-layout"]),
+        Step("eco2-map-check", LAYOUT, make("eco2-map-check"), needs=["md5 release 2.1"]),
         Step("eco2-layout", LAYOUT, make("eco2-layout"), needs=["eco2-map-check"]),
+        released("release 2.2", needs=["eco2-layout"]),
+        released("release 2.2 GDS", needs=["eco2-layout"]),
         signoff("acetate_pim_eco2", needs=["eco2-layout", "eco2-synth"]),
         signoff("acetate_pim_eco2_1000", needs=["eco2-layout", "eco2-synth"]),
         script("eco2-scripts", make("eco2-scripts", "eco2-layout"), ["build/eco2/flow"],
@@ -132,44 +141,29 @@ def steps():
         Step("power-synth", LAYOUT, make("power-synth"), needs=["power-src"]),
         script("power-design-check", make("power-design-check"), []),
         Step("power-layout", LAYOUT, make("power-layout", "power-synth"), needs=["power-synth"]),
+        released("release 2.3", needs=["power-layout"]),
+        released("release 2.3 GDS", needs=["power-layout"]),
         # Sign-off compares the frozen parts with release 2.2's final DEF.
         signoff("acetate_pim_power", needs=["power-layout", "eco2-layout"]),
         signoff("acetate_pim_power_1000", needs=["power-layout", "eco2-layout"]),
         script("power-scripts", make("power-scripts", "power-layout", "power-synth"), [power],
                needs=["power-layout"]),
-        # The hand-off views of release 2.3, read back, and their pins against
-        # release 1.1's views
-        script("views", make("views", "eco1-layout"), [eco1], needs=["eco1-layout"]),
         script("power-views", make("power-views"), [power], needs=["power-layout"]),
         script("power-views-check", make("power-views-check"), [power], needs=["power-views"]),
         script("power-lef-pins", make("power-lef-pins"), [power, eco1], needs=["power-views", "views"]),
 
-        # RELEASE 3.0
-        Step("rect-layout", LAYOUT, make("rect-layout", "power-synth"), needs=["power-synth"]),
-        # Sign-off compares the ingress pins with release 2.3's final DEF.
-        signoff("acetate_pim_rect", "--release", needs=["rect-layout", "power-layout"]),
-        signoff("acetate_pim_rect_1000", "--release", needs=["rect-layout", "power-layout"]),
+        # RELEASE 3.1
+        # The rectangle's pin stage must give release 3.0's DEF before its
+        # layout and sign-off runs start.
+        Step("rect-pins-gate", LAYOUT, make("rect-pins-gate", "power-synth"), needs=["power-synth"]),
+        Step("rect-layout", LAYOUT, make("rect-layout", "power-synth"), needs=["rect-pins-gate"]),
+        signoff("acetate_pim_rect", "--release", needs=["rect-layout"]),
+        signoff("acetate_pim_rect_1000", "--release", needs=["rect-layout"]),
         script("rect-scripts", make("rect-scripts", "rect-layout", "power-synth"), [rect], needs=["rect-layout"]),
         script("rect-views", make("rect-views"), [rect], needs=["rect-layout"]),
         script("rect-views-check", make("rect-views-check"), [rect], needs=["rect-views"]),
         script("rect-lef-pins", make("rect-lef-pins"), [rect, eco1], needs=["rect-views", "views"]),
     ]
-
-
-# The current configurations and scripts, with every step they wait for.
-# An after= on a step left out is dropped, since it only orders the steps.
-def current(graph):
-    by_name = {step.name: step for step in graph}
-    wanted = set(CURRENT_SCRIPTS) | {f"signoff {name}" for name in CURRENT}
-    missing = wanted - set(by_name)
-    if missing:
-        raise ValueError(f"no step named {', '.join(sorted(missing))}")
-    for step in reversed(graph):
-        if step.name in wanted:
-            wanted.update(step.needs)
-    return [Step(step.name, step.pool, step.command, step.needs, [name for name in step.after if name in wanted],
-                 step.layouts)
-            for step in graph if step.name in wanted]
 
 
 def check_graph(graph, pools):
@@ -199,8 +193,8 @@ class InputError(Exception):
     pass
 
 
-def digest(path):
-    sha = hashlib.sha256()
+def digest(path, kind=hashlib.sha256):
+    sha = kind()
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
             sha.update(block)
@@ -415,6 +409,23 @@ def record(folder, name, status):
     return 0
 
 
+# RELEASED FILES
+def released_state(path, recorded):
+    if not (ROOT / path).is_file():
+        return f"{path} is missing"
+    found = digest(ROOT / path, hashlib.md5)
+    return None if found == recorded else f"{path} has MD5 {found}, released as {recorded}"
+
+
+def compare_released(path, recorded):
+    problem = released_state(path, recorded)
+    if problem:
+        print(f"FAIL {problem}")
+        return 1
+    print(f"PASS {path} has MD5 {recorded}, as released")
+    return 0
+
+
 def done_state(step, folder):
     record_file = folder / f"{file_name(step.name)}.key"
     try:
@@ -608,10 +619,25 @@ def show(graph, pools):
             print(f"    done record: tracked files{''.join(f', {folder}' for folder in step.layouts)}")
 
 
+# The targets of the make files, read from make's database with nothing
+# built (the rule for ':' is empty).
+def make_targets():
+    result = subprocess.run(["make", "-pRrq", ":"], cwd=ROOT, capture_output=True, text=True)
+    found = re.findall(r"^([A-Za-z0-9][^\s:$#=]*):(?!=)", result.stdout, re.MULTILINE)
+    if not found:
+        raise RuntimeError(f"make printed no targets: {result.stderr.strip()}")
+    return set(found)
+
+
 # What a resumed run would do now, step by step, without running anything
 def plan(graph, pools):
     check_graph(graph, pools)
+    targets = make_targets()
     for step in graph:
+        target = next(word for word in reversed(step.command) if "=" not in word)
+        if step.command[0] == "make" and target not in targets:
+            print(f"{step.name:32} fail (no make target {target})")
+            continue
         if step.pool == SIGNOFF:
             name = step.name.split()[-1]
             options = next((word.split("=", 1)[1].split() for word in step.command
@@ -621,6 +647,9 @@ def plan(graph, pools):
                 what = "reuse" if reason is None else f"run ({reason})"
             except InputError as error:
                 what = f"not keyed now ({error})"
+        elif step.pool == CHECKSUM:
+            problem = released_state(*step.command[-2:])
+            what = "compare (now equal)" if problem is None else f"compare (now: {problem})"
         elif step.layouts is not None:
             key, reason = done_state(step, DONE)
             what = "reuse" if key and reason is None else f"run ({reason})" if key else f"not keyed now ({reason})"
@@ -633,8 +662,6 @@ def main():
     parser = argparse.ArgumentParser(description="Build and sign off every configuration.")
     parser.add_argument("--signoff-jobs", type=int, choices=[1, 2], default=1,
                         help="whole sign-off runs side by side")
-    parser.add_argument("--current", action="store_true",
-                        help="only the configurations of releases 2.2, 2.3 and 3.0 and the steps they need")
     parser.add_argument("--list", action="store_true", help="print the steps and what each waits for, and stop")
     parser.add_argument("--dry-run", action="store_true",
                         help="print whether each step would run or reuse its record, and stop")
@@ -645,13 +672,17 @@ def main():
     verdicts.add_argument("--status", type=int, default=0, help="exit status of that run")
     verdicts.add_argument("--option", action="append", default=[], help="an option of the run, such as --release")
     verdicts.add_argument("--verdicts", type=Path, default=VERDICTS, help="folder of the kept verdicts")
+    parser.add_argument("--md5", nargs=2, metavar=("FILE", "SUM"),
+                        help="exit 0 if FILE, from the project's folder, has the released MD5 SUM")
     args = parser.parse_args()
+    if args.md5:
+        return compare_released(*args.md5)
     if args.check:
         return check(args.verdicts.resolve(), args.check, args.option)
     if args.record:
         return record(args.verdicts.resolve(), args.record, args.status)
-    pools = {FIRST: 1, LAYOUT: LAYOUT_JOBS, SIGNOFF: args.signoff_jobs, SCRIPTS: SCRIPT_JOBS}
-    graph = current(steps()) if args.current else steps()
+    pools = {FIRST: 1, LAYOUT: LAYOUT_JOBS, CHECKSUM: CHECKSUM_JOBS, SIGNOFF: args.signoff_jobs, SCRIPTS: SCRIPT_JOBS}
+    graph = steps()
     if args.list:
         show(graph, pools)
         return 0

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import contextlib
+import hashlib
 import importlib.util
 import io
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -321,18 +323,50 @@ class Steps(unittest.TestCase):
         self.module = importlib.util.module_from_spec(spec)
         spec.loader.exec_module(self.module)
 
-    def test_current_configurations(self):
-        names = [step.name for step in self.module.current(self.module.steps())]
-        signoffs = [name.split()[1] for name in names if name.startswith("signoff ")]
-        self.assertEqual(signoffs, self.module.CURRENT)
-        for name in ["rect-layout", "power-layout", "eco2-layout", "spare-layout", "views", "rect-lef-pins"]:
+    def test_kept_configurations(self):
+        names = [step.name for step in self.module.steps()]
+        signoffs = sorted(name.split()[1] for name in names if name.startswith("signoff "))
+        configs = sorted(path.stem for path in (ROOT / "signoff").glob("*.toml")
+                         if not path.name.endswith(".limits.toml"))
+        self.assertEqual(signoffs, configs)
+        listed = re.search(r"^SIGNOFF_CONFIGS := ((?:.*\\\n)*.*)$", (ROOT / "signoff.mk").read_text(), re.MULTILINE)
+        self.assertEqual(sorted(listed.group(1).replace("\\", " ").split()), configs)
+        for name in ["layout", "eco", "eco1-layout", "views", "spare-pin-list-check", "spare-layout", "rect-pins-gate",
+                     "rect-layout", "rect-lef-pins", "power-lef-pins", "eco2-scripts"]:
             self.assertIn(name, names)
-        for name in ["scripts-signoff", "fast-scripts", "spare-scripts", "eco1-scripts", "final-report"]:
+        for name in ["scripts-signoff", "final-report", "eco1-scripts", "fast-layout", "fast-scripts", "spare-scripts"]:
             self.assertNotIn(name, names)
+
+    def test_earlier_releases_held_to_their_sums(self):
+        steps = {step.name: step for step in self.module.steps()}
+        for label, (path, recorded) in self.module.RELEASED.items():
+            step = steps[f"md5 {label}"]
+            self.assertEqual(step.command[-3:], ["--md5", path, recorded])
+        for name, released in [("eco1-layout", "release 1.0"), ("views", "release 1.1"),
+                               ("spare-pin-list-check", "release 1.1"), ("spare-layout", "release 2.0 synthesis"),
+                               ("eco2-map-check", "release 2.1")]:
+            self.assertIn(f"md5 {released}", steps[name].needs, name)
+        self.assertEqual(steps["rect-layout"].needs, ["rect-pins-gate"])
+
+    def test_sum_compare_fails_on_another_file(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = Path(folder) / "final.def"
+            path.write_text("DESIGN demo ;\n")
+            recorded = hashlib.md5(path.read_bytes()).hexdigest()
+            with contextlib.redirect_stdout(io.StringIO()) as said:
+                self.assertEqual(self.module.compare_released(str(path), recorded), 0)
+                self.assertEqual(self.module.compare_released(str(path), "0" * 32), 1)
+                path.write_text("DESIGN demo ;\n\n")
+                self.assertEqual(self.module.compare_released(str(path), recorded), 1)
+                path.unlink()
+                self.assertEqual(self.module.compare_released(str(path), recorded), 1)
+            verdicts = [line.split()[0] for line in said.getvalue().splitlines()]
+            self.assertEqual(verdicts, ["PASS", "FAIL", "FAIL", "FAIL"])
+            self.assertIn("is missing", said.getvalue())
 
     def test_release_runs(self):
         commands = {step.name: step.command for step in self.module.steps() if step.pool == self.module.SIGNOFF}
-        self.assertEqual(len(commands), 11)
+        self.assertEqual(len(commands), 6)
         for name, command in commands.items():
             released = "SIGNOFF_OPTIONS=--release" in command
             self.assertEqual(released, name.startswith("signoff acetate_pim_rect"), name)
