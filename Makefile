@@ -33,7 +33,9 @@ stamp = mkdir -p $(@D); \
 FLOW_COMMON := flow/common.tcl flow/settings/common.tcl tools/flow.mk $(wildcard $(addsuffix /*.tcl,$(FLOW_SETTINGS)))
 # The flow's constraints source the mode files, so a timed stage takes them
 # all, those of its own folder too.
-TIMING_INPUTS := $(sort $(FLOW_SDC) $(wildcard constraints/*.sdc $(dir $(FLOW_SDC))*.sdc))
+# A flow's constraints that source another folder's name it in FLOW_SDC_SOURCES.
+FLOW_SDC_SOURCES ?=
+TIMING_INPUTS := $(sort $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(wildcard constraints/*.sdc $(dir $(FLOW_SDC))*.sdc))
 
 # stage NAME, INPUTS, EXTRA CHECK
 define stage
@@ -65,17 +67,17 @@ export PLACE_FROM
 # checks below read them as they stand and never run the flow there.
 FLOW_STAGES ?= 1
 ifeq ($(FLOW_STAGES),1)
-$(eval $(call stage,1_floorplan,$(NETLIST) $(FLOW_SDC) flow/settings/floorplan.tcl))
+$(eval $(call stage,1_floorplan,$(NETLIST) $(FLOW_SDC) $(FLOW_SDC_SOURCES) flow/settings/floorplan.tcl))
 $(eval $(call stage,2_macros,$(FLOW_DIR)/1_floorplan.odb flow/settings/macros.tcl))
 $(eval $(call stage,3_pdn,$(FLOW_DIR)/2_macros.odb flow/settings/pdn.tcl))
-$(eval $(call stage,4_pins,$(FLOW_DIR)/3_pdn.odb $(FLOW_SDC) flow/settings/pins.tcl))
+$(eval $(call stage,4_pins,$(FLOW_DIR)/3_pdn.odb $(FLOW_SDC) $(FLOW_SDC_SOURCES) flow/settings/pins.tcl))
 $(eval $(call stage,5_scan_swap,$(FLOW_DIR)/4_pins.odb flow/settings/scan.tcl))
-$(eval $(call stage,6_global_place,$(FLOW_DIR)/5_scan_swap.odb $(FLOW_SDC) flow/settings/place.tcl))
-$(eval $(call stage,7_scan_stitch,$(FLOW_DIR)/6_global_place.odb $(FLOW_SDC) flow/settings/scan.tcl))
+$(eval $(call stage,6_global_place,$(FLOW_DIR)/5_scan_swap.odb $(FLOW_SDC) $(FLOW_SDC_SOURCES) flow/settings/place.tcl))
+$(eval $(call stage,7_scan_stitch,$(FLOW_DIR)/6_global_place.odb $(FLOW_SDC) $(FLOW_SDC_SOURCES) flow/settings/scan.tcl))
 ifeq ($(SPARES),1)
 $(eval $(call stage,7_spares,$(FLOW_DIR)/7_scan_stitch.odb $(FLOW_DIR)/spare_plan.tcl flow/settings/spares.tcl))
 endif
-$(eval $(call stage,8_place,$(FLOW_DIR)/$(PLACE_FROM).odb $(FLOW_SDC) flow/settings/place.tcl))
+$(eval $(call stage,8_place,$(FLOW_DIR)/$(PLACE_FROM).odb $(FLOW_SDC) $(FLOW_SDC_SOURCES) flow/settings/place.tcl))
 $(eval $(call stage,9_cts,$(FLOW_DIR)/8_place.odb $(TIMING_INPUTS) flow/settings/cts.tcl flow/settings/macros.tcl))
 $(eval $(call stage,10_global_route,$(FLOW_DIR)/9_cts.odb $(TIMING_INPUTS) flow/settings/route.tcl,$$(call check_overflow,$(FLOW_DIR)/10_global_route.log);))
 $(eval $(call stage,11_detailed_route,$(FLOW_DIR)/10_global_route.odb $(TIMING_INPUTS) flow/settings/route.tcl))
@@ -170,6 +172,9 @@ place-report: $(FLOW_DIR)/8_place.report
 # Setup and hold in each mode's own constraints at both corners, with the
 # clocks propagated, and core skew and insertion in both rate modes.
 CLOCK_MODES := $(filter full:% reduced:%,$(MODE_SDCS))
+# Corners of each timing session behind the tree: both in one session, or
+# each alone (REPORT_SESSIONS="slow fast"), as sign-off times them.
+REPORT_SESSIONS ?= slow,fast
 
 # tree_report STAGE
 define tree_report
@@ -178,10 +183,14 @@ $(FLOW_DIR)/$(1).report: $(FLOW_DIR)/$(1).odb flow/report_timing.tcl flow/report
 	@rm -f $$@
 	@for entry in $$(MODE_SDCS); do \
 	  mode=$$$${entry%%:*}; \
-	  REPORT_STAGE=$(1) REPORT_MODE=$$$$mode REPORT_SDC=$$$${entry#*:} REPORT_TREE=1 \
-	    $$(call run_pnr,flow/report_timing.tcl,$$(FLOW_DIR)/$(1)_$$$$mode.log); \
-	  $$(call check_pnr_log,$$(FLOW_DIR)/$(1)_$$$$mode.log); \
-	  cat $$(FLOW_DIR)/$(1).$$$$mode.timing >> $$@.new; \
+	  for corners in $$(REPORT_SESSIONS); do \
+	    log=$$(FLOW_DIR)/$(1)_$$$$mode.log; \
+	    if [ $$$$corners != slow,fast ]; then log=$$(FLOW_DIR)/$(1)_$$$${mode}_$$$$corners.log; fi; \
+	    REPORT_STAGE=$(1) REPORT_MODE=$$$$mode REPORT_SDC=$$$${entry#*:} REPORT_TREE=1 REPORT_CORNERS=$$$$corners \
+	      $$(call run_pnr,flow/report_timing.tcl,$$$$log); \
+	    $$(call check_pnr_log,$$$$log); \
+	    cat $$(FLOW_DIR)/$(1).$$$$mode.timing >> $$@.new; \
+	  done; \
 	done
 	@for entry in $$(CLOCK_MODES); do \
 	  mode=$$$${entry%%:*}; \

@@ -6,12 +6,15 @@
 # the ingress pins of release 1.1 and the grade's constraints and Vt plan.
 # Everything of it is built under build/rect.
 
+include rect_async.mk
+
 RECT_DIR := $(BUILD)/rect
 RECT_FLOW := $(RECT_DIR)/flow
 RECT_SETTINGS := $(POWER_SETTINGS) flow/settings/rect
-RECT_VARS := FLOW_DIR=$(RECT_FLOW) NETLIST=$(POWER_SYNTH)/acetate_pim.v FLOW_SDC=constraints/fast/flow.sdc \
-	MODE_SDCS="$(FAST_MODE_SDCS)" FLOW_SETTINGS="$(RECT_SETTINGS)" SPARES=1 SPARE_PLAN_FLOW=$(RECT_FLOW) \
-	CLOCK_CHECK_ARGS=--judge-macros
+RECT_VARS := FLOW_DIR=$(RECT_FLOW) NETLIST=$(POWER_SYNTH)/acetate_pim.v FLOW_SDC=constraints/rect/flow.sdc \
+	FLOW_SDC_SOURCES="$(wildcard constraints/fast/*.sdc)" \
+	MODE_SDCS="$(RECT_MODE_SDCS)" FLOW_SETTINGS="$(RECT_SETTINGS)" SPARES=1 SPARE_PLAN_FLOW=$(RECT_FLOW) \
+	CLOCK_CHECK_ARGS=--judge-macros REPORT_SESSIONS="slow fast"
 RECT_MAKE := $(MAKE) --no-print-directory $(RECT_VARS)
 
 # LAYOUT
@@ -29,8 +32,47 @@ rect-route: power-synth
 	@$(RECT_MAKE) route-report
 
 rect-layout: power-synth
+	@$(RECT_MAKE) $(RECT_FLOW)/final.odb
+	@$(RECT_MAKE) forwarded-align
+	@$(RECT_MAKE) hold-recover
 	@$(RECT_MAKE) eco
 	@$(RECT_MAKE) spare-check SPARE_DEF=$(RECT_FLOW)/final.def
+
+# FORWARDED CLOCK ALIGNMENT
+# The tree stage aligns the forwarded clocks on placement estimates, and the
+# registers' mean then grows more than a port's branch by the routed layout.
+# Each round measures both rate modes at SS and FF on the extracted layout,
+# one session each, and puts delay cells on the branch of every port that
+# leads the mean by more than the tolerance. Hold and setup are mended by
+# the ECO rounds after it.
+FORWARDED_ALIGN = $(FLOW_DIR)/forwarded_align
+FORWARDED_TOLERANCE := 20
+# One cell's delay at SS and FF, as measured on release 3.0's layout, until a
+# round measures it again
+FORWARDED_NOMINAL := 22 12
+FORWARDED_ROUNDS := 3
+
+.PHONY: rect-forwarded-align forwarded-align
+rect-forwarded-align:
+	@$(RECT_MAKE) forwarded-align
+
+# The rounds alone, in the flow variables of the caller
+forwarded-align:
+	@test -s $(FLOW_DIR)/final.odb || { echo "forwarded-align: no final layout in $(FLOW_DIR)"; exit 1; }
+	@rm -rf $(FORWARDED_ALIGN); mkdir -p $(FORWARDED_ALIGN)
+	@round=0; \
+	while true; do \
+	  round=$$(( round + 1 )); \
+	  $(MAKE) --no-print-directory FLOW_STAGES=0 forwarded-clocks INTEGRATION_DIR=$(FORWARDED_ALIGN)/round_$$round > $(FORWARDED_ALIGN)/round_$$round.log; \
+	  cells=$$($(PYTHON) scripts/forwarded_align.py --tolerance $(FORWARDED_TOLERANCE) --nominal $(FORWARDED_NOMINAL) \
+	    --state $(FORWARDED_ALIGN)/state.json --port s_axis_aclk --port m_axis_aclk $(FORWARDED_ALIGN)/round_$$round/forwarded_*.table); \
+	  if [ -z "$$cells" ]; then echo "forwarded clocks: within $(FORWARDED_TOLERANCE) ps after $$((round - 1)) rounds"; break; fi; \
+	  if [ $$round -gt $(FORWARDED_ROUNDS) ]; then echo "forwarded clocks: still off after $(FORWARDED_ROUNDS) rounds"; exit 1; fi; \
+	  echo "forwarded clocks: round $$round adds $$cells"; \
+	  FORWARDED_CELLS="$$cells" $(call run_pnr,flow/forwarded_align.tcl,$(FLOW_DIR)/forwarded_$$round.log); \
+	  $(call check_pnr_log,$(FLOW_DIR)/forwarded_$$round.log); \
+	  echo "forwarded round $$round $$(cat $(FLOW_DIR)/forwarded_$$round.log.usage)" >> $(FLOW_DIR)/times.txt; \
+	done
 
 
 # CI
@@ -53,6 +95,49 @@ rect-signoff-early: rect-ci-place
 	@$(call early_runs,acetate_pim_rect:$(RECT_FLOW)/7_spares.def:$(BUILD)/signoff-rect-early \
 	  acetate_pim_rect_1000:$(RECT_FLOW)/7_spares.def:$(BUILD)/signoff-rect-1000-early)
 
+# HOLD BUFFERS ON THE WORST SETUP PATHS
+# The tree stage mends hold on placement estimates with a margin. On the
+# extracted layout, a hold buffer on one of the worst setup paths from an
+# input port at full rate goes where every hold path through it keeps the
+# margin without it.
+RECOVER_PATHS := 20
+
+.PHONY: rect-hold-recover hold-recover
+rect-hold-recover:
+	@$(RECT_MAKE) hold-recover
+
+hold-recover:
+	@test -s $(FLOW_DIR)/final.odb || { echo "hold-recover: no final layout in $(FLOW_DIR)"; exit 1; }
+	@RECOVER_SDC=$(patsubst full:%,%,$(filter full:%,$(MODE_SDCS))) RECOVER_PATHS=$(RECOVER_PATHS) \
+	  $(call run_pnr,flow/hold_recover.tcl,$(FLOW_DIR)/recover.log); \
+	$(call check_pnr_log,$(FLOW_DIR)/recover.log); \
+	grep '^hold recovery' $(FLOW_DIR)/recover.log; \
+	echo "hold recovery $$(cat $(FLOW_DIR)/recover.log.usage)" >> $(FLOW_DIR)/times.txt
+
+# PIN STAGE HELD TO RELEASE 3.0
+# Floorplan, macros, grid and pins are release 3.0's, so the abstract is.
+# The pin stage's DEF must equal the one that release 3.0's fresh-clone
+# make signoff built (commit 960df22), and each level's frozen check
+# starts from it.
+RECT_PINS_MD5 := d28dace32496575c7e735ca0bcc15ddb
+rect_pins_check = sum=$$(md5sum < $(1) | cut -d' ' -f1); \
+	if [ "$$sum" != $(RECT_PINS_MD5) ]; then echo "rect pins: $(1) is $$sum, not release 3.0's $(RECT_PINS_MD5)"; exit 1; fi; \
+	echo "rect pins: $(1) equals release 3.0's pin stage"
+
+.PHONY: rect-pins-gate rect-pins-gate-bad
+rect-pins-gate: power-synth
+	@$(RECT_MAKE) $(RECT_FLOW)/4_pins.odb
+	@$(call rect_pins_check,$(RECT_FLOW)/4_pins.def)
+
+# The gate must refuse the DEF with one ingress pin moved by 0.5 um.
+rect-pins-gate-bad: rect-pins-gate
+	@mkdir -p $(RECT_DIR)/pins_bad
+	sed -E '/^PINS /,/^END PINS/ { /^ *- s_axis_tdata\[100\] /,/FIXED/ s/FIXED \( 72 19068 \)/FIXED ( 72 19568 )/ }' \
+	  $(RECT_FLOW)/4_pins.def > $(RECT_DIR)/pins_bad/moved_pin.def
+	! cmp -s $(RECT_FLOW)/4_pins.def $(RECT_DIR)/pins_bad/moved_pin.def
+	! ( $(call rect_pins_check,$(RECT_DIR)/pins_bad/moved_pin.def) )
+	@echo "rect-pins-gate-bad: the gate refused a pin moved by 0.5 um"
+
 # MACRO CLOCKS AND PATHS
 .PHONY: rect-macro-paths
 rect-macro-paths:
@@ -61,7 +146,8 @@ rect-macro-paths:
 # REPORTS OF EACH BIN
 RECT_1000 := $(RECT_DIR)/bin_1000
 RECT_1000_MAKE := $(MAKE) --no-print-directory FLOW_STAGES=0 FLOW_DIR=$(RECT_1000) CLOCK_CHECK_ARGS=--judge-macros \
-	FLOW_SETTINGS="$(RECT_SETTINGS)"
+	REPORT_SESSIONS="slow fast" \
+	MODE_SDCS="$(RECT_1000_MODE_SDCS)" FLOW_SETTINGS="$(RECT_SETTINGS)"
 
 .PHONY: rect-1000-files rect-report rect-slack
 rect-1000-files:
@@ -124,9 +210,11 @@ rect-integration-tables:
 	@$(RECT_MAKE) FLOW_STAGES=0 integration-tables INTEGRATION_TABLES=$(RECT_DIR)/integration_tables.rst
 
 # HAND-OFF VIEWS OF RELEASE 3.0
-RECT_VIEWS_1200 := VIEWS_SOURCE=$(RECT_FLOW) VIEWS_DIR=$(RECT_DIR)/views/bin_1200 MODE_SDCS="$(FAST_MODE_SDCS)" \
+RECT_VIEWS_1200 := VIEWS_SOURCE=$(RECT_FLOW) VIEWS_DIR=$(RECT_DIR)/views/bin_1200 MODE_SDCS="$(RECT_MODE_SDCS)" \
+	VIEWS_SDC_SOURCES="$(wildcard constraints/fast/*.sdc)" VIEWS_ASYNC_SHARES=$(RECT_SIGNOFF_SDC)/bin_1200/async_inputs.sdc \
 	FLOW_SETTINGS="$(RECT_SETTINGS)"
-RECT_VIEWS_1000 := VIEWS_SOURCE=$(RECT_FLOW) VIEWS_DIR=$(RECT_DIR)/views/bin_1000 \
+RECT_VIEWS_1000 := VIEWS_SOURCE=$(RECT_FLOW) VIEWS_DIR=$(RECT_DIR)/views/bin_1000 MODE_SDCS="$(RECT_1000_MODE_SDCS)" \
+	VIEWS_ASYNC_SHARES=$(RECT_SIGNOFF_SDC)/bin_1000/async_inputs.sdc \
 	FLOW_SETTINGS="$(RECT_SETTINGS)"
 
 .PHONY: rect-views rect-views-check rect-views-check-bad rect-lef-pins rect-picture
@@ -148,6 +236,22 @@ rect-views-check-bad:
 # The abstract's ingress pins against release 1.1's, shape by shape
 rect-lef-pins:
 	$(PYTHON) scripts/lef_pins.py --ports 's_axis_*' $(BUILD)/views/acetate_pim.lef $(RECT_DIR)/views/bin_1200/acetate_pim.lef
+
+# The whole abstract, outline, pins, straps and obstructions, is release
+# 3.0's, byte for byte (its fresh-clone make signoff's LEF).
+RECT_LEF_MD5 := 8cbae9146b8a4f9b0d4ec0e68076e125
+
+rect_lef_check = sum=$$(md5sum < $(1) | cut -d' ' -f1); \
+	if [ "$$sum" != $(RECT_LEF_MD5) ]; then echo "rect abstract: $(1) is $$sum, not release 3.0's $(RECT_LEF_MD5)"; exit 1; fi; \
+	echo "rect abstract: $(1) equals release 3.0's"
+
+.PHONY: rect-lef-abstract rect-lef-abstract-bad
+rect-lef-abstract:
+	@$(call rect_lef_check,$(RECT_DIR)/views/bin_1200/acetate_pim.lef)
+
+# It must refuse the LEF with one ingress pin moved by 0.5 um.
+rect-lef-abstract-bad: rect-lef-pins-bad
+	! ( $(call rect_lef_check,$(RECT_DIR)/lef_bad/moved_pin.lef) )
 
 # The comparison must fail with one ingress pin moved by 0.5 um.
 .PHONY: rect-lef-pins-bad

@@ -28,6 +28,15 @@ VIEWS_PIN_TOLERANCE ?= 0.005
 views_corner = $(if $(filter SS,$(1)),slow,fast)
 views_mode_sdc = $(patsubst $(1):%,%,$(filter $(1):%,$(MODE_SDCS)))
 
+# Constraint files that the mode files source from a folder of their own,
+# beside constraints/ and the mode file's folder
+VIEWS_SDC_SOURCES ?=
+
+# The top's shares of the asynchronous bounds (the rectangle's sign-off
+# constraints). Where a file of them is named, each mode's SDC must carry
+# them.
+VIEWS_ASYNC_SHARES ?=
+
 # views_pnr SCRIPT LOG: the layout tool on the source layout, its log
 # checked and its time kept
 views_pnr = FLOW_DIR=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
@@ -96,13 +105,15 @@ $(VIEWS_SPEFS) &: $(VIEWS_DIR)/layout.stamp flow/views_spef.tcl $(VIEWS_COMMON)
 # CONSTRAINTS AND TIMING MODELS
 # views_mode MODE SDC
 define views_mode
-$(VIEWS_DIR)/$(1).arrival: $(VIEWS_SPEFS) $(2) $(sort $(wildcard constraints/*.sdc $(dir $(2))*.sdc)) flow/views_arrival.tcl $(VIEWS_COMMON)
+$(VIEWS_DIR)/$(1).arrival: $(VIEWS_SPEFS) $(2) $(sort $(wildcard constraints/*.sdc $(dir $(2))*.sdc) $(VIEWS_SDC_SOURCES)) \
+    flow/views_arrival.tcl $(VIEWS_COMMON)
 	@echo "== views: $(1) clock arrival"
 	@rm -f $$@
 	@VIEWS_MODE=$(1) VIEWS_MODE_SDC=$(2) $$(call views_pnr,flow/views_arrival.tcl,$(VIEWS_DIR)/arrival_$(1).log)
 	@$$(call views_outputs,$$@,$(VIEWS_DIR)/arrival_$(1).log)
 
-$(VIEWS_DIR)/acetate_pim_$(1).sdc: $(VIEWS_DIR)/$(1).arrival $(2) $(sort $(wildcard constraints/*.sdc $(dir $(2))*.sdc)) scripts/views_sdc.py
+$(VIEWS_DIR)/acetate_pim_$(1).sdc: $(VIEWS_DIR)/$(1).arrival $(2) $(sort $(wildcard constraints/*.sdc $(dir $(2))*.sdc) $(VIEWS_SDC_SOURCES)) \
+    scripts/views_sdc.py
 	@echo "== views: $(1) constraints"
 	@$$(call views_python,$(VIEWS_DIR)/sdc_$(1).log,scripts/views_sdc.py $(2) $(VIEWS_DIR)/$(1).arrival $$@)
 	@$$(call views_outputs,$$@,$(VIEWS_DIR)/sdc_$(1).log)
@@ -168,12 +179,14 @@ endef
 
 $(foreach mode,$(VIEWS_MODES),$(foreach label,$(VIEWS_LABELS),$(eval $(call views_tables,$(mode),$(label)))))
 
+# views_check LEF TABLES [SDCS]
 views_check = scripts/views_check.py compare --lef $(1) --gds $(VIEWS_DIR)/acetate_pim.gds \
 	--netlist $(VIEWS_DIR)/acetate_pim.v --libs $(VIEWS_LIBS) --tables $(2) \
 	--modes $(VIEWS_MODES) --labels $(VIEWS_LABELS) \
-	--optimistic $(VIEWS_OPTIMISTIC) --pessimistic $(VIEWS_PESSIMISTIC) --pin-tolerance $(VIEWS_PIN_TOLERANCE)
+	--optimistic $(VIEWS_OPTIMISTIC) --pessimistic $(VIEWS_PESSIMISTIC) --pin-tolerance $(VIEWS_PIN_TOLERANCE) \
+	$(if $(VIEWS_ASYNC_SHARES),--shares $(VIEWS_ASYNC_SHARES) --sdcs $(or $(3),$(VIEWS_SDCS)))
 
-$(VIEWS_DIR)/check.report: $(VIEWS_FILES) $(VIEWS_TABLES) scripts/views_check.py
+$(VIEWS_DIR)/check.report: $(VIEWS_FILES) $(VIEWS_TABLES) $(VIEWS_ASYNC_SHARES) scripts/views_check.py
 	@rm -f $@
 	@$(PYTHON) $(call views_check,$(VIEWS_DIR)/acetate_pim.lef,$(VIEWS_CHECK_DIR)) --report $@.new \
 	  || { echo "views-check failed, see $@.new"; exit 1; }

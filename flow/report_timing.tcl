@@ -1,12 +1,15 @@
 source flow/common.tcl
 
 # One mode a session. A stage before the tree is timed at the slow corner
-# with ideal clocks, and one behind it at both corners with the clocks
-# propagated.
+# with ideal clocks, and one behind it at the corners in REPORT_CORNERS with
+# the clocks propagated.
 set mode $::env(REPORT_MODE)
 set stage $::env(REPORT_STAGE)
 set tree [expr {[info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE)}]
-set corners [expr {$tree ? {slow fast} : {slow}}]
+set corners slow
+if {$tree} {
+  set corners [split $::env(REPORT_CORNERS) ,]
+}
 read_stage $stage $corners
 if {$tree} {
   set ::clock_tree_built 1

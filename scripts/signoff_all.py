@@ -163,6 +163,7 @@ def steps():
         script("rect-views", make("rect-views"), [rect], needs=["rect-layout"]),
         script("rect-views-check", make("rect-views-check"), [rect], needs=["rect-views"]),
         script("rect-lef-pins", make("rect-lef-pins"), [rect, eco1], needs=["rect-views", "views"]),
+        script("rect-lef-abstract", make("rect-lef-abstract"), [rect], needs=["rect-views"]),
     ]
 
 
@@ -293,12 +294,10 @@ def config_key(config, options):
                 raise InputError(f"{relative(design_path)}: {error}")
             paths += [found for key, value in strings(design) if key not in NOT_PATHS and "/" in value
                       for found in expand(value, variables)]
-        # The mode files source the others of their folder and its parent.
-        for mode in table.get("mode", []):
-            for sdc in mode.get("sdc", []):
-                for found in expand(sdc, variables):
-                    folder = Path(found).parent
-                    paths += glob.glob(str(folder / "*.sdc")) + glob.glob(str(folder.parent / "*.sdc"))
+        # A mode file may source any other constraint file, so every one is
+        # keyed.
+        if table.get("mode"):
+            paths += glob.glob(str(ROOT / "constraints" / "**" / "*.sdc"), recursive=True)
     lines = sums(paths)
     # The pending lists and the record change a verdict; a list that is
     # absent is keyed as such, so that adding one runs the check again.

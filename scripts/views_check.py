@@ -277,6 +277,46 @@ def check_interfaces(args, report, lef_directions):
             report.add(f"     {name} only in the {'model' if name in pins else 'netlist'}")
 
 
+# ASYNCHRONOUS INPUTS
+# The top's share of each bound from clk_sel, rst_n and hresetn stands as
+# the port's input delay in the block's constraints, and each mode's SDC
+# among the views must hand it on unchanged.
+ASYNC_INPUTS = ("clk_sel", "rst_n", "hresetn")
+
+
+def input_delays(path):
+    """{port: [(clock, max delay)]} of the asynchronous inputs, from statements that name the ports."""
+    delays = {}
+    for match in re.finditer(r"^\s*set_input_delay\b(.*)$", Path(path).read_text(), re.M):
+        words = match.group(1)
+        clock = re.search(r"-clock\s+(\S+)", words)
+        delay = re.search(r"-max\s+(-?[0-9.]+)\b", words)
+        ports = re.search(r"\[get_ports\s+(?:\{([^}]*)\}|(\S+?))\]", words)
+        if delay is None or ports is None:
+            continue
+        for name in (ports.group(1) or ports.group(2)).split():
+            if name in ASYNC_INPUTS:
+                delays.setdefault(name, []).append((clock.group(1) if clock else "none", float(delay.group(1))))
+    return delays
+
+
+def describe(delays):
+    return ", ".join(f"{name} {' '.join(f'{value:g} ps ({clock})' for clock, value in delays.get(name, [])) or 'none'}"
+                     for name in ASYNC_INPUTS)
+
+
+def check_shares(args, report):
+    shares = input_delays(args.shares)
+    complete = all(len(shares.get(name, [])) == 1 for name in ASYNC_INPUTS)
+    report.verdict(complete, f"shares: {args.shares} gives {describe(shares)}")
+    if len(args.sdcs) != len(args.modes):
+        raise ValueError(f"{len(args.sdcs)} views SDCs for {len(args.modes)} modes")
+    for mode, sdc in zip(args.modes, args.sdcs):
+        carried = input_delays(sdc)
+        same = complete and carried == shares
+        report.verdict(same, f"shares {mode}: {Path(sdc).name} gives {describe(carried)}")
+
+
 # TIMING
 
 def read_table(path):
@@ -360,6 +400,8 @@ def main():
     compare.add_argument("--pessimistic", type=float, required=True, help="ps of slack that the model may lose")
     compare.add_argument("--pin-tolerance", type=float, required=True)
     compare.add_argument("--report", required=True)
+    compare.add_argument("--shares", help="the constraints file with the top's shares of the asynchronous bounds")
+    compare.add_argument("--sdcs", nargs="+", default=[], help="each mode's views SDC, in the order of --modes")
     compare.add_argument("--top", default="acetate_pim")
     compare.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                          os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
@@ -374,6 +416,9 @@ def main():
         report.add("")
         check_interfaces(args, report, directions)
         report.add("")
+        if args.shares:
+            check_shares(args, report)
+            report.add("")
         check_timing(args, report)
     except (OSError, ValueError, KeyError) as error:
         report.verdict(False, f"check stopped: {error}")

@@ -60,11 +60,18 @@ proc at_mean_arrival {{clock}} {{
 
 # Statements that name the folders a constraints file sources from: the
 # first grade's files name their own folder, the 1.2 GHz grade's files their
-# own (grade_dir) and its parent (constraints_dir).
+# own (grade_dir) and its parent (constraints_dir). The rectangle's sign-off
+# files name their bin's folder (bin_dir), three levels below the
+# constraints folder.
 FOLDER_STATEMENTS = {
     "set constraints_dir [file dirname [info script]]": ("constraints_dir", lambda path, dirs: path.parent),
     "set grade_dir [file dirname [file normalize [info script]]]": ("grade_dir", lambda path, dirs: path.parent),
     "set constraints_dir [file dirname $grade_dir]": ("constraints_dir", lambda path, dirs: dirs["grade_dir"].parent),
+    "set bin_dir [file dirname [file normalize [info script]]]": ("bin_dir", lambda path, dirs: path.parent),
+    "set grade_dir [file join [file dirname [file dirname [file dirname $bin_dir]]] fast]":
+        ("grade_dir", lambda path, dirs: dirs["bin_dir"].parents[2] / "fast"),
+    "set constraints_dir [file dirname [file dirname [file dirname $bin_dir]]]":
+        ("constraints_dir", lambda path, dirs: dirs["bin_dir"].parents[2]),
 }
 
 
@@ -106,6 +113,22 @@ def expand(path, arrival, seen, output, dirs=None):
 
 INTERNAL = re.compile(r"\b(get_pins|get_cells|get_lib_cells|get_nets|set_timing_derate)\b")
 PLAIN_ARRIVAL = "proc at_mean_arrival {clock} {\n    return [list -clock $clock]\n}"
+PORTS = re.compile(r"\[get_ports\s+(?:\{([^}]*)\}|(\S+?))\]")
+
+
+def named_ports(statement):
+    return {name for braced, bare in PORTS.findall(statement) for name in (braced or bare).split()}
+
+
+def bounded_ports(dropped):
+    """Ports from which a set_max_delay runs to pins inside the block."""
+    ports = set()
+    for statement in dropped:
+        words = statement.split()
+        if words[:1] == ["set_max_delay"] and "-from" in words:
+            start = statement[statement.index("-from"):]
+            ports |= named_ports(start.split("-to")[0])
+    return ports
 
 
 def boundary(views_sdc, output):
@@ -116,6 +139,7 @@ def boundary(views_sdc, output):
     tainted = set()
     kept = []
     dropped = 0
+    dropped_statements = []
     for statement in statements(Path(views_sdc).read_text()):
         stripped = statement.strip()
         if stripped.startswith("#") or not stripped:
@@ -130,9 +154,24 @@ def boundary(views_sdc, output):
             if words[0] in ("set", "lappend"):
                 tainted.add(words[1])
             dropped += 1
+            dropped_statements.append(stripped)
             continue
         kept.append(statement)
-    Path(output).write_text("\n".join(kept) + "\n")
+
+    # ASYNCHRONOUS INPUTS
+    # The model leaves out the bounds from a port to pins inside the block,
+    # but keeps setup arcs at that pin. An input delay left on such a port
+    # would time those arcs against its clock, which the flat block does not.
+    bounded = bounded_ports(dropped_statements)
+    kept_async = []
+    for statement in kept:
+        stripped = statement.strip()
+        ports = named_ports(stripped)
+        if stripped.startswith("set_input_delay") and ports and ports <= bounded:
+            kept_async.append(f"# {stripped.splitlines()[0]} left out: bounded inside the block")
+            continue
+        kept_async.append(statement)
+    Path(output).write_text("\n".join(kept_async) + "\n")
     print(f"{output}: {dropped} statements that name the block's inside left out")
     return 0
 

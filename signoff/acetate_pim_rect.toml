@@ -1,6 +1,6 @@
-# The rectangular die (release 3.0) in its 1.2 GHz bin: release 2.3's
-# function, patched sources and netlist on a rectangle of the L's height,
-# with the match output on the east edge. The layout is the one that make
+# The rectangular die (release 3.1) in its 1.2 GHz bin: release 2.3's
+# function, patched sources and netlist on release 3.0's rectangle, pins
+# and abstract. The layout is the one that make
 # rect-layout writes. The 1.0 GHz bin (acetate_pim_rect_1000.toml) signs
 # off the same files.
 include = "signoff/acetate_pim_rect.limits.toml"
@@ -12,31 +12,25 @@ def = "build/rect/flow/final.def"
 gds = "build/rect/flow/final.gds"
 
 # FROZEN
-# A new outline against release 2.3's final DEF, on which only the ingress
-# pins keep their shapes and order. The south edge's ports are listed by
-# name so that no pattern can take in an ingress pin (s_axis_*).
+# The abstract is release 3.0's. The start is this layout's own pin stage,
+# which make signoff and CI hold to release 3.0's pin-stage DEF by its
+# checksum (make rect-pins-gate).
 [frozen]
-start = "build/power/flow/final.def"
-keep = ["ports", "pins", "pin_order"]
-except = [
-  "m_axis_*",
-  "haddr*", "hrdata*", "hready", "hreadyout", "hresp", "hsel", "hsize*", "htrans*", "hwdata*", "hwrite",
-  "hclk", "hresetn", "clk_hi", "clk_lo", "clk_sel", "rst_n", "test_mode", "scan_*",
-]
-reason = "the rectangle moves the match output (m_axis_*) to its east edge and re-centres the south edge (the AHB-Lite port, clocks, resets, test_mode and scan) on its registers, while the ingress pins (s_axis_*), which the capture block abuts, must keep release 2.3's shapes and order, which are release 1.1's"
+start = "build/rect/flow/4_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # MODES
 [[mode]]
 name = "full"
-sdc = ["constraints/fast/full.sdc"]
+sdc = ["constraints/rect/signoff/bin_1200/full.sdc"]
 
 [[mode]]
 name = "reduced"
-sdc = ["constraints/fast/reduced.sdc"]
+sdc = ["constraints/rect/signoff/bin_1200/reduced.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fast/shift.sdc"]
+sdc = ["constraints/rect/signoff/bin_1200/shift.sdc"]
 
 # TESTER AND SCAN BUDGETS
 # In shift the tester drives and strobes the functional pins like the scan
