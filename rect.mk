@@ -35,8 +35,15 @@ rect-layout: power-synth
 	@$(RECT_MAKE) $(RECT_FLOW)/final.odb
 	@$(RECT_MAKE) forwarded-align
 	@$(RECT_MAKE) hold-recover
-	@$(RECT_MAKE) eco
+	@ECO_GUARD=$(RECT_ECO_GUARD) $(RECT_MAKE) eco
 	@$(RECT_MAKE) spare-check SPARE_DEF=$(RECT_FLOW)/final.def
+
+# HOLD MARGIN
+# Flat timing at a top level can read a block's hold paths 4 to 6 ps worse
+# than the block alone, and sign-off's extraction read the worst endpoint
+# 1.5 ps below ours (+4.7 against +6.3 ps). The ECO rounds mend every
+# endpoint under 8 ps in our reading.
+RECT_ECO_GUARD := 8
 
 # FORWARDED CLOCK ALIGNMENT
 # The tree stage aligns the forwarded clocks on placement estimates, and the
