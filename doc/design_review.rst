@@ -501,3 +501,96 @@ fix is in this release.
        "Rectangular die (release 3.0)").
      - Our utilization script on every release's floorplan database: 52.0 % for releases 1.0
        and 1.1, 52.1 % for 2.0 to 2.2, 51.9 % for 2.3 and 52.2 % for 3.0.
+
+Review of the hand-off revision
+-------------------------------
+
+The plan of release 3.1 (release 3.0's die with the forwarded clocks aligned on the routed layout,
+the placement repair's ideal-clock miss fixed at its cause and the asynchronous bounds split
+between block and top, with the head reduced to the releases in production) was reviewed against
+release 3.0's constraints, flow, make files, CI lanes and records. Seven faults held, and one more
+was found while the plan was fixed (H8). Each fix is in this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Releases 2.1, 2.3 and 3.0 all read the grade's flow constraints in every timed stage. A
+       latency or pre-tree exception written there moves release 2.1's and 2.3's placements, and
+       with them ECO 2's base and release 2.3's production layout.
+     - high
+     - The rectangle reads a pre-tree file of its own (``constraints/rect/flow.sdc``) that
+       sources the grade's first, and every other change is chosen by the rectangle's settings
+       folder or make variables. Equality with release 3.0 is expected up to the pin stage only.
+     - Releases 2.1, 2.2 and 2.3 rebuilt at the head to their released final DEF and GDS MD5
+       (``runs/rect_hand_off.rst``), and held there by ``make signoff``'s checksum steps; the
+       rectangle's pin stage against release 3.0's (H3).
+   * - H2
+     - Removing releases 1.0, 1.1 and 2.0 from the head breaks what stays: the LEF pin
+       comparisons read release 1.1's LEF, release 2.1's pin-list check reads its final DEF,
+       release 2.1's netlist is release 2.0's synthesis, and CI called the early and CI runs of
+       the removed configurations.
+     - high
+     - The head still builds, without sign-off, release 1.0's layout and ECO 1 with its views,
+       release 2.0's synthesis and release 2.1's layout, and ``make signoff`` compares each with
+       its released MD5 before a later step reads it. CI's lanes are rebuilt for the six levels.
+     - ``scripts/signoff_all.py --dry-run``, the resume test (16 cases, one of them that the
+       signed-off set equals the configurations in ``signoff/``) and CI on an idle machine.
+   * - H3
+     - ``[frozen]`` needs a start file. Release 3.0's final DEF is no longer built at the head,
+       and a pin list committed from it could not be regenerated there.
+     - high
+     - The start is the rectangle's own pin-stage DEF, and ``make rect-pins-gate`` holds that DEF
+       to release 3.0's pin-stage MD5 (d28dace3...) in CI and in ``make signoff`` before the
+       rectangle's layout runs. ``keep`` adds ``outline``.
+     - Both levels' frozen checks; ``make rect-pins-gate-bad``, which refuses the pin-stage DEF
+       with ``s_axis_tdata[100]`` moved by 0.5 um.
+   * - H4
+     - The asynchronous bounds are ``set_max_delay`` from ``clk_sel``, ``rst_n`` and ``hresetn``
+       with no input delay, so sign-off accepts an internal path as long as the whole bound, and
+       any share handed to the top would be on top of it.
+     - high
+     - The top's share is a ``set_input_delay -max`` on each port in the rectangle's own sign-off
+       constraints of every mode of both bins (``constraints/rect/signoff``), taking each port's
+       tightest destination. The block keeps 150 ps. The views carry the shares, and the
+       integration notes give the split.
+     - Both levels' sign-off timing; ``make rect-async-bad`` (sign-off's timing fails with a
+       900 ps share); ``make rect-views-async-bad`` (views-check fails on views without the
+       shares).
+   * - H5
+     - The plan expected aligning the forwarded clocks to remove the three hold buffers on
+       ``m_axis_tready``'s path. No data is constrained to the forwarded clocks, so no hold repair
+       sees their latency.
+     - minor
+     - The buffers' cause was read from the hold reports: the tree stage repaired hold on
+       placement estimates, where the capture registers' clock stood 39.5 ps after the port's
+       reference at FF against 29.3 ps on the extracted layout, with a 10 ps margin on top. A
+       scripted step on the routed database takes off the hold buffers on the worst setup paths
+       from the ports where the extracted hold keeps the ECO margin without them.
+     - The port paths' hold buffers and setup before and after (``runs/rect_hand_off.rst``).
+   * - H6
+     - The 20 ps tolerance of the forwarded clocks was judged at SS only, while the ingress has
+       a few ps of hold inside the block at FF.
+     - minor
+     - Each forwarded clock is held within 20 ps of the registers' mean at SS and at FF, in both
+       rate modes, by a scripted step on the routed database (``make rect-forwarded-align``).
+     - Our forwarded-clock measurement at SS and FF on the routed layout, and the step's run on
+       release 3.0's layout (three and two delay cells).
+   * - H7
+     - The plan's first statement gave the SS figure (67 ps) as the early landing at FF.
+     - minor
+     - The statement gives both corners.
+     - None needed.
+   * - H8
+     - CI ran coverage and mutants only in ECO 1's step. With that level gone, CI would run no
+       mutants and no coverage at all.
+     - high
+     - ``make power-signoff-ci`` runs coverage and mutants on release 2.3's sources, which the
+       rectangle shares, and lists the survivors in its log.
+     - CI's steps on an idle machine, with the mutant and coverage lines.

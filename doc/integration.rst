@@ -587,6 +587,207 @@ from an early forwarded clock launches that much before our registers' edge, so 
 block lose as much hold margin and its own captures lose as much setup. The top level must time both
 interfaces with the block's timing models, which carry these latencies.
 
+Hand-off revision (release 3.1)
+===============================
+
+Release 3.1 is release 3.0's die laid out again for the same appliance die. Its abstract is
+release 3.0's byte for byte (the LEF's MD5 is 8cbae914..., ``make rect-lef-abstract``), so a top
+level that holds release 3.0's abstract takes release 3.1 unchanged: outline, pins, supply straps
+and obstructions. The timing models, SPEF, netlist and GDS are new and replace release 3.0's.
+Everything in "Rectangular die (release 3.0)" holds for it, with the forwarded clocks and the
+asynchronous inputs below.
+
+Forwarded clocks of release 3.1
+-------------------------------
+
+Both forwarded clocks now leave within 20 ps of the core registers' mean at SS and FF in both rate
+modes (``make rect-forwarded-clocks``, each mode and corner in a session of its own, the flow's
+extraction; the 1.0 GHz bin reads the same to 0.1 ps). The flow checks this on the routed
+database and adds delay cells on a port's own branch where it is not met.
+
+.. list-table:: Release 3.1, final layout (9,663 core registers), late arrivals in ps
+   :header-rows: 1
+   :widths: 14 10 12 18 14 14 18
+
+   * - Mode
+     - Corner
+     - Register mean
+     - Register spread
+     - ``s_axis_aclk`` rise
+     - ``m_axis_aclk`` rise
+     - Port minus mean (s / m)
+   * - full
+     - SS
+     - 282.6
+     - 266.7 to 302.6
+     - 268.2
+     - 280.8
+     - -14.4 / -1.8
+   * - full
+     - FF
+     - 182.5
+     - 170.0 to 199.6
+     - 174.0
+     - 178.9
+     - -8.5 / -3.6
+   * - reduced
+     - SS
+     - 278.6
+     - 262.7 to 298.6
+     - 264.3
+     - 276.9
+     - -14.4 / -1.8
+   * - reduced
+     - FF
+     - 179.5
+     - 167.0 to 196.6
+     - 171.0
+     - 175.9
+     - -8.5 / -3.6
+
+The port budgets count from the registers' mean, so a forwarded clock that leads the mean by d
+moves the neighbour's edge d earlier against ours. At each end the neighbour must cover that lead
+as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Interface
+     - Lead (SS / FF)
+     - What the neighbour's clock-to-output and wire must cover
+   * - Ingress, launched by the capture block on ``s_axis_aclk``
+     - 14.4 / 8.5 ps
+     - Hold: the capture block's insertion from its clock pin, its minimum clock-to-output and
+       its wire to our pin must add up to at least the lead at FF, 8.5 ps, since our inputs may
+       change 0 ps after the mean. Setup gains the lead: data must reach our pin within 40 % of
+       the period (``full``) after the mean, which is 14.4 ps more after the neighbour's edge at
+       SS.
+   * - Match output, captured by the consumer on ``m_axis_aclk``
+     - 1.8 / 3.6 ps
+     - Setup: our outputs are valid 50 % of the period after the mean, so the consumer's wire
+       from our pin and its setup time must fit in the other half less the lead (1.8 ps at SS),
+       plus its own insertion. Hold gains the lead. ``m_axis_tready`` is an input of ours and
+       takes the ingress rule with this lead (3.6 ps at FF).
+
+Release 3.0's leads were 67.4 / 41.0 ps (``s_axis_aclk``) and 40.9 / 25.0 ps
+(``m_axis_aclk``). The budgets themselves are unchanged: the grade's in the 1.2 GHz bin and
+release 1.1's in the 1.0 GHz bin, with the match output at 50 %.
+
+Asynchronous inputs of release 3.1
+----------------------------------
+
+``clk_sel``, ``rst_n`` and ``hresetn`` are asynchronous. Each is bounded from the port to the first
+flop of its synchronizers, ignoring clock latency, and up to release 3.0 the block's constraints
+gave the whole bound to the path inside the block. The L releases keep that. Their views leave the
+bounds out, so their top level times these three ports flat. From release 3.1 the rectangular die
+splits each bound. The top level gets a share of it up to our pin, and the block keeps the rest
+for its own path.
+
+The bounds come from the switchover and reset rules of the specification (sections "Clocking" and
+"Resets"):
+
+- ``clk_sel`` into both mux legs, one ``clk_hi`` period. Each leg sees the pin through two
+  falling-edge flops, a crossing that the specification counts as up to three falling edges, one
+  to catch the change and two flops. That count holds only while the change reaches each leg's
+  first flop within one cycle of the faster leg. A switch keeps its pause within 9.8 ns (7.1 ns
+  back) at 1.0 GHz only if the new leg already wants its clock when the token reaches it, and it
+  does when both legs see the change within that count.
+- ``rst_n`` into both mux legs, one ``clk_hi`` period, for the same reason. In reset the ``clk_lo``
+  leg parks and hands its token to the ``clk_hi`` leg, and the ``rst_n`` minimum counts on the core
+  clock running again within the 40 ns that it allows for a pause.
+- ``rst_n`` into the core reset synchronizer, one core period of the mode. The ``rst_n`` minimum
+  counts four core edges for the synchronizer to assert, one to catch the pin and three flops, and
+  the neighbours see ``s_axis_tready`` and ``m_axis_tvalid`` at 0 three core edges later. Both
+  need the pin at the first flop within one core period.
+- ``hresetn`` into the host reset synchronizer, one ``hclk`` period. The internal reset lasts at
+  least as long as ``hresetn`` less one ``hclk`` cycle, and the minimum of 16 ``hclk`` cycles
+  counts that one cycle. This holds while the pin reaches the first flop within one period.
+
+We measured the block's own path from each pin to each synchronizer on release 3.0's routed layout
+at SS, with the flow's extraction and the constraints' derates, in every mode of both bins
+(``make rect-async-paths``). With the setup time of the first flop it is at most 64.7 ps. We give
+the block a budget of 150 ps for every port, more than twice that, because the layout of release
+3.1 is rebuilt and may place a synchronizer farther from its pin. The top level gets the rest of
+the tightest bound of each port over the three modes. This is one share per port and bin, so the
+looser modes (``reduced`` for the core reset, ``shift`` for both resets) have more slack.
+
+.. list-table:: Split of each bound, in ps
+   :header-rows: 1
+   :widths: 12 26 12 12 12 10 8 8
+
+   * - Port
+     - Tightest destination
+     - Bound 1.2 GHz
+     - Bound 1.0 GHz
+     - Block path and setup at SS
+     - Block budget
+     - Top 1.2 GHz
+     - Top 1.0 GHz
+   * - ``clk_sel``
+     - both mux legs, every mode
+     - 833.3
+     - 1,000
+     - 43.4
+     - 150
+     - 683.3
+     - 850
+   * - ``rst_n``
+     - both mux legs, every mode, and the core reset synchronizer in ``full``
+     - 833.3
+     - 1,000
+     - 64.7
+     - 150
+     - 683.3
+     - 850
+   * - ``hresetn``
+     - host reset synchronizer in ``full`` and ``reduced``
+     - 3,333.3
+     - 4,000
+     - 42.1
+     - 150
+     - 3,183.3
+     - 3,850
+
+The top level must bring each pin's change from its source to our pin within the share, for
+example with ``set_max_delay -ignore_clock_latency`` of the share from the source to the pin. It
+has no hold relation to meet. Each mode's SDC among the views carries the shares as
+``set_input_delay -max`` on the three ports, counted from the ideal edge of ``clk_hi`` (``clk_sel``,
+``rst_n``) or ``hclk`` (``hresetn``), and ``make rect-views-check`` fails when they differ from the
+sign-off constraints. The timing models leave the three bounds out, and the setup and hold arcs
+that they hold at these pins do not apply, so the top level must not time the pins against them.
+
+On release 3.1's own layout the block's path with the setup time is at most 48.2 ps (``rst_n``
+into the ``clk_hi`` leg), 43.8 ps for ``clk_sel`` and 40.9 ps for ``hresetn``. Sign-off's timing
+with the shares passed in both bins there, and the three ports' paths set the worst setup in
+``reduced`` and ``shift`` and, at 1.0 GHz, in ``full`` too:
+
+.. list-table:: Worst slack at SS with the shares on release 3.1's layout, in ps (our extraction;
+   sign-off reads ``rst_n`` at +102.1)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - ``clk_sel``
+     - ``rst_n``
+     - ``hresetn``
+   * - full
+     - 106.3
+     - 101.8
+     - 109.0
+   * - reduced
+     - 106.3
+     - 101.8
+     - 109.0
+   * - shift
+     - 106.3
+     - 101.8
+     - 5,109.0 (1.2 GHz), 6,109.0 (1.0 GHz)
+
+The slack is the block's budget less its own path, so it is the same in both bins wherever the
+tightest bound binds. With a share of 900 ps on ``clk_sel`` and ``rst_n`` in the 1.2 GHz bin, more
+than their bound, the same timing check fails (``make rect-async-bad``).
+
 Generated tables
 ================
 

@@ -3,8 +3,8 @@ Release history
 ===============
 
 Releases 1.0 to 2.3 of Acetate-PIM are built on one die of 191.16 x 190.62 um (36,439 um2) with a
-notch of 92.99 x 92.88 um in the northeast. Release 3.0 is a rectangle of 143.964 x 190.62 um
-(27,442 um2) with the L's height and west edge, for the next appliance die. The SRAM macros have
+notch of 92.99 x 92.88 um in the northeast. Releases 3.0 and 3.1 are a rectangle of 143.964 x
+190.62 um (27,442 um2) with the L's height and west edge, for the next appliance die. The SRAM macros have
 typical-only views, so the figures that rest on them are estimates.
 
 .. list-table::
@@ -41,6 +41,10 @@ typical-only views, so the figures that rest on them are estimates.
    * - 3.0
      - 968a43f (release runs at 960df22)
      - ``v3.0``
+     - ``acetate_pim_rect``, ``acetate_pim_rect_1000`` (left the head)
+   * - 3.1
+     - not yet released
+     -
      - ``acetate_pim_rect``, ``acetate_pim_rect_1000``
 
 
@@ -756,6 +760,85 @@ On the rectangle's layout, in both bins wherever a check depends on the bin:
 In both sign-off runs the bench passes, coverage is 100 % of 701 lines and 257 branches, and the
 mutants are caught 30 of 30 and 18 of 20.
 
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's figures, as the README gave them while it was the current release: the whole
+sign-off runs of ``acetate_pim_rect`` and ``acetate_pim_rect_1000`` with ``--release`` in release
+3.0's fresh-clone ``make signoff`` at 960df22 (``runs/release_3_0.rst``), and our scripts on that
+layout (``runs/rect_die.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target (limit)
+     - Release 3.0 at 1.2 GHz
+     - Release 3.0 at 1.0 GHz
+   * - Setup at SS, full rate (0 ps or more)
+     - +47.1 ps
+     - +125.5 ps
+   * - Setup at SS, reduced rate and shift (0 ps or more)
+     - +272.2 ps
+     - +350.6 ps
+   * - Hold at FF and SS, every mode (0 ps or more)
+     - +5.7 ps (FF, shift, an ingress input)
+     - +5.7 ps (FF, shift, an ingress input)
+   * - Core skew, both rate modes (80 ps)
+     - 25.2 ps
+     - 25.2 ps
+   * - Insertion from clk_hi / clk_lo, mux included (350 ps)
+     - 323.3 / 321.3 ps
+     - 323.3 / 321.3 ps
+   * - Macro clock pins at SS, full rate (350 ps and no later than the registers' mean)
+     - 218 to 293 ps (mean 308.7)
+     - as at 1.2 GHz
+   * - SLVT share of cells (25 %)
+     - 7.06 % of functional cells
+     - 7.06 % of functional cells
+   * - Utilization over the outline (52 % at the start)
+     - 52.2 % start, 59.9 % routed
+     - 52.2 % start, 59.9 % routed
+   * - Die area (release 3.0: 27,450 um2; the L's bounding box: 36,550 um2)
+     - 27,442 um2
+     - 27,442 um2
+   * - Static IR drop per rail (3 %)
+     - 0.42 %
+     - 0.35 %
+   * - Throughput (3.0 core cycles per packet)
+     - 3.0 (400 Mpps)
+     - 3.0 (333 Mpps)
+   * - Switchover: shortest core clock pulse (500 ps at 1.0 GHz, 416.7 ps at 1.2 GHz)
+     - release 2.0's runs (clock mux unchanged)
+     - release 2.0's runs (clock mux unchanged)
+   * - Forwarded clocks minus register mean, SS (no limit)
+     - -67.4 / -40.9 ps
+     - -67.4 / -40.9 ps
+   * - Translation address to digest-table hit (7 cycles)
+     - 7
+     - 7
+   * - Placed cells (about 50,000)
+     - 47,626, of which 1,242 free spares
+     - 47,626, of which 1,242 free spares
+   * - Spare cell reach (15 um)
+     - 14.61 to 14.88 um
+     - as at 1.2 GHz
+   * - Pins against release 1.1's (no limit)
+     - ingress 0 changes, match output and south edge moved
+     - as at 1.2 GHz
+   * - DRC, LVS, router violations (none)
+     - none
+     - none
+   * - Total power in the workload, mode ``full``
+     - 31.7 mW (25.7 mW macros)
+     - 26.6 mW (21.6 mW macros)
+   * - Power goal, sign-off's ``power_mw`` (46.0 mW at 1.2 GHz, 38.5 mW at 1.0 GHz)
+     - goal line passes
+     - goal line passes
+   * - Mutants, all / control (85 % / 70 %)
+     - 30 of 30 / 18 of 20
+     - 30 of 30 / 18 of 20
+
 Hand-off views
 --------------
 
@@ -814,3 +897,162 @@ Open items
   macro inputs on typical views, the two surviving control mutants, the test-mode mask shown by
   simulation only, the timing models without the clk_sel, rst_n and hresetn bounds, DRC on part
   of the die (60 of the rectangle's 300 windows) and the switchover figures from RTL simulation.
+
+Release 3.1
+===========
+
+Release 3.1 is release 3.0's die laid out again for hand-off (``runs/rect_hand_off.rst``). The
+function and netlist are release 2.3's (``ID`` 0x5049_4D02), and the floorplan, grid, pins and
+abstract are release 3.0's: the pin stage's DEF and the views' LEF are byte for byte release
+3.0's, so a top level that holds release 3.0's abstract takes release 3.1 unchanged. Everything
+from global placement on is new:
+
+- The clock mux's gate clock pins get their tree latency before the tree (``constraints/rect/
+  flow.sdc``), so placement repair no longer sizes the design for an enable that ideal clocks
+  cannot meet. The SLVT share falls from 7.06 to 2.67 % of the functional cells.
+- Global placement is routability-driven, and the tree and global-route repairs keep 30 ps of
+  setup in hand; setup at SS at 1.2 GHz is +67.9 ps (release 3.0: +47.1 ps).
+- The forwarded clocks are checked on the routed database and aligned there with delay cells
+  where needed; both are within 20 ps of the registers' mean at SS and FF (release 3.0: 67.4 and
+  40.9 ps early at SS).
+- The tree stage's hold buffers on the ports' worst setup paths are taken off where the extracted
+  layout allows, and the ECO rounds keep 8 ps of hold in our extraction (+7.8 ps in sign-off).
+- The top's shares of the ``clk_sel``, ``rst_n`` and ``hresetn`` bounds are ``set_input_delay``
+  in sign-off's constraints of every mode of both bins, and in the views' SDCs.
+
+Status: not yet released. Both levels gave SIGNOFF PASS with ``--record`` in the working tree on
+the release's layout (final DEF b691841e..., GDS ba20f216..., commit f8beb97). The fresh-clone
+``make signoff`` with ``--release`` is still to run.
+
+Verification
+------------
+
+On release 3.1's layout, in both bins wherever a check depends on the bin: our clock check with
+every macro pin judged, the SLVT share and utilization; the forwarded clocks at SS and FF in both
+rate modes; the spare check, the scan shift through all sixteen chains, the four-state check and
+both natclear runs; the views read back with the shares checked in every mode; the LEF against
+release 3.0's and its ingress pins against release 1.1's; the asynchronous inputs' paths. Each new
+check was seen to fail once: the pin-stage gate on a pin moved by 0.5 um, the abstract check on
+the same LEF change, sign-off's timing with a share over the bound, and views-check on views
+without the shares.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make rect-layout``
+     - release 3.1 in ``build/rect/flow/``: every stage to GDS, the forwarded clocks' check and
+       alignment, the hold recovery and the ECO rounds
+   * - ``make rect-pins-gate``, ``make rect-lef-abstract``
+     - the pin stage's DEF and the views' LEF against release 3.0's (``-bad`` variants show them
+       failing)
+   * - ``make rect-report``, ``make rect-scripts``, ``make rect-forwarded-clocks``, ``make
+       rect-async-paths``
+     - the reports of both bins, our scripts, the forwarded clocks and the asynchronous inputs'
+       paths
+   * - ``make rect-views``, ``make rect-views-check``, ``make rect-lef-pins``
+     - both bins' views, read back (``make rect-views-async-bad`` shows the shares' check
+       failing)
+   * - ``make rect-async-bad``
+     - sign-off's timing failing with a share over the bound
+
+Open items
+----------
+
+- The fresh-clone ``make signoff`` with ``--release`` has not run, and there is no tag yet. CI
+  passed in 11 min 8 s (35 steps) in a fresh clone of f8beb97 on an otherwise idle machine.
+- Hold at FF is +7.8 ps; flat timing at a top level was not run.
+- Our report reads setup at SS 9.6 ps below sign-off on the same endpoint; not traced.
+- The layout's constraints give the asynchronous inputs no input delay, so placement and repair
+  do not see the shares; the ECO rounds and sign-off do.
+- The timing models still hold setup and hold arcs at the three asynchronous pins, which the top
+  must not time against.
+- The L's lower SLVT share under the same placement artefact is not explained.
+- Release 2.3's items hold for it too: the SRAM estimates and fixed ``macro_mw``, the two
+  surviving control mutants, the test-mode mask shown by simulation only, DRC on part of the die
+  and the switchover figures from RTL simulation.
+
+Releases that left the head
+===========================
+
+From release 3.1 the head builds and signs off the releases in production only: 2.2
+(``acetate_pim_eco2``, ``acetate_pim_eco2_1000``), 2.3 (``acetate_pim_power``,
+``acetate_pim_power_1000``) and 3.1 (``acetate_pim_rect``, ``acetate_pim_rect_1000``). It still
+builds, without a sign-off run, what those levels and our checks read: release 1.0's layout and
+ECO 1 with its views (release 1.1's final DEF and LEF are the references of release 2.1's pin
+list and of the ``s_axis_*`` pin comparisons), release 2.0's synthesis (release 2.1's netlist)
+and release 2.1's layout (ECO 2's base). ``make signoff`` compares each of them with its released
+MD5 before a later step reads it. Release 2.0's and 3.0's layouts are not built at the head. The
+locked limits of every release stay in ``signoff/``, and the run records stay in ``runs/``.
+
+.. list-table:: Released files (MD5), as recorded in each release's run record and found again in
+   release 3.0's fresh-clone ``make signoff`` at 960df22
+   :header-rows: 1
+   :widths: 8 18 37 37
+
+   * - Release
+     - Commit, tag
+     - Final DEF
+     - GDS
+   * - 1.0
+     - eed0ad5, ``v1.0``
+     - ``build/flow/final.def`` 954353fd241e590c866ab2166b0c7550
+     - ``build/flow/final.gds`` ae4eb52db21dda616b33f2f33fa18931
+   * - 1.1
+     - 6e77610, ``v1.1``
+     - ``build/eco1/flow/final.def`` 2b3b704e307e325b00bfc6f9d5a68ff2
+     - ``build/eco1/flow/final.gds`` 3f27e5a5231d5cb9d9682b1fa7eeb4ff
+   * - 2.0
+     - 3a10f1f, ``v2.0``
+     - ``build/fast/flow/final.def`` f949fede483e72a88ea214d96feca202
+     - ``build/fast/flow/final.gds`` c990c937d7d7e9f88f0b1df4c5950cef
+   * - 2.1
+     - 79081c7, ``v2.1``
+     - ``build/spare/flow/final.def`` c14ef24fc64d382f6473d96a7ebe6196
+     - ``build/spare/flow/final.gds`` d900e6cb0319f6bbe077ccf03ecae5c5
+   * - 3.0
+     - 968a43f, ``v3.0`` (release runs at 960df22)
+     - ``build/rect/flow/final.def`` 2dd3c215d75e1b550c455785bbd77f06
+     - ``build/rect/flow/final.gds`` d88a992527405a6f1a3754731c4510a9
+
+Release 2.0's synthesis netlist, which release 2.1 signs off too, is
+``build/fast/synth/acetate_pim.v`` 27246267dc841c09116de49cc007850f. The GDS sums of releases 1.0
+and 1.1 are those of the merge from commit 988220e on, which writes the GDSII time fields as
+zeros. Their own commits predate it, so a GDS built there differs in those fields from run to run,
+and only the DEF compares.
+
+Rebuilding and signing off
+--------------------------
+
+Each release is rebuilt in a fresh clone beside the specification's locked limits, with an empty
+build folder. Release 3.0's commit holds every earlier configuration, rebuilds every earlier
+release to the files above (``runs/release_3_0.rst``) and passes today's lock check, so it is the
+commit to rebuild any of them from::
+
+    git clone REPOSITORY acetate-pim-3.0 && cd acetate-pim-3.0 && git checkout v3.0
+    make signoff                     # all eleven configurations, release 3.0's two with --release
+
+One release alone, in that clone, through the targets that keep each verdict::
+
+    make layout eco && make signoff-acetate_pim SIGNOFF_OPTIONS=--release                    # 1.0
+    make eco1 && make signoff-acetate_pim_eco1 SIGNOFF_OPTIONS=--release                     # 1.1
+    make fast-layout && make signoff-acetate_pim_fast SIGNOFF_OPTIONS=--release              # 2.0
+    make eco1 spare-pin-list-check spare-layout                                              # 2.1
+    make signoff-acetate_pim_spare signoff-acetate_pim_spare_1000 SIGNOFF_OPTIONS=--release
+    make power-layout rect-layout                                                            # 3.0
+    make signoff-acetate_pim_rect signoff-acetate_pim_rect_1000 SIGNOFF_OPTIONS=--release
+
+Release 2.1's runs read release 1.1's final DEF as their frozen start, and release 3.0's read
+release 2.3's. ``REPOSITORY`` stands for the team's clone address. The single-release lines were
+not run as written; the whole ``make signoff`` of 960df22, whose flow 968a43f keeps, ran every one
+of these steps.
+
+At a release's own commit the same ``make signoff`` rebuilds that release, but the lock check of
+releases 1.0 to 2.1 fails there today: the locked set has grown since (the 1.2 GHz grade's limits
+from release 2.0, the rectangle's from release 3.0), and eed0ad5 and 6e77610 lack three of the 27
+locked files, 3a10f1f and 79081c7 two. Their sign-off at their own commits therefore ends in
+SIGNOFF FAIL on ``lock`` unless the missing limits files are first copied into the clone.

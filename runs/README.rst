@@ -546,3 +546,58 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      - 0
      - 47,626
      - 7,471
+   * - ``rect_hand_off`` run 1, the mux gates' latency before the tree
+     - 7ad3aad+
+     - global route: overflow 1 (M5, parser logic at (34.8, 49.0) um); placement SLVT 1.43 %
+     - 51.5 (placement)
+     - 0.0
+     - 248.8 (placement)
+     - 16.4 (placement)
+     - 1
+     -
+     - 38,254
+     - 6,748
+   * - ``rect_hand_off`` run 4, routability-driven placement, repairs aiming at zero
+     - 7ad3aad+
+     - final layout, ECO 1 round; not adopted (setup +17.8 ps in our report)
+     - 17.8 (our report)
+     - 0.0
+     - 101.8
+     - 6.3 (our report)
+     - 0
+     - 0
+     -
+     -
+   * - ``rect_hand_off`` run 5, 30 ps in hand at the tree and global route, both bins with --record (whole runs)
+     - 7ad3aad+
+     - final DEF 1ce88e6b...; SIGNOFF PASS, 29 passed each; 26 min 44 s and 33 min 1 s
+     - 67.9 (1.2 GHz) / 102.1 (1.0 GHz)
+     - 0.0
+     - 102.1 / 102.1
+     - 4.7
+     - 0
+     - 0
+     - 47,031
+     - 7,421
+   * - ``rect_hand_off`` run 6, the ECO rounds' hold guard at 8 ps, both bins with --record (whole runs)
+     - f8beb97
+     - final DEF b691841e..., GDS ba20f216...; SIGNOFF PASS, 29 passed each; 24 min 12 s and 19 min 31 s
+     - 67.9 (1.2 GHz) / 102.1 (1.0 GHz)
+     - 0.0
+     - 102.1 / 102.1
+     - 7.8
+     - 0
+     - 0
+     - 47,046
+     - 7,422
+   * - ``rect_hand_off`` CI of the reduced head (fresh clone, otherwise idle machine)
+     - f8beb97
+     - 35 steps passed in 11 min 8 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
