@@ -966,7 +966,8 @@ Open items
 - The fresh-clone ``make signoff`` with ``--release`` has not run, and there is no tag yet. CI
   passed in 11 min 8 s (35 steps) in a fresh clone of f8beb97 on an otherwise idle machine.
 - Hold at FF is +7.8 ps; flat timing at a top level was not run.
-- Our report reads setup at SS 9.6 ps below sign-off on the same endpoint; not traced.
+- Our report reads setup at SS 9.6 ps below sign-off on the same endpoint, from our own
+  extraction (with sign-off's SS parasitics it reads sign-off's figure).
 - The layout's constraints give the asynchronous inputs no input delay, so placement and repair
   do not see the shares; the ECO rounds and sign-off do.
 - The timing models still hold setup and hold arcs at the three asynchronous pins, which the top

@@ -365,7 +365,10 @@ Reports and checks
   two-corner session printed -2.9 ps of hold on ``hreadyout`` in ``shift``. Release 3.1's report
   gives +7.5 ps of hold at FF in ``full`` and +8.0 ps in ``reduced`` and ``shift``, against
   sign-off's +7.8 ps in every mode, so they agree in sign and within 0.3 ps. Setup at SS reads
-  +58.3 ps there against sign-off's +67.9 ps on the same endpoint.
+  +58.3 ps there against sign-off's +67.9 ps on the same endpoint. The difference is the
+  extraction: a session of ours on run 6 with sign-off's own SS parasitics
+  (``parasitics/SS.spef`` of its run) reads the path at +68.0 ps, with 998.2 ps of data arrival
+  against 1,006.8 ps from our extraction, and the capture clock 1.1 ps later.
 - ``make rect-pins-gate`` rebuilds the pin stage and compares its DEF with release 3.0's
   pin-stage MD5 (d28dace3..., from release 3.0's fresh-clone ``make signoff``). It passed on every
   run above. ``make rect-pins-gate-bad`` moves ``s_axis_tdata[100]`` by 0.5 um in a copy of that
@@ -430,9 +433,8 @@ Not run or not checked
 ----------------------
 
 - The L with the mux gates' latency was run to placement only, as a study.
-- Our report and sign-off read setup at SS 9.6 ps apart on the same endpoint (+58.3 against
-  +67.9 ps) and hold at FF 1.5 ps apart (+6.3 against +4.7 ps). Sign-off extracts its own
-  parasitics; the cause of the setup difference was not traced.
+- Flat timing at a top level was not run, so the hold margin it would leave is reasoned from the
+  tool notes only.
 - The hold recovery judges hold in ``full`` only, before the ECO rounds check the other modes.
 - ``make signoff`` of the reduced head was not run whole here; its plan was read with
   ``scripts/signoff_all.py --dry-run``, and the release's fresh-clone run comes next.

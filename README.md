@@ -97,8 +97,9 @@ Release 3.1:
 - Hold inside the block is +7.8 ps at FF. Flat timing at a top level can read a block's hold paths 4
   to 6 ps worse; the ECO rounds keep 8 ps in our extraction, which sign-off reads up to 1.5 ps
   lower. This was not measured in flat timing.
-- Our report and sign-off read setup at SS up to 9.6 ps apart on the same endpoint (our reading is
-  the lower). The cause was not traced.
+- Our reports read setup at SS 9.6 ps below sign-off on the same endpoint and hold at FF up to
+  1.5 ps above it. The difference is the extraction: with sign-off's SS parasitics our timing
+  reads sign-off's +68.0 ps. The ECO rounds' 8 ps hold guard covers the hold side.
 - The layout's constraints give the three asynchronous inputs no input delay (the grade's file),
   so placement and repair do not see the top's shares; the ECO rounds and sign-off do.
 - Why the placement repair turned 8 points of cells to SLVT on release 3.0's placement and under
