@@ -376,6 +376,9 @@ Reports and checks
 
       rect pins: build/rect/pins_bad/moved_pin.def is 83ca1ad3..., not release 3.0's d28dace32496575c7e735ca0bcc15ddb
 
+- Release 2.3's views, written again with the changed views scripts, are byte for byte the
+  earlier ones (every SDC, Liberty file and the LEF, in both bins), and ``make power-views-check``
+  passes in both.
 - Releases 2.1, 2.2 and 2.3, whose stages read the changed ``flow/global_place.tcl``, were rebuilt
   from global placement on and came out with their released final DEF and GDS MD5 (c14ef24f...
   and d900e6cb..., 13c4e223... and 40f02f56..., e7cf93e0... and b7202704...).
