@@ -178,16 +178,19 @@ Reset sequencing
 ================
 
 - ``rst_n`` must be low for at least 64 cycles of ``clk_lo`` (102.4 ns) with both source clocks
-  running, and ``hresetn`` for at least 16 ``hclk`` cycles. This holds for every low pulse, and a
-  glitch on either reset is not supported.
+  running, and ``hresetn`` for at least 16 ``hclk`` cycles. With ``test_mode`` at 1, where
+  ``scan_clk`` clocks both domains, each must be low for at least 16 ``scan_clk`` cycles. This holds
+  for every low pulse, and a glitch on either reset is not supported.
 - At power-up ``hresetn`` must rise no later than ``rst_n``, so that the configuration reaches the
   core before the first packet is accepted.
 - While ``rst_n`` is low the core clock keeps running on ``clk_hi``, whatever ``clk_sel`` says,
   and the forwarded clocks keep toggling. The neighbours see ``s_axis_tready`` and
   ``m_axis_tvalid`` at 0 from three core edges after ``rst_n`` falls.
+- At power-up the forwarded clocks can carry short pulses until the fourth falling edge of
+  ``clk_lo`` with ``rst_n`` low, so the neighbours must be held in reset until then.
 - After ``rst_n`` rises the core clears its digest tables for 256 slots (768 core cycles) and keeps
   ``s_axis_tready`` at 0 meanwhile. With ``clk_sel`` at 1 the clock switches back to ``clk_lo`` as
-  soon as the mux sees ``rst_n`` high, with one pause.
+  soon as the mux sees ``rst_n`` high, with one pause of up to 40 ns.
 - After the clear, the ingress discards beats up to and including the first ``tlast``. A capture
   block that starts at a packet boundary loses that one packet. It may send a single beat with
   ``tlast`` instead.
@@ -244,10 +247,10 @@ too, with the periods below.
   shorter than half the ``clk_hi`` period (416.7 ps). The switchover run at ``+period_ns=0.8333``
   (``make fast-switchover``, commit 411d7dd) gave 0.417 ns as the shortest high and low pulse in
   both directions, 120 switches each way under traffic, pauses of 5.5 to 10.0 ns (``clk_hi`` to
-  ``clk_lo``) and 4.3 to 5.9 ns (back), and 544 of 544 match records under traffic and 48 of 48
-  with configuration writes, none lost or duplicated. The reset lengths are counted in cycles and
-  so scale with the clocks: ``rst_n`` low for 64 ``clk_lo`` cycles (85.3 ns) and ``hresetn`` for 16
-  ``hclk`` cycles.
+  ``clk_lo``) and 4.3 to 5.9 ns (back) with reversals, and 544 of 544 match records under traffic
+  and 48 of 48 with configuration writes, none lost or duplicated. The reset lengths are counted in
+  cycles and so scale with the clocks: ``rst_n`` low for 64 ``clk_lo`` cycles (85.3 ns) and
+  ``hresetn`` for 16 ``hclk`` cycles.
 - **Port timing.** Ingress inputs and ``s_axis_tready``: 333 ps full, 533 ps reduced (40%). Match
   outputs and ``m_axis_tready``: 417 ps full, 667 ps reduced (50%). AHB-Lite: the fabric's fixed
   2.0 ns at 300 MHz. In ``shift`` the tester's budget is 30% of ``scan_clk`` (2.5 ns). The hold

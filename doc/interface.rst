@@ -238,7 +238,7 @@ Registers
      - STATUS
      - RO
      -
-     - [0] core_ready, [1] clk_lo_active, [2] cfg_pending
+     - [0] core_ready, [1] clk_lo_active, [2] cfg_pending. Other bits read 0
    * - 0x010
      - SAMPLE_LO
      - RW
@@ -263,12 +263,12 @@ Registers
      - CMD
      - RW
      - 0
-     - A write starts a table command. Reads back the fields of the last write
+     - A write starts a table command. Reads back the fields of the last write. Other bits read 0
    * - 0x024
      - CMD_STATUS
      - RO
      - 0
-     - [0] busy, [2:1] result of the last command
+     - [0] busy, [2:1] result of the last command. Other bits read 0
    * - 0x030 .. 0x03C
      - DATA0 .. DATA3
      - RW
@@ -305,36 +305,49 @@ Registers
    * - 2
      - cfg_pending
      - A configuration write, or the hclk reset, has not yet reached the core. Set at the end of
-       the write's data phase, cleared when the transfer's handshake is complete
+       the write's data phase, cleared when the transfer's handshake is complete, within 32 ``hclk``
+       cycles of the last write, or of the end of the hclk reset, a clock switch included
 
 .. list-table:: Counters (32 bits, wrapping)
    :header-rows: 1
-   :widths: 12 22 66
+   :widths: 11 19 40 30
 
    * - Address
      - Name
      - Counts
+     - Counted at
    * - 0x080
      - PACKETS
      - Packets of exactly three beats, parse errors included
+     - Slot start + 1
    * - 0x084
      - MISFRAMED
      - Packets dropped for framing
+     - Beat with ``tlast`` + 1
    * - 0x088
      - PARSE_ERRORS
      - Packets that were unsupported, malformed or too deep
+     - Slot start + 6 (edge 0)
    * - 0x08C
      - SAMPLED
      - Packets sampled (looked up and inserted in the digest tables)
+     - Slot start + 11 (edge 5)
    * - 0x090
      - NAT_HITS
      - Translation hits, sampled or not
+     - Slot start + 10 (edge 4)
    * - 0x094
      - RECORDS
      - Records that entered the FIFO
+     - Slot start + 14 (edge 7 + 1)
    * - 0x098
      - RECORDS_DROPPED
      - Records dropped because the FIFO was full
+     - Slot start + 14 (edge 7 + 1)
+
+"Counted at" is the core edge at which the counter steps, in edges after the slot start that took
+the packet or after the edge that took the beat with ``tlast``. In parentheses, the same edge on
+the specification's seven-cycle chain.
 
 The counters count in the core and are cleared by the core reset. The registers at 0x080 to
 0x098 hold the values copied at the last SNAPSHOT and are cleared by the hclk reset. The copy is
@@ -411,12 +424,10 @@ Configuration transfer
 ======================
 
 CONTROL, SAMPLE_LO, SAMPLE_HI, POOL_PREFIX and POOL_MASK reach the core together, at one core edge.
-A transfer starts after each write to one of them and after the hclk reset ends. STATUS.cfg_pending
-is 1 from the write until the handshake of the transfer that carries it is complete. The core's
-copy agrees with the registers within 32 ``hclk`` cycles of the last write, or of the end of the
-hclk reset, a clock switch included. The core's copy has no reset, and a transfer is carried out
-also while the core is in reset or clearing, so a core reset alone leaves the configuration in
-force.
+A transfer starts after each write to one of them and after the hclk reset ends. The core's copy
+agrees with the registers once STATUS.cfg_pending has fallen. The core's copy has no reset, and a
+transfer is carried out also while the core is in reset or clearing, so a core reset alone leaves
+the configuration in force.
 
 
 Where requests meet
@@ -469,7 +480,8 @@ Where requests meet
        result 2
    * - hclk reset while a snapshot is in flight
      - The counter registers read 0 until the next SNAPSHOT. A counter read waits until the old
-       handshake is idle
+       handshake is idle, at most 16 ``hclk`` cycles after the internal reset ends, plus a clock
+       switch's pause
    * - hclk reset while a configuration transfer is in flight
      - The core takes the old or the new values, then the transfer after the reset loads the reset
        values
@@ -481,7 +493,7 @@ Where requests meet
      - Not taken (``s_axis_tready`` is 0). They wait with ``tvalid`` held
    * - Clock switch under traffic
      - No beat, packet or record is lost or duplicated. The core and forwarded clocks pause for at
-       most 9.8 ns, and handshakes with ``hclk`` take that much longer
+       most 9.8 ns (8.2 ns in the 1.2 GHz grade), and handshakes with ``hclk`` take that much longer
    * - ``clk_sel`` reversed during a switch
      - The switch completes, then the reverse switch starts. The pause is then longer, as the
        specification gives

@@ -92,7 +92,7 @@ A packet has a parse error when it is unsupported, malformed or too deep (``l3_o
 ``MAX_INNER_OFFSET``). It still counts in PACKETS, counts in PARSE_ERRORS, and makes no lookup, no
 insertion and no record. The three kinds are not told apart outside the parser.
 
-We settled three points that the header rules leave open:
+We settled four points that the header rules leave open:
 
 - The outer IP version nibble is checked against its type as well, so a wrong nibble is
   malformed at either level.
@@ -101,6 +101,8 @@ We settled three points that the header rules leave open:
   ``l3_off`` cannot hold every offset the headers can produce (GENEVE alone adds up to 252 bytes
   of options). The parser must flag every offset above ``MAX_INNER_OFFSET`` before it is cut to
   8 bits.
+- The outer IPv4 fragment offset is not read, so the outer L4 and tunnel headers of every fragment
+  are decoded as those of a first fragment.
 
 Every offset is even, so the aligner shifts in 2-byte steps. ``MAX_INNER_OFFSET`` is a parameter
 of 96 to 144 bytes (even), planned at 128.
@@ -138,7 +140,7 @@ The key is 50 bytes, byte *k* at ``key[399-8k -: 8]``:
    * - 42..49
      - TCP: sequence and acknowledgment numbers. UDP: the first 8 payload bytes, with byte *i*
        forced to zero when *i* >= UDP length - 8 (a UDP length below 8 counts as no payload).
-       Other: zero
+       Other L4 and fragments: zero
 
 Checksums, TTL, hop limit and traffic class are left out because NAT and tunnel endpoints change
 them. The payload length, the acknowledgment number and the UDP payload bytes are in the key so that
@@ -603,6 +605,8 @@ first pulse of the new one:
      - 9.8 ns
      - 7.1 ns
 
+In the 1.2 GHz grade the same steps give at most 8.2 ns (``clk_hi`` to ``clk_lo``) and 5.9 ns back.
+
 A leg also offers the token only after the previous handshake has returned to idle, and its gate
 is already off while it waits. When ``clk_sel`` changes again before the previous switch has
 settled, the pause therefore includes that wait. The clock mux unit testbench sweeps such
@@ -631,7 +635,8 @@ Resets
 
 Registers that need a reset have a synchronous one, because no ASAP7 scan flop has an asynchronous
 one. Nothing in the block has an asynchronous reset, the clock mux and the reset synchronizers
-included.
+included. With ``test_mode`` at 1, where ``scan_clk`` clocks both domains, each reset must be low
+for at least 16 ``scan_clk`` cycles.
 
 Core reset
 ----------
@@ -640,8 +645,10 @@ Core reset
 its synchronized reset is active the ``clk_hi`` leg behaves as if ``clk_sel`` were 0, and the
 ``clk_lo`` leg parks. One falling edge after its gate enable is low, it drops its token, offers one
 to the ``clk_hi`` leg and acknowledges any offer from it, all at one edge. The ``clk_hi`` leg takes
-every token offered, so whatever the state before, power-up included, it ends with the only token
-and the core clock runs on ``clk_hi`` during the reset, with no short pulse. After a park the
+every token offered, so whatever the state before, power-up included, it ends with the only token.
+From the fourth falling edge of ``clk_lo`` with ``rst_n`` low the core clock has no short pulse and
+runs on ``clk_hi`` once that leg holds the token. Before that, at power-up, both gates can be on,
+and the core clock and the forwarded clocks can carry short pulses. After a park the
 ``clk_lo`` leg takes only an offer that rises again, so a late copy of an old offer cannot make a
 second token.
 
@@ -650,10 +657,12 @@ assertion and release. It asserts three core edges after ``rst_n`` falls and rel
 edges after ``rst_n`` rises. Every core register sees the reset change at one clean edge, and the
 macros' chip enables come from registers that the reset clears. A core reset during a host write
 to the translation table therefore either lets the write complete or stops it before the macro's
-edge, never halfway. After the release the core clears both digest tables, one set per slot for
-256 slots, and then raises ``core_ready`` and ``s_axis_tready``. With ``clk_sel`` = 1 the legs
-switch back to ``clk_lo`` as soon as they see ``rst_n`` high, so the release can come on either
-clock, and the switch adds one pause.
+edge, never halfway. After the release the core clears both digest tables, writing every way with 0,
+one set per slot for 256 slots, and then raises ``core_ready`` and ``s_axis_tready`` at the 767th
+core edge after the release, so a beat can first be taken at the 768th. With ``clk_sel`` = 1 the
+legs switch back to ``clk_lo`` as soon as they see ``rst_n`` high, so the release can come on either
+clock, and the switch adds one pause of up to 40 ns, because the ``clk_lo`` leg first returns the
+handshake of its park to idle.
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are forced to 0 by the synchronized core reset, and
 ``s_axis_tready`` also during the clear, so no port accepts or offers a transfer while the logic
