@@ -594,3 +594,55 @@ was found while the plan was fixed (H8). Each fix is in this release.
      - ``make power-signoff-ci`` runs coverage and mutants on release 2.3's sources, which the
        rectangle shares, and lists the survivors in its log.
      - CI's steps on an idle machine, with the mutant and coverage lines.
+
+Review of the hclk reset mend
+-----------------------------
+
+A write whose data phase ended at one of the two ``hclk`` edges after ``hresetn`` fell was
+performed with whatever the manager, already in reset, left on ``hwdata``, and the command or
+configuration transfer that it started reached the core before the internal reset (R1). The mend
+for release 3.1 holds every request toward the core back until the synchronizer has sampled the
+pin at the write's last edge, and ends a transfer that the internal reset catches in its data
+phase. It was reviewed against the interface, the specification and the RTL with directed
+simulations of cut transfers, close resets, test mode and both clock sources. One more fault held
+(R2), and R3 was found with R1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``hresetn`` falls a quarter ``hclk`` into the data phase of a CMD write, and the manager
+       then drives 0x0000_0002 on ``hwdata``. The write completes at the next edge, before the
+       internal reset, and the core clears the translation table. A cut SAMPLE_HI write puts 0
+       into the core until the transfer after the reset, and 23 of 80 packets in our run were not
+       sampled.
+     - high
+     - The command request rises two ``hclk`` edges after its take, the configuration and
+       snapshot requests one edge after theirs, and an internal reset before then withdraws
+       them. The registers that the cut write loaded return to their reset values with the
+       reset.
+     - The bench run ``hresetdata`` in both bins; ``make rect-bench-unpatched`` (the run fails on
+       release 2.3's sources).
+   * - R2
+     - The slave's address phase registers have no reset. Coming up as a recorded write, with the
+       reset synchronizer asserted and ``hready`` following ``hreadyout`` (a slave alone on the
+       bus), they keep ``hreadyout`` low through the whole power-up reset and perform the write
+       with the bus's ``hwdata`` when the internal reset ends. Release 2.3 does the same.
+     - medium
+     - A recorded transfer that the internal reset holds for a second cycle is ended with OKAY
+       and no effect. The first transfer after ``hresetn`` rises is held for one cycle at most.
+     - The host unit bench's power-up write runs (``make rect-unit``); ``make
+       rect-unit-unpatched`` (they fail on release 2.3's RTL).
+   * - R3
+     - A counter read that waits for a snapshot when ``hresetn`` falls keeps ``hreadyout`` low
+       through the reset, which AMBA forbids, and completes after it.
+     - minor
+     - A transfer recorded before the internal reset and still in its data phase when the reset
+       asserts is ended there with OKAY.
+     - The counter-read case of the ``hresetdata`` run.

@@ -202,13 +202,28 @@ OKAY response with no action. Every transfer completes with no wait states, with
 
 - A transfer with ``hsize`` other than 2 gets the two-cycle ERROR response and has no effect.
 - The first transfer after ``hresetn`` rises is recorded, and ``hreadyout`` stays low until the
-  internal reset ends (at most three ``hclk`` cycles). The transfer is then performed.
+  internal reset ends (one ``hclk`` cycle at most). The transfer is then performed.
 - A read of a counter (0x080 to 0x098) waits while a snapshot is pending or in flight, so it
   returns the new copy. A snapshot takes at most 16 ``hclk`` cycles with the core clock running,
   and a clock switch adds its pause.
 
 Reads of unmapped addresses return 0 with OKAY. Writes to read-only or unmapped addresses are
 ignored with OKAY.
+
+``hresetn`` can fall at any time. A transfer whose data phase has not ended when it falls has no
+effect. Every register returns to its reset value whatever the transfer wrote, and no
+configuration transfer, table command or snapshot starts from it. The internal reset asserts at
+the second ``hclk`` edge after the fall (the third if the first synchronizer flop resolves late).
+Until then the slave answers as usual, a counter read included. While the internal reset is asserted, ``hreadyout`` is 1, ``hresp`` is OKAY and
+``hrdata`` is 0, and a transfer still in its data phase is ended there with no effect. The
+exceptions are the first transfer after ``hresetn`` rises, above, and power-up, where the slave's
+registers start in any state and ``hreadyout`` can be 0 until the internal reset has been asserted
+for one cycle. The pin is sampled at ``hclk``
+edges, so a fall within a flop's setup time before the edge that ends a data phase can be taken
+as a fall after that edge. That transfer then takes effect with the ``hwdata`` of that edge, as
+any transfer that ends before the fall does. Releases 1.0 to 3.0 perform a write whose data phase
+ends at either of the two edges after the fall, with whatever ``hwdata`` then holds, and a
+configuration transfer or table command can start from it.
 
 
 Registers

@@ -680,14 +680,28 @@ hclk reset
 ----------
 
 ``hresetn`` enters a two-flop synchronizer in the ``hclk`` domain, with synchronous assertion and
-release, so the internal reset lasts at least as long as ``hresetn`` less one ``hclk`` cycle. The
-reset drops any request that the ``hclk`` side has up toward the core, but the core side can still
-catch it at the end of a clock pause and carry it out. The ``hclk`` side starts nothing new until it
-sees the core side idle, so the internal reset must last until a caught request shows as busy, or
-the request data could change under the core. That takes the pause (40 ns), two core edges to set
-busy (3.2 ns on ``clk_lo``) and up to three ``hclk`` edges to return it (12 ns). With the cycle
-lost to the synchronizer, ``hresetn`` needs 59.2 ns, 14.8 ``hclk`` cycles, and we require at least
-**16 hclk cycles**.
+release, so the internal reset follows the pin by two ``hclk`` edges and lasts at least as long as
+``hresetn`` less one ``hclk`` cycle. The reset drops any request that the ``hclk`` side has up
+toward the core, but the core side can still catch it at the end of a clock pause and carry it out.
+The ``hclk`` side starts nothing new until it sees the core side idle, so the internal reset must
+last until a caught request shows as busy, or the request data could change under the core. That
+takes the pause (40 ns), two core edges to set busy (3.2 ns on ``clk_lo``) and up to three ``hclk``
+edges to return it (12 ns). With the cycle lost to the synchronizer, ``hresetn`` needs 59.2 ns, 14.8
+``hclk`` cycles, and we require at least **16 hclk cycles**.
+
+A write whose data phase ends in the two edges before the internal reset still loads the
+registers, with whatever ``hwdata`` then holds, and the reset then returns them to their reset
+values. What such a write starts toward the core is held back until the synchronizer has sampled
+the pin at the write's last edge. The command request rises two ``hclk`` edges after it is taken,
+at the CMD write's last edge. The configuration and snapshot requests are taken one edge after
+their write and rise one edge later. An internal reset that comes first withdraws the request
+before the core side can see it. A transfer whose data phase has not ended when ``hresetn`` falls
+therefore has no effect. The slave ends a transfer that is still in its data phase when the
+internal reset asserts with OKAY and no effect, so ``hreadyout`` is high during the reset. The
+first transfer after ``hresetn`` rises, below, is held by the reset for one cycle at most, so the
+slave also ends a recorded transfer that the reset holds for a second cycle. Only the power-up
+state of the address phase registers can give one, and without this rule a bus whose ``hready``
+follows ``hreadyout`` would keep it recorded through the reset and perform it afterwards.
 
 The AHB address phase register samples ``hsel & htrans[1] & hready`` at every edge and has no
 reset, because AMBA requires IDLE during reset. The first access after ``hresetn`` rises is
@@ -758,9 +772,9 @@ Data words cross without synchronizers, because each is stable from before its r
 acknowledge is seen until the handshake has returned to idle. A reset on either side leaves each
 handshake consistent:
 
-- An ``hclk`` reset drops the request at once. A request that the core side has seen is still
-  carried out there and its response is discarded. No new request starts until the core side
-  reports idle.
+- A request rises one or two ``hclk`` edges after it is taken (Resets, hclk reset). An ``hclk``
+  reset drops it at once. A request that the core side has seen is still carried out there and its
+  response is discarded. No new request starts until the core side reports idle.
 - While the core is in reset its side answers every request at once, also one that was waiting
   for the core. A command gets result 1 and no access. A snapshot gets no copy, so the counter
   registers take the bank as it was, the last snapshot taken outside a core reset (undefined after

@@ -290,6 +290,13 @@ foreach x [dict get $roots $core_root] {
 }
 set centre_x [expr {$sum_x / $core_size}]
 puts [format "core registers: %d on %s, centre at x = %.1f um" $core_size $core_root $centre_x]
+
+# A layout that keeps an earlier layout's pins takes its centre from the
+# settings.
+if {[info exists south_centre_x]} {
+  set centre_x $south_centre_x
+  puts [format "south edge centred at x = %.3f um, from the settings" $centre_x]
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus NONE

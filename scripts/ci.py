@@ -15,7 +15,8 @@ LOGS = ROOT / "build" / "ci"
 # The patched sources that the later lanes share are written once, before
 # the lanes start.
 PREPARE = [
-    ("patched sources of ECO 1, ECO 2 and the low-power die", ["make", "eco1-src", "eco2-src", "power-src"]),
+    ("patched sources of ECO 1, ECO 2, the low-power die and the rectangle",
+     ["make", "eco1-src", "eco2-src", "power-src", "rect-src"]),
 ]
 
 # LANES
@@ -64,20 +65,20 @@ LANES = [
     ],
     [
         ("rectangular die: flow through global placement, scan stitching and spare creation",
-         ["make", "rect-ci-place"],
-         ["low-power die: flow through global placement, scan stitching and spare creation"]),
+         ["make", "rect-ci-place"]),
         ("rectangular die: pin stage equals release 3.0's", ["make", "rect-pins-gate"]),
         ("rectangular die: pin gate refuses an ingress pin moved by 0.5 um", ["make", "rect-pins-gate-bad"]),
         ("rectangular die: floorplan, scan and spare targets", ["make", "rect-check-floorplan"]),
         ("rectangular die: floorplan check fails on an ingress pin moved by 0.5 um",
          ["make", "rect-check-floorplan-bad"]),
-        # The proof waits for the low-power die's: both work in release 2.3's synthesis folder and clear it first.
-        ("rectangular die: equivalence of the netlist with spares with the RTL", ["make", "rect-equiv-ci"],
-         ["low-power die: equivalence of the netlist with spares with the RTL"]),
+        ("rectangular die: equivalence of the netlist with spares with the RTL", ["make", "rect-equiv-ci"]),
         ("rectangular die: sign-off early of both bins on the placed design", ["make", "rect-signoff-early"]),
     ],
     [
         ("rectangular die: sign-off lock, design, bench of both bins", ["make", "rect-signoff-ci"]),
+        ("rectangular die: the hresetdata run fails on release 2.3's sources", ["make", "rect-bench-unpatched"]),
+        ("rectangular die: host unit bench, power-up write included", ["make", "rect-unit"]),
+        ("rectangular die: the power-up write run fails on release 2.3's RTL", ["make", "rect-unit-unpatched"]),
         ("low-power die: sign-off lock, design, bench of the 1.0 GHz bin", ["make", "power-signoff-ci-1000"]),
     ],
 ]

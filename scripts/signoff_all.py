@@ -106,6 +106,7 @@ def steps():
         Step("eco1-src", FIRST, make("eco1-src")),
         Step("eco2-src", FIRST, make("eco2-src")),
         Step("power-src", FIRST, make("power-src")),
+        Step("rect-src", FIRST, make("rect-src")),
         Step("fast-synth", FIRST, make("fast-synth"), needs=["eco1-src"]),
 
         # RELEASES 1.0 AND 1.1
@@ -153,13 +154,14 @@ def steps():
         script("power-lef-pins", make("power-lef-pins"), [power, eco1], needs=["power-views", "views"]),
 
         # RELEASE 3.1
-        # The rectangle's pin stage must give release 3.0's DEF before its
-        # layout and sign-off runs start.
-        Step("rect-pins-gate", LAYOUT, make("rect-pins-gate", "power-synth"), needs=["power-synth"]),
-        Step("rect-layout", LAYOUT, make("rect-layout", "power-synth"), needs=["rect-pins-gate"]),
+        # The rectangle's pin stage must give release 3.0's abstract before
+        # its layout and sign-off runs start.
+        Step("rect-synth", LAYOUT, make("rect-synth"), needs=["rect-src"]),
+        Step("rect-pins-gate", LAYOUT, make("rect-pins-gate", "rect-synth"), needs=["rect-synth"]),
+        Step("rect-layout", LAYOUT, make("rect-layout", "rect-synth"), needs=["rect-pins-gate"]),
         signoff("acetate_pim_rect", "--release", needs=["rect-layout"]),
         signoff("acetate_pim_rect_1000", "--release", needs=["rect-layout"]),
-        script("rect-scripts", make("rect-scripts", "rect-layout", "power-synth"), [rect], needs=["rect-layout"]),
+        script("rect-scripts", make("rect-scripts", "rect-layout", "rect-synth"), [rect], needs=["rect-layout"]),
         script("rect-views", make("rect-views"), [rect], needs=["rect-layout"]),
         script("rect-views-check", make("rect-views-check"), [rect], needs=["rect-views"]),
         script("rect-lef-pins", make("rect-lef-pins"), [rect, eco1], needs=["rect-views", "views"]),

@@ -1,20 +1,20 @@
 # The rectangular die (release 3.1) in its 1.2 GHz bin: release 2.3's
-# function, patched sources and netlist on release 3.0's rectangle, pins
-# and abstract. The layout is the one that make
+# function with the hclk reset mend, its own netlist, on release 3.0's
+# rectangle, pins and abstract. The layout is the one that make
 # rect-layout writes. The 1.0 GHz bin (acetate_pim_rect_1000.toml) signs
 # off the same files.
 include = "signoff/acetate_pim_rect.limits.toml"
-design = "power/design.json"
+design = "rect/design.json"
 
 [files]
-synth = "build/power/synth/acetate_pim.v"
+synth = "build/rect/synth/acetate_pim.v"
 def = "build/rect/flow/final.def"
 gds = "build/rect/flow/final.gds"
 
 # FROZEN
 # The abstract is release 3.0's. The start is this layout's own pin stage,
-# which make signoff and CI hold to release 3.0's pin-stage DEF by its
-# checksum (make rect-pins-gate).
+# which make signoff and CI hold to release 3.0's pin-stage DEF, but for
+# its unplaced cells and nets, by a checksum (make rect-pins-gate).
 [frozen]
 start = "build/rect/flow/4_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]

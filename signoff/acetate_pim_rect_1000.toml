@@ -1,19 +1,19 @@
 # The rectangular die (release 3.1) in its 1.0 GHz bin: the same netlist,
 # DEF and GDS as acetate_pim_rect.toml, signed off under the rectangle's
 # locked limits for this bin and release 1.x's constraints, with the
-# low-power die's design file at 1.0 ns.
+# rectangle's design file at 1.0 ns.
 include = "signoff/acetate_pim_rect_1000.limits.toml"
-design = "power/design_1000.json"
+design = "rect/design_1000.json"
 
 [files]
-synth = "build/power/synth/acetate_pim.v"
+synth = "build/rect/synth/acetate_pim.v"
 def = "build/rect/flow/final.def"
 gds = "build/rect/flow/final.gds"
 
 # FROZEN
 # The abstract is release 3.0's. The start is this layout's own pin stage,
-# which make signoff and CI hold to release 3.0's pin-stage DEF by its
-# checksum (make rect-pins-gate).
+# which make signoff and CI hold to release 3.0's pin-stage DEF, but for
+# its unplaced cells and nets, by a checksum (make rect-pins-gate).
 [frozen]
 start = "build/rect/flow/4_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]

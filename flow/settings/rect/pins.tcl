@@ -6,3 +6,7 @@
 # release 1.1's order, centred on this floorplan's registers.
 set pin_list_ports {s_axis_*}
 set match_edge east
+
+# The south edge stays where release 3.0's centre of registers put it, so
+# that a netlist of later releases keeps release 3.0's abstract.
+set south_centre_x 65.251694
