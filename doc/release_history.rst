@@ -901,40 +901,53 @@ Open items
 Release 3.1
 ===========
 
-Release 3.1 is release 3.0's die laid out again for hand-off (``runs/rect_hand_off.rst``). The
-function and netlist are release 2.3's (``ID`` 0x5049_4D02), and the floorplan, grid, pins and
-abstract are release 3.0's: the pin stage's DEF and the views' LEF are byte for byte release
-3.0's, so a top level that holds release 3.0's abstract takes release 3.1 unchanged. Everything
-from global placement on is new:
+Release 3.1 is release 3.0's die laid out again for hand-off, with one RTL mend
+(``runs/rect_hand_off.rst``, ``runs/hreset_mend.rst``). The function is release 2.3's (``ID``
+0x5049_4D02) but for the hclk reset: a transfer whose data phase ``hresetn`` cuts no longer takes
+effect, and the slave's ``hreadyout`` is high during the internal reset (interface, AHB-Lite
+slave). Its sources are release 2.3's with ``rect/hreset_rtl.patch`` and its bench patch, and it
+has a netlist of its own. The floorplan, grid, pins and abstract are release 3.0's: the pin
+stage's DEF is release 3.0's but for the unplaced cells and nets, and the views' LEF is release
+3.0's byte for byte, so a top level that holds release 3.0's abstract takes release 3.1
+unchanged. Everything from global placement on is new:
 
+- The command request rises two ``hclk`` edges after the CMD write's last edge, and the
+  configuration and snapshot requests one edge after their take, so that an ``hresetn`` fall in a
+  write's data phase withdraws them before the core sees them.
 - The clock mux's gate clock pins get their tree latency before the tree (``constraints/rect/
   flow.sdc``), so placement repair no longer sizes the design for an enable that ideal clocks
-  cannot meet. The SLVT share falls from 7.06 to 2.67 % of the functional cells.
+  cannot meet. The SLVT share is 4.79 % of the functional cells (release 3.0: 7.06 %).
 - Global placement is routability-driven, and the tree and global-route repairs keep 30 ps of
-  setup in hand; setup at SS at 1.2 GHz is +67.9 ps (release 3.0: +47.1 ps).
+  setup in hand; setup at SS at 1.2 GHz is +66.3 ps (release 3.0: +47.1 ps).
 - The forwarded clocks are checked on the routed database and aligned there with delay cells
   where needed; both are within 20 ps of the registers' mean at SS and FF (release 3.0: 67.4 and
   40.9 ps early at SS).
 - The tree stage's hold buffers on the ports' worst setup paths are taken off where the extracted
-  layout allows, and the ECO rounds keep 8 ps of hold in our extraction (+7.8 ps in sign-off).
+  layout allows, and the ECO rounds keep 8 ps of hold in our extraction (+6.0 ps in sign-off).
 - The top's shares of the ``clk_sel``, ``rst_n`` and ``hresetn`` bounds are ``set_input_delay``
   in sign-off's constraints of every mode of both bins, and in the views' SDCs.
 
 Status: not yet released. Both levels gave SIGNOFF PASS with ``--record`` in the working tree on
-the release's layout (final DEF b691841e..., GDS ba20f216..., commit f8beb97). The fresh-clone
-``make signoff`` with ``--release`` is still to run.
+the release's layout (final DEF a9c20b3c..., GDS b095155f...). The fresh-clone ``make signoff``
+with ``--release`` is still to run.
 
 Verification
 ------------
+
+On the sources: every bench run of both design files, the host unit bench from random states and
+from a power-up write, and the four-state check, on the mended RTL. The bench run ``hresetdata``
+and the power-up runs fail on release 2.3's sources (``make rect-bench-unpatched``, ``make
+rect-unit-unpatched``).
 
 On release 3.1's layout, in both bins wherever a check depends on the bin: our clock check with
 every macro pin judged, the SLVT share and utilization; the forwarded clocks at SS and FF in both
 rate modes; the spare check, the scan shift through all sixteen chains, the four-state check and
 both natclear runs; the views read back with the shares checked in every mode; the LEF against
-release 3.0's and its ingress pins against release 1.1's; the asynchronous inputs' paths. Each new
-check was seen to fail once: the pin-stage gate on a pin moved by 0.5 um, the abstract check on
-the same LEF change, sign-off's timing with a share over the bound, and views-check on views
-without the shares.
+release 3.0's and its ingress pins against release 1.1's. Each new check was seen to fail once:
+the pin-stage gate on a pin moved by 0.5 um, the abstract check on the same LEF change, sign-off's
+timing with a share over the bound, and views-check on views without the shares. The last two
+and the asynchronous inputs' paths (``make rect-async-paths``) ran on the layout before the mend
+(``runs/rect_hand_off.rst``) and were not run again.
 
 Make targets
 ------------
@@ -944,6 +957,12 @@ Make targets
 
    * - Command
      - Result
+   * - ``make rect-src``, ``make rect-synth``
+     - release 3.1's patched sources in ``build/rect/src/`` and its netlist
+   * - ``make rect-bench``, ``make rect-bench-1000``, ``make rect-unit``, ``make rect-xprop-src``
+     - every bench run in each bin, the host unit bench and the four-state check on the sources
+       (``make rect-bench-unpatched`` and ``make rect-unit-unpatched`` show the new runs failing
+       on release 2.3's sources)
    * - ``make rect-layout``
      - release 3.1 in ``build/rect/flow/``: every stage to GDS, the forwarded clocks' check and
        alignment, the hold recovery and the ECO rounds
@@ -963,16 +982,21 @@ Make targets
 Open items
 ----------
 
-- The fresh-clone ``make signoff`` with ``--release`` has not run, and there is no tag yet. CI
-  passed in 11 min 8 s (35 steps) in a fresh clone of f8beb97 on an otherwise idle machine.
-- Hold at FF is +7.8 ps; flat timing at a top level was not run.
+- The fresh-clone ``make signoff`` with ``--release`` has not run, and there is no tag yet.
+- Hold at FF is +6.0 ps (``shift``, an ingress input); flat timing at a top level was not run.
+- Our final report reads a port hold in ``shift`` at FF as +0.9 ps, because its session picks the
+  ports' reference register before extraction; the hold report, the ECO check and sign-off do not
+  see it.
+- Releases 2.2 and 2.3 keep the hclk reset fault, and their tops must let ``hresetn`` fall only
+  while no write to the block is in its data phase (integration notes).
 - Our report reads setup at SS 9.6 ps below sign-off on the same endpoint, from our own
   extraction (with sign-off's SS parasitics it reads sign-off's figure).
 - The layout's constraints give the asynchronous inputs no input delay, so placement and repair
   do not see the shares; the ECO rounds and sign-off do.
 - The timing models still hold setup and hold arcs at the three asynchronous pins, which the top
   must not time against.
-- The L's lower SLVT share under the same placement artefact is not explained.
+- The L's lower SLVT share under the same placement artefact is not explained, nor the rise from
+  2.67 to 4.79 % with the mend's netlist.
 - Release 2.3's items hold for it too: the SRAM estimates and fixed ``macro_mw``, the two
   surviving control mutants, the test-mode mask shown by simulation only, DRC on part of the die
   and the switchover figures from RTL simulation.

@@ -601,3 +601,38 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      -
      -
      -
+   * - ``hreset_mend`` run 1, the mend's netlist with the pin stage's own centre of registers
+     - 69433c6+
+     - pin stage: 127 south-edge pins moved by up to 3.3 um (discarded)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``hreset_mend`` run 3, the mend's netlist with release 3.0's pins, both bins with --record
+       (whole runs)
+     - 1a24bf6
+     - final DEF a9c20b3c..., GDS b095155f...; SIGNOFF PASS, 29 passed each; 15 min 55 s and
+       16 min 49 s
+     - 66.3 (1.2 GHz) / 99.3 (1.0 GHz)
+     - 0.0
+     - 99.3 / 99.3
+     - 6.0
+     - 0
+     - 0
+     - 47,908
+     - 7,577
+   * - ``hreset_mend`` sign-off lock, design, bench, coverage and mutants of ``acetate_pim_rect``
+     - 69433c6+
+     - 5 passed; mutants 100 %, control 90 % (survivors 98, 99)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -98,33 +98,33 @@ acetate_pim_power_1000,synth_cells,34155
 acetate_pim_power_1000,timed_endpoints,65369
 acetate_pim_power_1000,wire_length_um,404410
 acetate_pim_rect,bench_core_cycles_per_packet,3
-acetate_pim_rect,cell_area_um2,7422.24
+acetate_pim_rect,cell_area_um2,7576.82
 acetate_pim_rect,core_area_um2,26724.4
 acetate_pim_rect,die_area_um2,27442.4
 acetate_pim_rect,excepted_endpoints,2628
 acetate_pim_rect,exceptions,30
-acetate_pim_rect,hold_slack_ns,0.007777
+acetate_pim_rect,hold_slack_ns,0.006017
 acetate_pim_rect,max_delays_ns,13.8332
 acetate_pim_rect,period_ns,0.8333
-acetate_pim_rect,power_mw,31.7809
-acetate_pim_rect,setup_slack_ns,0.067925
-acetate_pim_rect,synth_cells,34155
-acetate_pim_rect,timed_endpoints,65369
-acetate_pim_rect,wire_length_um,393416
+acetate_pim_rect,power_mw,31.6531
+acetate_pim_rect,setup_slack_ns,0.066301
+acetate_pim_rect,synth_cells,34557
+acetate_pim_rect,timed_endpoints,65405
+acetate_pim_rect,wire_length_um,391802
 acetate_pim_rect_1000,bench_core_cycles_per_packet,3
-acetate_pim_rect_1000,cell_area_um2,7422.24
+acetate_pim_rect_1000,cell_area_um2,7576.82
 acetate_pim_rect_1000,core_area_um2,26724.4
 acetate_pim_rect_1000,die_area_um2,27442.4
 acetate_pim_rect_1000,excepted_endpoints,2628
 acetate_pim_rect_1000,exceptions,30
-acetate_pim_rect_1000,hold_slack_ns,0.007777
+acetate_pim_rect_1000,hold_slack_ns,0.006017
 acetate_pim_rect_1000,max_delays_ns,16.6
 acetate_pim_rect_1000,period_ns,1
-acetate_pim_rect_1000,power_mw,26.6721
-acetate_pim_rect_1000,setup_slack_ns,0.102076
-acetate_pim_rect_1000,synth_cells,34155
-acetate_pim_rect_1000,timed_endpoints,65369
-acetate_pim_rect_1000,wire_length_um,393416
+acetate_pim_rect_1000,power_mw,26.5679
+acetate_pim_rect_1000,setup_slack_ns,0.099273
+acetate_pim_rect_1000,synth_cells,34557
+acetate_pim_rect_1000,timed_endpoints,65405
+acetate_pim_rect_1000,wire_length_um,391802
 acetate_pim_spare,bench_core_cycles_per_packet,3
 acetate_pim_spare,cell_area_um2,7589.02
 acetate_pim_spare,core_area_um2,35618.9

@@ -17,32 +17,32 @@ requirements in the integration notes (`doc/integration.rst`).
 
 ![Routed layout of release 3.1](doc/layout_hand_off.png)
 
-Routed layout of release 3.1, the rectangular die's hand-off revision (run 6 of
-`runs/rect_hand_off.rst`).
+Routed layout of release 3.1, the rectangular die's hand-off revision (run 3 of
+`runs/hreset_mend.rst`).
 
 ## Targets and results
 
 | Target (limit) | Release 1.1 | Release 2.3 at 1.2 GHz | Release 2.3 at 1.0 GHz | Release 3.1 at 1.2 GHz | Release 3.1 at 1.0 GHz |
 | --- | --- | --- | --- | --- | --- |
-| Setup at SS, full rate (0 ps or more) | +111.0 ps | +68.0 ps | +166.3 ps | +67.9 ps | +102.1 ps (the `rst_n` input; the logic paths have more) |
-| Setup at SS, reduced rate and shift (0 ps or more) | +347.1 ps | +271.8 ps | +350.2 ps | +102.1 ps (the `rst_n` input, whose bound now holds the top's share) | +102.1 ps (as at 1.2 GHz) |
-| Hold at FF and SS, every mode (0 ps or more) | +3.8 ps (FF, shift) | +4.9 ps (FF, a macro data input) | +4.9 ps (FF, a macro data input) | +7.8 ps (FF, a scan input) | +7.8 ps (FF, a scan input) |
-| Core skew, both rate modes (80 ps) | 39.3 ps | 37.9 ps | 37.9 ps | 35.9 ps | 35.9 ps |
-| Insertion from clk_hi / clk_lo, mux included (350 ps) | 304.3 / 303.0 ps | 316.0 / 313.8 ps | 316.0 / 313.8 ps | 302.6 / 298.6 ps | 302.6 / 298.6 ps |
-| Macro clock pins at SS, full rate (350 ps and no later than the registers' mean) | | 237 to 283 ps (mean 295.0) | as at 1.2 GHz | 265 to 277 ps (mean 282.6) | as at 1.2 GHz |
-| SLVT share of cells (25 %) | 1.22 % | 3.75 % of functional cells | 3.75 % of functional cells | 2.67 % of functional cells | 2.67 % of functional cells |
-| Utilization over the outline (52 % at the start) | 52.0 % start, 57.9 % routed | 51.9 % start, 59.4 % routed | 51.9 % start, 59.4 % routed | 52.2 % start, 59.7 % routed | 52.2 % start, 59.7 % routed |
+| Setup at SS, full rate (0 ps or more) | +111.0 ps | +68.0 ps | +166.3 ps | +66.3 ps | +99.3 ps (the `rst_n` input; the logic paths have more) |
+| Setup at SS, reduced rate and shift (0 ps or more) | +347.1 ps | +271.8 ps | +350.2 ps | +99.3 ps (the `rst_n` input, whose bound now holds the top's share) | +99.3 ps (as at 1.2 GHz) |
+| Hold at FF and SS, every mode (0 ps or more) | +3.8 ps (FF, shift) | +4.9 ps (FF, a macro data input) | +4.9 ps (FF, a macro data input) | +6.0 ps (FF, an ingress input in shift) | +6.0 ps (as at 1.2 GHz) |
+| Core skew, both rate modes (80 ps) | 39.3 ps | 37.9 ps | 37.9 ps | 25.0 ps | 25.0 ps |
+| Insertion from clk_hi / clk_lo, mux included (350 ps) | 304.3 / 303.0 ps | 316.0 / 313.8 ps | 316.0 / 313.8 ps | 332.1 / 328.7 ps | 332.1 / 328.7 ps |
+| Macro clock pins at SS, full rate (350 ps and no later than the registers' mean) | | 237 to 283 ps (mean 295.0) | as at 1.2 GHz | 259 to 286 ps (mean 319.8) | as at 1.2 GHz |
+| SLVT share of cells (25 %) | 1.22 % | 3.75 % of functional cells | 3.75 % of functional cells | 4.79 % of functional cells | 4.79 % of functional cells |
+| Utilization over the outline (52 % at the start) | 52.0 % start, 57.9 % routed | 51.9 % start, 59.4 % routed | 51.9 % start, 59.4 % routed | 52.2 % start, 60.3 % routed | 52.2 % start, 60.3 % routed |
 | Die area (release 3.x: 27,450 um2; the L's bounding box: 36,550 um2) | 36,439 um2 | 36,439 um2 | 36,439 um2 | 27,442 um2 | 27,442 um2 |
-| Static IR drop per rail (3 %) | 0.62 % | 0.66 % | 0.55 % | 0.42 % | 0.35 % |
+| Static IR drop per rail (3 %) | 0.62 % | 0.66 % | 0.55 % | 0.53 % | 0.44 % |
 | Throughput (3.0 core cycles per packet) | 3.0 (333 Mpps) | 3.0 (400 Mpps) | 3.0 (333 Mpps) | 3.0 (400 Mpps) | 3.0 (333 Mpps) |
 | Switchover: shortest core clock pulse (500 ps at 1.0 GHz, 416.7 ps at 1.2 GHz) | 500 ps both ways | release 2.0's runs (clock mux unchanged) | release 2.0's runs (clock mux unchanged) | release 2.0's runs (clock mux unchanged) | release 2.0's runs (clock mux unchanged) |
-| Forwarded clocks minus register mean, SS / FF (20 ps from release 3.1) | -26.2 / -16.1 ps at SS | +2.1 / -9.8 ps at SS | +2.1 / -9.8 ps at SS | -14.4 / -1.8 ps at SS, -8.5 / -3.6 ps at FF | -14.4 / -1.8 ps at SS, -8.5 / -3.6 ps at FF |
+| Forwarded clocks minus register mean, SS / FF (20 ps from release 3.1) | -26.2 / -16.1 ps at SS | +2.1 / -9.8 ps at SS | +2.1 / -9.8 ps at SS | -4.2 / +2.1 ps at SS, -9.0 / -6.1 ps at FF | -4.2 / +2.1 ps at SS, -9.0 / -6.1 ps at FF |
 | Translation address to digest-table hit (7 cycles) | 7 | 7 | 7 | 7 | 7 |
-| Placed cells (about 50,000) | 44,008 | 47,642, of which 1,512 free spares | 47,642, of which 1,512 free spares | 47,046, of which 1,242 free spares | 47,046, of which 1,242 free spares |
+| Placed cells (about 50,000) | 44,008 | 47,642, of which 1,512 free spares | 47,642, of which 1,512 free spares | 47,908, of which 1,242 free spares | 47,908, of which 1,242 free spares |
 | Spare cell reach (15 um) | none | 14.61 to 14.88 um | as at 1.2 GHz | 14.61 to 14.88 um | as at 1.2 GHz |
 | Pins and abstract (no limit) | | 0 changes against release 1.1 | 0 changes against release 1.1 | release 3.0's abstract byte for byte; ingress 0 changes against release 1.1 | as at 1.2 GHz |
 | DRC, LVS, router violations (none) | none | none | none | none | none |
-| Total power in the workload, mode `full` | 46.3 mW (41.8 mW macros) | 32.1 mW (25.7 mW macros, 1.6 mW of it clock pins) | 26.9 mW (21.6 mW macros) | 31.8 mW (25.7 mW macros) | 26.7 mW (21.6 mW macros) |
+| Total power in the workload, mode `full` | 46.3 mW (41.8 mW macros) | 32.1 mW (25.7 mW macros, 1.6 mW of it clock pins) | 26.9 mW (21.6 mW macros) | 31.7 mW (25.6 mW macros) | 26.6 mW (21.5 mW macros) |
 | Power goal, sign-off's `power_mw` (46.0 mW at 1.2 GHz, 38.5 mW at 1.0 GHz) | none | goal line passes (32.08 mW) | goal line passes (26.93 mW) | goal line passes | goal line passes |
 | Mutants, all / control (85 % / 70 %) | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 |
 
@@ -51,8 +51,8 @@ Release 1.1's figures come from the whole sign-off run of ECO 1 at commit 592209
 and `acetate_pim_power_1000` with `--release` in a fresh clone of 52d50cf (`runs/release_2_3.rst`)
 and our scripts on that layout (`runs/power_die.rst`). Release 3.1's come from the whole sign-off
 runs of `acetate_pim_rect` and `acetate_pim_rect_1000` with `--record` in the working tree on the
-layout of run 6 (final DEF b691841e...), at commit f8beb97, and our scripts on that layout
-(`runs/rect_hand_off.rst`); its fresh-clone release runs are still to come. From release 3.1 the
+layout of run 3 (final DEF a9c20b3c...), at commit 1a24bf6, and our scripts on that layout
+(`runs/hreset_mend.rst`); its fresh-clone release runs are still to come. From release 3.1 the
 asynchronous inputs carry the top's share of their bounds, so the block keeps 150 ps of each, and
 that path sets the reduced-rate setup (and full rate at 1.0 GHz). The SRAM macros have
 typical-only views, so power, IR drop and the SRAM paths are estimates. The release history gives
@@ -74,36 +74,45 @@ checksums and the commands.
 | 2.2 | e9bb9a0, `v2.2` | metal-only ECO 2, `ID` 0x5049_4D02 | `acetate_pim_eco2`, `_eco2_1000` |
 | 2.3 | c4d9b03, `v2.3` | low-power die, SRAM clock gates | `acetate_pim_power`, `_power_1000` |
 | 3.0 | 968a43f, `v3.0` | rectangular die for the next appliance | `acetate_pim_rect`, `_rect_1000` (left the head) |
-| 3.1 | not yet released | 3.0's die revised for hand-off | `acetate_pim_rect`, `_rect_1000` |
+| 3.1 | not yet released | 3.0's die revised for hand-off, with the hclk reset mend | `acetate_pim_rect`, `_rect_1000` |
 
-**Release 3.1** is release 3.0's die laid out again for hand-off, with release 2.3's function and
-netlist and release 3.0's abstract byte for byte. The placement repair no longer chases the clock
+**Release 3.1** is release 3.0's die laid out again for hand-off, with release 3.0's abstract byte
+for byte and release 2.3's function but for one mend: a write that `hresetn` cuts in its data
+phase no longer takes effect, where releases 1.0 to 3.0 performed it with the bus's `hwdata` and
+could clear the translation table with it. The requests toward the core now wait until the reset
+synchronizer has seen the pin at the write's last edge, and `hreadyout` is high during the hclk
+reset. The placement repair no longer chases the clock
 mux's gate enable, which under ideal clocks read -210 ps; its clock pins now get their tree
-latency before the tree, and the SLVT share falls from 7.06 to 2.67 %. The forwarded clocks leave
+latency before the tree, and the SLVT share falls from 7.06 to 4.79 %. The forwarded clocks leave
 within 20 ps of the registers' mean at SS and FF (release 3.0: 67.4 and 40.9 ps early at SS), and
 a step on the routed database adds delay cells where they do not. The hold buffers that the tree
 stage put on `m_axis_tready`'s path are taken off where the extracted layout allows, and setup at
-1.2 GHz is +67.9 ps (release 3.0: +47.1 ps). The top's share of the `clk_sel`, `rst_n` and `hresetn`
+1.2 GHz is +66.3 ps (release 3.0: +47.1 ps). The top's share of the `clk_sel`, `rst_n` and `hresetn`
 bounds is in sign-off's constraints and in the views. Both levels gave SIGNOFF PASS with
-`--record` in the working tree (`runs/rect_hand_off.rst`).
+`--record` in the working tree (`runs/rect_hand_off.rst`, `runs/hreset_mend.rst`).
 
 ## Open items
 
 Release 3.1:
 
 - The release's fresh-clone `make signoff` with `--release` has not run yet, and the commit is not
-  tagged. CI passed in a fresh clone of f8beb97 on an otherwise idle machine in 11 min 8 s (35
-  steps), within the 20 minutes aimed at.
-- Hold inside the block is +7.8 ps at FF. Flat timing at a top level can read a block's hold paths 4
-  to 6 ps worse; the ECO rounds keep 8 ps in our extraction, which sign-off reads up to 1.5 ps
-  lower. This was not measured in flat timing.
-- Our reports read setup at SS 9.6 ps below sign-off on the same endpoint and hold at FF up to
-  1.5 ps above it. The difference is the extraction: with sign-off's SS parasitics our timing
-  reads sign-off's +68.0 ps. The ECO rounds' 8 ps hold guard covers the hold side.
+  tagged. CI of the head with the mend has not been timed on an otherwise idle machine (see the
+  closing figures in `runs/hreset_mend.rst`).
+- Releases 2.2 and 2.3, in production on the L, keep the hclk reset fault. Their tops must let
+  `hresetn` fall only while no write to the block is in its data phase (integration notes, Reset
+  sequencing).
+- Hold inside the block is +6.0 ps at FF (an ingress input in `shift`). Flat timing at a top level
+  can read a block's hold paths 4 to 6 ps worse; the ECO rounds keep 8 ps in our extraction, which
+  sign-off reads up to 2 ps lower. This was not measured in flat timing.
+- Our reports read setup at SS 2.6 ps below sign-off on the same endpoint, from our own
+  extraction. Our final report also reads a port hold in `shift` at FF as +0.9 ps (`hrdata[3]`),
+  because its session picks the ports' reference register before extraction; the hold report,
+  the ECO check and sign-off do not see it.
 - The layout's constraints give the three asynchronous inputs no input delay (the grade's file),
   so placement and repair do not see the top's shares; the ECO rounds and sign-off do.
 - Why the placement repair turned 8 points of cells to SLVT on release 3.0's placement and under
-  one point on the L's, both chasing the same endpoint, was not found.
+  one point on the L's, and why the share rose from 2.67 to 4.79 % with the mend's netlist, was
+  not found.
 - The timing models still hold setup and hold arcs at the three asynchronous pins, which the top
   must not time against; the bounds reach the top as the shares in the views' SDCs.
 
@@ -137,6 +146,7 @@ versions and which tool runs each step.
 | `make views`, `make eco2-views`, `make power-views`, `make rect-views` | hand-off views of releases 1.1, 2.2, 2.3 and 3.1, read back by `make views-check`, `make eco2-views-check`, `make power-views-check` and `make rect-views-check` |
 | `make power-scripts`, `make rect-scripts`, `make rect-report` | our checks on release 2.3's and 3.1's layouts in both bins, and the rectangle's reports |
 | `make rect-pins-gate`, `make rect-lef-abstract`, `make rect-forwarded-clocks`, `make rect-async-paths` | release 3.1's pin stage and abstract against release 3.0's, its forwarded clocks and its asynchronous inputs' paths |
+| `make rect-bench`, `make rect-bench-1000`, `make rect-unit` | every run of the testbench on release 3.1's sources in each bin, and the host unit bench with its power-up runs |
 | `make bench BENCH_ARGS=+test=NAME`, `make switchover` | one run of the testbench in four-state simulation |
 
 `make signoff` has not been timed since the head was reduced; release 3.0's, with eleven
