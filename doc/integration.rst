@@ -183,9 +183,8 @@ Reset sequencing
   for every low pulse, and a glitch on either reset is not supported.
 - At power-up ``hresetn`` must rise no later than ``rst_n``, so that the configuration reaches the
   core before the first packet is accepted.
-- ``hresetn`` may fall in the middle of an AHB transfer, and a transfer that it cuts has no
-  effect (interface, AHB-Lite slave). Releases 1.0 to 3.0 perform a write that it cuts, so with
-  them ``hresetn`` must fall only while no write to the block is in its data phase.
+- With releases 1.0 to 3.0, ``hresetn`` must fall only while no write to the block is in its data
+  phase (interface, AHB-Lite slave). From release 3.1 it may fall at any time.
 - While ``rst_n`` is low the core clock keeps running on ``clk_hi``, whatever ``clk_sel`` says,
   and the forwarded clocks keep toggling. The neighbours see ``s_axis_tready`` and
   ``m_axis_tvalid`` at 0 from three core edges after ``rst_n`` falls.

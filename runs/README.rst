@@ -636,3 +636,14 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      -
      -
      -
+   * - ``hreset_mend`` CI of the head with the mend (fresh clone, otherwise idle machine)
+     - f2aad90
+     - 38 steps passed in 11 min 39 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -

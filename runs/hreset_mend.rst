@@ -208,6 +208,13 @@ views were built at the head for the ingress comparison (release 1.0's and 1.1's
 out at their released 954353fd... and 2b3b704e...), and the LEF's 552 ``s_axis_*`` pins have
 release 1.1's shapes (``make rect-lef-pins``).
 
+CI passed in a fresh clone of f2aad90 on an otherwise idle machine, with ``HOME`` unset::
+
+    ci: 38 passed, 0 failed (11 min 39 s)
+
+Its rectangle steps included the pin gate on the fresh clone's own pin stage, the new failing
+checks on release 2.3's sources (2 s and 22 s) and the host unit bench (21 s).
+
 Not settled:
 
 - Our final report reads the worst hold in ``shift`` at FF as +0.9 ps, on ``hrdata[3]``. Its

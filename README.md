@@ -96,8 +96,8 @@ bounds is in sign-off's constraints and in the views. Both levels gave SIGNOFF P
 Release 3.1:
 
 - The release's fresh-clone `make signoff` with `--release` has not run yet, and the commit is not
-  tagged. CI of the head with the mend has not been timed on an otherwise idle machine (see the
-  closing figures in `runs/hreset_mend.rst`).
+  tagged. CI passed in a fresh clone of f2aad90 on an otherwise idle machine in 11 min 39 s (38
+  steps), within the 20 minutes aimed at.
 - Releases 2.2 and 2.3, in production on the L, keep the hclk reset fault. Their tops must let
   `hresetn` fall only while no write to the block is in its data phase (integration notes, Reset
   sequencing).
