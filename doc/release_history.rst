@@ -928,8 +928,8 @@ unchanged. Everything from global placement on is new:
   in sign-off's constraints of every mode of both bins, and in the views' SDCs.
 
 Status: not yet released. Both levels gave SIGNOFF PASS with ``--record`` in the working tree on
-the release's layout (final DEF a9c20b3c..., GDS b095155f...). The fresh-clone ``make signoff``
-with ``--release`` is still to run.
+the release's layout (final DEF a9c20b3c..., GDS b095155f...), and with ``--release`` in a
+fresh-clone ``make signoff`` of f2aad90, which rebuilt that layout byte for byte.
 
 Verification
 ------------
@@ -982,8 +982,10 @@ Make targets
 Open items
 ----------
 
-- The fresh-clone ``make signoff`` with ``--release`` has not run, and there is no tag yet. CI
-  passed in 11 min 39 s (38 steps) in a fresh clone of f2aad90 on an otherwise idle machine.
+- There is no tag yet. A fresh-clone ``make signoff`` of f2aad90 passed every step in 131 min
+  21 s, with SIGNOFF PASS at all six levels (the rectangle's with ``--release``), but it was not
+  started at the beginning of a session as the release process asks. CI passed in 11 min 39 s
+  (38 steps) in a fresh clone of f2aad90 on an otherwise idle machine.
 - Hold at FF is +6.0 ps (``shift``, an ingress input); flat timing at a top level was not run.
 - Our final report reads a port hold in ``shift`` at FF as +0.9 ps, because its session picks the
   ports' reference register before extraction; the hold report, the ECO check and sign-off do not

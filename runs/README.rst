@@ -647,3 +647,15 @@ a record (``runs/NAME.rst``) gives the cause and fix for each run that decided s
      -
      -
      -
+   * - ``hreset_mend`` make signoff of the head (fresh clone, six configurations)
+     - f2aad90
+     - 46 steps passed in 131 min 21 s; six SIGNOFF PASS, the rectangle's with --release; peak
+       29.53 GB
+     - 66.3 (1.2 GHz) / 99.3 (1.0 GHz)
+     - 0.0
+     - 99.3 / 99.3
+     - 6.0
+     - 0
+     - 0
+     - 47,908
+     - 7,577

@@ -215,6 +215,26 @@ CI passed in a fresh clone of f2aad90 on an otherwise idle machine, with ``HOME`
 Its rectangle steps included the pin gate on the fresh clone's own pin stage, the new failing
 checks on release 2.3's sources (2 s and 22 s) and the host unit bench (21 s).
 
+``make signoff`` ran in a fresh clone of f2aad90 beside the locked limits, with an empty build
+folder, in 131 min 21 s (exit 0). Every step passed: each earlier release's layout came out at
+its released MD5 (1.0, 1.1, 2.0's synthesis, 2.1, 2.2 and 2.3, DEF and GDS), the rectangle's pin
+gate passed, run 3's final DEF and GDS came out byte for byte (a9c20b3c..., b095155f...), our
+scripts and views passed on every kept layout, and the six whole runs gave, one at a time:
+
+.. code-block:: text
+
+    SIGNOFF PASS acetate_pim_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults        (15 min 56 s, peak 27.19 GB)
+    SIGNOFF PASS acetate_pim_eco2_1000: 30 passed; not applicable: antenna, rebuilt, levels, faults   (15 min 35 s, peak 26.03 GB)
+    SIGNOFF PASS acetate_pim_power: 30 passed; not applicable: antenna, rebuilt, levels, faults       (17 min 44 s, peak 26.94 GB)
+    SIGNOFF PASS acetate_pim_power_1000: 30 passed; not applicable: antenna, rebuilt, levels, faults  (19 min 24 s, peak 26.53 GB)
+    SIGNOFF PASS acetate_pim_rect: 30 passed; not applicable: antenna, rebuilt, levels, faults        (25 min 33 s, peak 29.53 GB)
+    SIGNOFF PASS acetate_pim_rect_1000: 30 passed; not applicable: antenna, rebuilt, levels, faults   (25 min 30 s, peak 28.91 GB)
+
+The rectangle's two ran with ``--release``: their figures agreed with the rows recorded above,
+and their goal lines passed (die_area_um2 27442, power_mw 31.653 and 26.568). The run was not
+started at the beginning of a session, so it is not release 3.1's release run, and no tag was
+set.
+
 Not settled:
 
 - Our final report reads the worst hold in ``shift`` at FF as +0.9 ps, on ``hrdata[3]``. Its

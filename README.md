@@ -52,7 +52,8 @@ and `acetate_pim_power_1000` with `--release` in a fresh clone of 52d50cf (`runs
 and our scripts on that layout (`runs/power_die.rst`). Release 3.1's come from the whole sign-off
 runs of `acetate_pim_rect` and `acetate_pim_rect_1000` with `--record` in the working tree on the
 layout of run 3 (final DEF a9c20b3c...), at commit 1a24bf6, and our scripts on that layout
-(`runs/hreset_mend.rst`); its fresh-clone release runs are still to come. From release 3.1 the
+(`runs/hreset_mend.rst`); a fresh-clone `make signoff` of f2aad90 rebuilt that layout byte for byte
+and gave the same figures with `--release`. From release 3.1 the
 asynchronous inputs carry the top's share of their bounds, so the block keeps 150 ps of each, and
 that path sets the reduced-rate setup (and full rate at 1.0 GHz). The SRAM macros have
 typical-only views, so power, IR drop and the SRAM paths are estimates. The release history gives
@@ -95,8 +96,9 @@ bounds is in sign-off's constraints and in the views. Both levels gave SIGNOFF P
 
 Release 3.1:
 
-- The release's fresh-clone `make signoff` with `--release` has not run yet, and the commit is not
-  tagged. CI passed in a fresh clone of f2aad90 on an otherwise idle machine in 11 min 39 s (38
+- The release is not tagged. A fresh-clone `make signoff` of f2aad90 passed every step, with six
+  SIGNOFF PASS lines (the rectangle's with `--release`), but it was not started at the beginning
+  of a session as the release process asks (`runs/hreset_mend.rst`). CI passed in a fresh clone of f2aad90 on an otherwise idle machine in 11 min 39 s (38
   steps), within the 20 minutes aimed at.
 - Releases 2.2 and 2.3, in production on the L, keep the hclk reset fault. Their tops must let
   `hresetn` fall only while no write to the block is in its data phase (integration notes, Reset
@@ -149,9 +151,9 @@ versions and which tool runs each step.
 | `make rect-bench`, `make rect-bench-1000`, `make rect-unit` | every run of the testbench on release 3.1's sources in each bin, and the host unit bench with its power-up runs |
 | `make bench BENCH_ARGS=+test=NAME`, `make switchover` | one run of the testbench in four-state simulation |
 
-`make signoff` has not been timed since the head was reduced; release 3.0's, with eleven
-configurations, took 326 min 25 s, and a whole sign-off run takes 25 to 35 minutes and up to
-28 GB, so the runs go one at a time. Build outputs go to `build/`, which may be a link to a cache
+`make signoff` took 131 min 21 s in a fresh clone of f2aad90 (six configurations, every step
+passed), and a whole sign-off run takes 15 to 26 minutes and up to 29.5 GB, so the runs go one at
+a time. Build outputs go to `build/`, which may be a link to a cache
 folder.
 
 ## Further reading
