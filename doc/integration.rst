@@ -598,7 +598,8 @@ Hand-off revision (release 3.1)
 Release 3.1 is release 3.0's die laid out again for the same appliance die. Its abstract is
 release 3.0's byte for byte (the LEF's MD5 is 8cbae914..., ``make rect-lef-abstract``), so a top
 level that holds release 3.0's abstract takes release 3.1 unchanged: outline, pins, supply straps
-and obstructions. The timing models, SPEF, netlist and GDS are new and replace release 3.0's.
+and obstructions. The timing models, SPEF, netlist and GDS are new and replace release 3.0's. Its
+function differs from release 3.0's only at the hclk reset (interface, AHB-Lite slave).
 Everything in "Rectangular die (release 3.0)" holds for it, with the forwarded clocks and the
 asynchronous inputs below.
 
@@ -610,7 +611,7 @@ modes (``make rect-forwarded-clocks``, each mode and corner in a session of its 
 extraction; the 1.0 GHz bin reads the same to 0.1 ps). The flow checks this on the routed
 database and adds delay cells on a port's own branch where it is not met.
 
-.. list-table:: Release 3.1, final layout (9,663 core registers), late arrivals in ps
+.. list-table:: Release 3.1, final layout (9,661 core registers), late arrivals in ps
    :header-rows: 1
    :widths: 14 10 12 18 14 14 18
 
@@ -623,32 +624,32 @@ database and adds delay cells on a port's own branch where it is not met.
      - Port minus mean (s / m)
    * - full
      - SS
-     - 282.6
-     - 266.7 to 302.6
-     - 268.2
-     - 280.8
-     - -14.4 / -1.8
+     - 319.8
+     - 307.2 to 332.1
+     - 315.7
+     - 321.9
+     - -4.2 / +2.1
    * - full
      - FF
-     - 182.5
-     - 170.0 to 199.6
-     - 174.0
-     - 178.9
-     - -8.5 / -3.6
+     - 216.1
+     - 205.4 to 226.4
+     - 207.0
+     - 210.0
+     - -9.0 / -6.1
    * - reduced
      - SS
-     - 278.6
-     - 262.7 to 298.6
-     - 264.3
-     - 276.9
-     - -14.4 / -1.8
+     - 316.4
+     - 303.7 to 328.7
+     - 312.2
+     - 318.5
+     - -4.2 / +2.1
    * - reduced
      - FF
-     - 179.5
-     - 167.0 to 196.6
-     - 171.0
-     - 175.9
-     - -8.5 / -3.6
+     - 213.2
+     - 202.6 to 223.6
+     - 204.2
+     - 207.1
+     - -9.0 / -6.1
 
 The port budgets count from the registers' mean, so a forwarded clock that leads the mean by d
 moves the neighbour's edge d earlier against ours. At each end the neighbour must cover that lead
@@ -662,18 +663,19 @@ as follows:
      - Lead (SS / FF)
      - What the neighbour's clock-to-output and wire must cover
    * - Ingress, launched by the capture block on ``s_axis_aclk``
-     - 14.4 / 8.5 ps
+     - 4.2 / 9.0 ps
      - Hold: the capture block's insertion from its clock pin, its minimum clock-to-output and
-       its wire to our pin must add up to at least the lead at FF, 8.5 ps, since our inputs may
+       its wire to our pin must add up to at least the lead at FF, 9.0 ps, since our inputs may
        change 0 ps after the mean. Setup gains the lead: data must reach our pin within 40 % of
-       the period (``full``) after the mean, which is 14.4 ps more after the neighbour's edge at
+       the period (``full``) after the mean, which is 4.2 ps more after the neighbour's edge at
        SS.
    * - Match output, captured by the consumer on ``m_axis_aclk``
-     - 1.8 / 3.6 ps
+     - -2.1 / 6.1 ps
      - Setup: our outputs are valid 50 % of the period after the mean, so the consumer's wire
-       from our pin and its setup time must fit in the other half less the lead (1.8 ps at SS),
-       plus its own insertion. Hold gains the lead. ``m_axis_tready`` is an input of ours and
-       takes the ingress rule with this lead (3.6 ps at FF).
+       from our pin and its setup time must fit in the other half, plus its own insertion. At SS
+       the clock leaves 2.1 ps after the mean, which the consumer gains. Hold gains the lead.
+       ``m_axis_tready`` is an input of ours and takes the ingress rule with this lead (6.1 ps at
+       FF).
 
 Release 3.0's leads were 67.4 / 41.0 ps (``s_axis_aclk``) and 40.9 / 25.0 ps
 (``m_axis_aclk``). The budgets themselves are unchanged: the grade's in the 1.2 GHz bin and
@@ -762,13 +764,13 @@ has no hold relation to meet. Each mode's SDC among the views carries the shares
 sign-off constraints. The timing models leave the three bounds out, and the setup and hold arcs
 that they hold at these pins do not apply, so the top level must not time the pins against them.
 
-On release 3.1's own layout the block's path with the setup time is at most 48.2 ps (``rst_n``
-into the ``clk_hi`` leg), 43.8 ps for ``clk_sel`` and 40.9 ps for ``hresetn``. Sign-off's timing
+On release 3.1's own layout the block's path with the setup time is at most 51.3 ps (``rst_n``
+into the ``clk_hi`` leg), 43.8 ps for ``clk_sel`` and 46.4 ps for ``hresetn``. Sign-off's timing
 with the shares passed in both bins there, and the three ports' paths set the worst setup in
 ``reduced`` and ``shift`` and, at 1.0 GHz, in ``full`` too:
 
 .. list-table:: Worst slack at SS with the shares on release 3.1's layout, in ps (our extraction;
-   sign-off reads ``rst_n`` at +102.1)
+   sign-off reads ``rst_n`` at +99.3)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -777,17 +779,17 @@ with the shares passed in both bins there, and the three ports' paths set the wo
      - ``rst_n``
      - ``hresetn``
    * - full
-     - 106.3
-     - 101.8
-     - 109.0
+     - 106.2
+     - 98.8
+     - 103.7
    * - reduced
-     - 106.3
-     - 101.8
-     - 109.0
+     - 106.2
+     - 98.8
+     - 103.7
    * - shift
-     - 106.3
-     - 101.8
-     - 5,109.0 (1.2 GHz), 6,109.0 (1.0 GHz)
+     - 106.2
+     - 98.8
+     - 5,103.7 (1.2 GHz), 6,103.7 (1.0 GHz)
 
 The slack is the block's budget less its own path, so it is the same in both bins wherever the
 tightest bound binds. With a share of 900 ps on ``clk_sel`` and ``rst_n`` in the 1.2 GHz bin, more

@@ -946,8 +946,8 @@ both natclear runs; the views read back with the shares checked in every mode; t
 release 3.0's and its ingress pins against release 1.1's. Each new check was seen to fail once:
 the pin-stage gate on a pin moved by 0.5 um, the abstract check on the same LEF change, sign-off's
 timing with a share over the bound, and views-check on views without the shares. The last two
-and the asynchronous inputs' paths (``make rect-async-paths``) ran on the layout before the mend
-(``runs/rect_hand_off.rst``) and were not run again.
+ran on the layout before the mend (``runs/rect_hand_off.rst``) and were not run again. The
+asynchronous inputs' paths (``make rect-async-paths``) were measured again on the new layout.
 
 Make targets
 ------------

@@ -206,7 +206,10 @@ and the LEF equals release 3.0's byte for byte (8cbae914..., ``make rect-lef-abs
 gate passed on run 3's pin stage and refused the DEF with one pin moved by 0.5 um. Release 1.1's
 views were built at the head for the ingress comparison (release 1.0's and 1.1's final DEFs came
 out at their released 954353fd... and 2b3b704e...), and the LEF's 552 ``s_axis_*`` pins have
-release 1.1's shapes (``make rect-lef-pins``).
+release 1.1's shapes (``make rect-lef-pins``). The forwarded clocks' table, the leads and the
+asynchronous inputs' paths of the integration notes were measured again on run 3 (``make
+rect-forwarded-clocks``, ``make rect-async-paths``): the block's own path with the setup time is
+at most 51.3 ps (``rst_n`` into the ``clk_hi`` leg) against its 150 ps budget.
 
 CI passed in a fresh clone of f2aad90 on an otherwise idle machine, with ``HOME`` unset::
 
