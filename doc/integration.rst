@@ -599,7 +599,9 @@ Release 3.1 is release 3.0's die laid out again for the same appliance die. Its 
 release 3.0's byte for byte (the LEF's MD5 is 8cbae914..., ``make rect-lef-abstract``), so a top
 level that holds release 3.0's abstract takes release 3.1 unchanged: outline, pins, supply straps
 and obstructions. The timing models, SPEF, netlist and GDS are new and replace release 3.0's. Its
-function differs from release 3.0's only at the hclk reset (interface, AHB-Lite slave).
+function differs from release 3.0's at the hclk reset (interface, AHB-Lite slave), and each request
+from the ``hclk`` side to the core rises one or two ``hclk`` edges later, so a clear is taken two
+``hclk`` cycles later (specification, Translation interlock).
 Everything in "Rectangular die (release 3.0)" holds for it, with the forwarded clocks and the
 asynchronous inputs below.
 

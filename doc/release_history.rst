@@ -903,9 +903,9 @@ Release 3.1
 
 Release 3.1 is release 3.0's die laid out again for hand-off, with one RTL mend
 (``runs/rect_hand_off.rst``, ``runs/hreset_mend.rst``). The function is release 2.3's (``ID``
-0x5049_4D02) but for the hclk reset: a transfer whose data phase ``hresetn`` cuts no longer takes
-effect, and the slave's ``hreadyout`` is high during the internal reset (interface, AHB-Lite
-slave). Its sources are release 2.3's with ``rect/hreset_rtl.patch`` and its bench patch, and it
+0x5049_4D02) but for the hclk reset and the requests below: a transfer whose data phase
+``hresetn`` cuts no longer takes effect, and the slave's ``hreadyout`` is high during the internal
+reset (interface, AHB-Lite slave). Its sources are release 2.3's with ``rect/hreset_rtl.patch`` and its bench patch, and it
 has a netlist of its own. The floorplan, grid, pins and abstract are release 3.0's: the pin
 stage's DEF is release 3.0's but for the unplaced cells and nets, and the views' LEF is release
 3.0's byte for byte, so a top level that holds release 3.0's abstract takes release 3.1

@@ -1338,7 +1338,9 @@ changes only by configuration transfer, so the seven-cycle chain from edge 0 is 
 The request of a clear rises at the end of the CMD write's data phase and reaches the core through
 the two-flop synchronizers of the command handshake, which follow within three core edges, and the
 core takes it at the next edge. T is therefore the third or the fourth core edge after that write
-(the third in simulation, where the first synchronizer flop never misses its edge).
+(the third in simulation, where the first synchronizer flop never misses its edge). In release 3.1
+the request rises two ``hclk`` edges after the CMD write (Resets, hclk reset), so T is the third or
+the fourth core edge after that rise.
 
 .. list-table:: ID by release
    :header-rows: 1
